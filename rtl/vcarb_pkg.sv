@@ -23,6 +23,10 @@ package vcarb_pkg;
   localparam int RANK_BEATS = 128;
   localparam int BEAT_ADDR_W = 7;
   localparam int BLOCK_BEATS = 8;
+  localparam int POOL_INDEX_W = 3;
+
+  // header store entry
+  localparam int HDR_ENTRY_W = 192;
 
   // time base and time table
   localparam int TIME_W = 16;

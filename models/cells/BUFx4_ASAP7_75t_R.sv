@@ -1,0 +1,10 @@
+// Buffer model
+
+module BUFx4_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = A;
+
+endmodule
