@@ -1,0 +1,108 @@
+# Port partition, functional mode
+
+set_units -time ps -capacitance fF
+
+# Pick the corner
+# Sign-off names the corner's role; the layout flow names the library corner (SS, TT, FF). Slow is taken when
+# neither is set, as in synthesis.
+set role slow
+foreach name {SIGNOFF_ROLE CORNER} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set role [string tolower $::env($name)]
+    break
+  }
+}
+switch -glob -- $role {
+  slow - ss* - wc* { set role slow }
+  typ* - tt* - tc* { set role typical }
+  fast - ff* - bc* { set role fast }
+  default { error "vcarb_port_func.sdc: no clock latency for corner $role" }
+}
+
+# Core clock
+# The source latency is the top's trunk from the clk_core pin to this partition's clk_core pin. The values are
+# first estimates, the trunk's budget of 250 ps at the slow corner scaled by the buffer delays of the other
+# corners, and give way to the latencies measured at the top.
+set core_period 892.8
+set core_latency [dict get {slow 250 typical 190 fast 150} $role]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_latency -source $core_latency [get_clocks clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# Port clock
+# clk_port_in carries the divide-by-4 of this partition's own divider, returned through the top's clock mux. Its
+# source latency is the core latency plus the divider's clock-to-output and the mux (about 100 ps at the slow
+# corner), again a first estimate until the top measures it.
+set port_period 3571.2
+set port_latency [dict get {slow 350 typical 260 fast 200} $role]
+create_clock -name clk_port -period $port_period [get_ports clk_port_in]
+set_clock_latency -source $port_latency [get_clocks clk_port]
+set_clock_uncertainty -setup 107 [get_clocks clk_port]
+set_clock_uncertainty -hold 10 [get_clocks clk_port]
+
+# Forwarded link clock
+create_generated_clock -name clk_port_fwd -source [get_ports clk_port_in] -master_clock clk_port -divide_by 1 [get_ports clk_port_fwd]
+set_clock_uncertainty -setup 107 [get_clocks clk_port_fwd]
+set_clock_uncertainty -hold 10 [get_clocks clk_port_fwd]
+
+# Hold the test pins
+# Functional mode: test_mode low lets the divider and the reset synchronizers run, scan_en low selects data.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Derate for on-chip variation
+# The header store SRAMs have a typical view only, so they take 10% in place of 5%.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Drive the inputs and load the outputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Core-domain pins on the east edge
+# Every such pin is a flop's output or input. Of the 892.8 ps from a partition flop to a top flop across the
+# spine, the partition takes 300 ps on each side and leaves the rest to the spine's wires and the top.
+set core_budget 300
+set core_inputs [get_ports {rst_core_n port_id* div_sync scan_in* gnt_* prel_* cfg_* time_now*}]
+set core_outputs [get_ports {scan_out* cand_* dh_* iso_late}]
+set core_ref [at_mean_arrival clk_core]
+set_input_delay {*}$core_ref -max [expr {$core_period - $core_budget}] $core_inputs
+set_input_delay {*}$core_ref -min 0 $core_inputs
+set_output_delay {*}$core_ref -max [expr {$core_period - $core_budget}] $core_outputs
+set_output_delay {*}$core_ref -min 0 $core_outputs
+
+# Payload write bus
+# pw_ launches on clk_port and lands at the top on the first core edge after it, so it is timed against
+# clk_core with the same budget as the core pins.
+set payload_outputs [get_ports pw_*]
+set_output_delay {*}$core_ref -max [expr {$core_period - $core_budget}] $payload_outputs
+set_output_delay {*}$core_ref -min 0 $payload_outputs
+
+# Divider output
+# clk_port_out returns through the top's clock mux as this partition's clk_port_in, so it must leave early:
+# 200 ps from the core clock to the pin, for the divider's flop, its output inverter and the port buffer.
+set divider_budget 200
+set_output_delay {*}$core_ref -max [expr {$core_period - $divider_budget}] [get_ports clk_port_out]
+set_output_delay {*}$core_ref -min 0 [get_ports clk_port_out]
+
+# Link pins on the west edge
+# The top allows 1600 ps against the forwarded clock at its own pins. The top's wires and port buffers between
+# its pins and these take up to 50 ps of that, so the partition sees 1650 ps.
+set link_budget 1650
+set link_inputs [get_ports rx_* -filter "direction == input"]
+set link_outputs [get_ports rx_* -filter "direction == output"]
+set_input_delay -clock clk_port_fwd -max $link_budget $link_inputs
+set_input_delay -clock clk_port_fwd -min 0 $link_inputs
+set_output_delay -clock clk_port_fwd -max $link_budget $link_outputs
+set_output_delay -clock clk_port_fwd -min 0 $link_outputs
+
+# Asynchronous port reset
+# rst_port_n enters a two-flop synchronizer on clk_port. Its path to the first stage is bounded to one port
+# period, with clock latency ignored, and has no hold check, because its edges come at any time.
+set_max_delay -ignore_clock_latency $port_period -from [get_ports rst_port_n]
+set_false_path -hold -from [get_ports rst_port_n]
