@@ -1,0 +1,35 @@
+# Layout picture
+
+# Read the environment
+# LEVEL, DEF and IMAGE name the level, the layout and the picture, and the top also reads PORT_VIEWS.
+foreach name {LEVEL DEF IMAGE} {
+  if {![info exists ::env($name)]} {
+    error "picture: $name is not set"
+  }
+}
+set level $::env(LEVEL)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+
+# Read the abstracts
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {$level eq "vcarb"} {
+  read_lef $lef_dir/fakeregfile_128x64.lef
+  set views build/vcarb_port/views
+  if {[info exists ::env(PORT_VIEWS)]} { set views $::env(PORT_VIEWS) }
+  read_lef $views/vcarb_port.lef
+} else {
+  read_lef $lef_dir/fakeregfile_64x64.lef
+}
+read_def $::env(DEF)
+
+# Draw the layout
+# The grid's layers are hidden, because their straps would cover the cells.
+set options {}
+foreach layer {M5 M6 M7 M8 M9} {
+  lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -width 800 {*}$options $::env(IMAGE)

@@ -1,0 +1,67 @@
+# Partition layout settings
+
+set sram_masters {fakeregfile_64x64}
+
+# Floorplan
+# The outline is an L of height H and width 1.5 H. Its west leg, 0.55 of the width (0.825 H), holds the four
+# partitions between a 2 um gap at the west edge and the 30 um spine, so a partition is 0.825 H - 32 wide.
+# Three channels of 8 um and 3 um at the south and north edges leave H/4 - 7.5 for each partition's height.
+# The floorplan step solves for the H at which standard cells and SRAMs fill 56% of the partition's core.
+set target_utilization 0.56
+set outline_west_gap 2.0
+set outline_spine 30.0
+set outline_channel 8.0
+set outline_edge 3.0
+set leg_share 0.825
+set partitions_per_leg 4
+set core_margin_x 0.540
+set core_margin_y 0.540
+
+# Pins
+# The partition's sides meet the top only at its west and east edges, on the horizontal layers.
+set pin_layers {M4 M6}
+set pin_corner_keepout 2.0
+set west_pin_patterns {rx_* clk_port_fwd rst_port_n}
+
+# SRAMs
+# The header store sits in the middle, one SRAM beside the other, mirrored so that the pin edge faces the
+# window logic at the east. The channel of about 13 um east of each SRAM holds its pin buffers.
+set sram_pattern {fakeregfile_64x64}
+set sram_orientation MY
+set sram_spacing 14.0
+set sram_grid_phase 1.0
+set sram_halo_x 2.0
+set sram_halo_y 1.08
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# M5 and M6 straps at 5.4 um carry the partition's share of the drop (1%). The M6 straps are the block's supply
+# pins, which the top reaches from M7 with via stacks.
+set grid_top_layer M6
+set grid_m5_width 0.12
+set grid_m6_width 0.288
+set grid_pitch 5.4
+
+# Routing
+# Signals route on M2-M6, and M1 is left to the cells' pins.
+set signal_layers M2-M6
+set max_signal_layer M6
+
+# Placement
+# Every partition port meets a flop, so a buffer at each port keeps the timing model independent of the top.
+set place_density 0.70
+set buffer_block_ports 1
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_SL}
+
+# Scan
+# Two chains, on scan_in[1:0]. The divider and the div_sync pipeline stay off the chains, because shifted data
+# there would realign one divider alone. So does the first stage of each reset synchronizer, which must see
+# only its asynchronous input.
+set scan_chains 2
+set scan_first_bit 0
+set scan_strip_height 10.0
+set scan_exclude_patterns {*clkdiv* *div_sync_q* *div_pipe*}
+set scan_first_stage_patterns {*meta_n*}

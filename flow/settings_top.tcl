@@ -1,0 +1,83 @@
+# Top layout settings
+
+set sram_masters {fakeregfile_128x64}
+set port_master vcarb_port
+
+# Floorplan
+# The outline height H follows from the partition: its width is 0.825 H - 32 (see the partition settings), so
+# H = (partition width + 32) / 0.825, and the die is the 1.5 H by H bounding box of the L. The partitions
+# stack from 3 um above the south edge with 8 um channels. The north-east 45% by 50% is the notch, closed to
+# cells and to wires on every layer.
+set leg_share 0.825
+set outline_aspect 1.5
+set outline_west_gap 2.0
+set outline_spine 30.0
+set outline_channel 8.0
+set outline_edge 3.0
+set notch_width_share 0.45
+set notch_height_share 0.50
+set notch_wire_margin 0.5
+set core_margin 1.08
+set partition_grid 0.192
+set port_clock_mux_prefix u_port_clock_mux
+
+# Payload ranks
+# Rank N is found by the number after "rank" in the SRAM's instance name. Its four SRAMs stack in one column
+# where the south leg is tall enough, else in two columns of two (see the floorplan step).
+set sram_pattern {fakeregfile_128x64}
+set sram_rank_regexp {rank[^0-9]*([0-9]+)}
+set sram_pair_gap 4.32
+set sram_stack_gap 2.16
+set sram_grid_phase 1.0
+set sram_halo_x 1.0
+set sram_halo_y 0.54
+
+# Pins
+# Link pins sit on the west edge beside their partition, egress on the east edge of the south leg, and the
+# rest on the south edge, with clk_core and the resets at the leg junction.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_keepout 3.0
+set junction_pin_patterns {clk_core rst_core_n rst_ctl_n}
+set junction_half_width 20.0
+set south_pin_patterns {axi_* div_sync irq scan_* test_mode}
+set east_pin_patterns {eg_*}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# M1/M2 rails, M5/M6 straps over the top's own rows, M7 straps that also reach the partitions' M6 pins, and
+# M8/M9 straps every 25 um, so that each rail's bumps, 50 um apart, land on strap crossings. Vias above M6 keep
+# the deck's cut spacing, which the grid's default arrays break. The platform gives M8 and M9 no resistance, so
+# they get the extraction rules' values.
+set grid_pitch 5.4
+set grid_m7_width 0.544
+set grid_m7_pitch 10.8
+set grid_m8_width 1.6
+set grid_m9_width 1.6
+set grid_m8_m9_pitch 25.0
+set grid_cut_pitch_m6_m7 {0.34 0.08}
+set grid_cut_pitch_m7_m8 0.08
+set grid_cut_pitch_m8_m9 0.114
+set grid_m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Routing
+# Signals route on M2-M7, and M8 and M9 carry power only.
+set signal_layers M2-M7
+set max_signal_layer M7
+
+# Placement
+# Top ports mostly pass straight to a partition or a register, so they get no port buffers.
+set place_density 0.60
+set buffer_block_ports 0
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_SL}
+
+# Scan
+# Four chains of the top's own flops, on scan_in[11:8]. Chains 0 to 7 run through the partitions.
+set scan_chains 4
+set scan_first_bit 8
+set scan_strip_height 10.0
+set scan_exclude_patterns {*clkdiv* *div_sync_q* *div_pipe*}
+set scan_first_stage_patterns {*meta_n*}
