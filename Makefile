@@ -1,0 +1,220 @@
+# Liskeard-VCARB build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Run one stage at a time
+# Synthesis, equivalence and layout each take the machine's eight threads by themselves.
+.NOTPARALLEL:
+
+include tools/tools.mk
+
+# Layout stage environment
+# A layout stage runs flow/STAGE_port.tcl or flow/STAGE_top.tcl (else flow/STAGE.tcl) in the router, from the
+# repository's root, with these variables in its environment:
+#   LEVEL       vcarb_port or vcarb
+#   STAGE       floorplan, scan, place or views
+#   BUILD_DIR   build/LEVEL; the stage writes build/LEVEL/STAGE/STAGE.odb and .def, and its log there
+#   NETLIST     the synthesized netlist, build/LEVEL/synth/LEVEL.v
+#   SDC         the level's functional constraints, used by the flow and sign-off
+#   VIEW_SDC    the partition's constraints for its timing views
+#   CORNER      library corner of the session: SS, TT or FF (the constraints take their latencies from it)
+#   THREADS     threads of the session
+#   PORT_VIEWS  the partition's LEF and Liberty views, read at the top
+CORNER ?= SS
+THREADS ?= 8
+PORT_VIEWS = build/vcarb_port/views
+VIEW_CORNERS ?= SS TT FF
+export CORNER THREADS PORT_VIEWS
+
+PORT_SDC = constraints/vcarb_port_func.sdc
+PORT_VIEW_SDC = constraints/vcarb_port_view.sdc
+TOP_SDC = constraints/vcarb_func.sdc
+
+# Sources of each level
+# The design files come from the sign-off's design description where it exists, else from rtl/. The
+# behavioural models under models/ serve simulation only: synthesis takes the SRAMs and cells from Liberty.
+design_files = $(filter-out models/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+PORT_RTL = $(if $(wildcard designs/vcarb_port.json),$(call design_files,designs/vcarb_port.json),\
+  rtl/vcarb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/port/*.sv))
+TOP_RTL = $(if $(wildcard designs/vcarb.json),$(call design_files,designs/vcarb.json),\
+  rtl/vcarb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/port/*.sv) $(wildcard rtl/top/*.sv))
+# The partition's views, listed by the shell, because make's own cache of folders misses views written earlier
+# in the same run.
+PORT_VIEW_FILES = $(shell ls $(PORT_VIEWS)/*.lib $(PORT_VIEWS)/*.lef 2>/dev/null)
+
+# Content stamps
+# A stage depends on a stamp that holds the hash of its inputs' contents and names, and of its settings. The
+# stamp is checked on every call but rewritten only when the hash changes, so a stage is redone when what it
+# reads changes, whatever the files' dates.
+# $(call stamp,INPUT_FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# Partition synthesis
+build/vcarb_port/stamps/synth.stamp: FORCE
+	$(call stamp,$(PORT_RTL) $(PORT_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+
+build/vcarb_port/synth/vcarb_port.v: build/vcarb_port/stamps/synth.stamp
+	mkdir -p $(dir $@)
+	printf '%s\n' $(PORT_RTL) > build/vcarb_port/synth/files.f
+	$(call synthesize,vcarb_port,build/vcarb_port/synth/files.f,$(PORT_SDC),build/vcarb_port/synth,,)
+
+synth-port: build/vcarb_port/synth/vcarb_port.v
+
+# Top synthesis
+# The partition is a black box, timed by its view at the synthesis corner, so the partition's layout comes
+# first. TOP_SYNTH_VIEW=no leaves the view out, for a top synthesis before the partition has a layout.
+TOP_SYNTH_VIEW ?= yes
+PORT_LIB = $(if $(filter yes,$(TOP_SYNTH_VIEW)),$(PORT_VIEWS)/vcarb_port_$(SYNTH_CORNER).lib)
+
+build/vcarb/stamps/synth.stamp: $(if $(PORT_LIB),$(PORT_VIEWS)/vcarb_port.lef) FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(PORT_LIB) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+
+build/vcarb/synth/vcarb.v: build/vcarb/stamps/synth.stamp
+	mkdir -p $(dir $@)
+	printf '%s\n' $(TOP_RTL) > build/vcarb/synth/files.f
+	$(call synthesize,vcarb,build/vcarb/synth/files.f,$(TOP_SDC),build/vcarb/synth,vcarb_port,$(PORT_LIB))
+
+synth-top: build/vcarb/synth/vcarb.v
+
+# Equivalence of each netlist with its RTL
+# Every clock input is listed: clk_core and clk_port_in in the partition, clk_core at the top, whose divided
+# clocks come from its own registers.
+build/vcarb_port/stamps/equivalence.stamp: build/vcarb_port/synth/vcarb_port.v FORCE
+	$(call stamp,build/vcarb_port/synth/vcarb_port.v $(PORT_RTL) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS))
+
+build/vcarb_port/equivalence/verdict.txt: build/vcarb_port/stamps/equivalence.stamp
+	$(call prove,vcarb_port,build/vcarb_port/synth/files.f,build/vcarb_port/synth/vcarb_port.v,build/vcarb_port/synth/stages,build/vcarb_port/equivalence,clk_core clk_port_in,)
+
+equiv-port: build/vcarb_port/equivalence/verdict.txt
+
+build/vcarb/stamps/equivalence.stamp: build/vcarb/synth/vcarb.v FORCE
+	$(call stamp,build/vcarb/synth/vcarb.v $(TOP_RTL) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS))
+
+build/vcarb/equivalence/verdict.txt: build/vcarb/stamps/equivalence.stamp
+	$(call prove,vcarb,build/vcarb/synth/files.f,build/vcarb/synth/vcarb.v,build/vcarb/synth/stages,build/vcarb/equivalence,clk_core,vcarb_port)
+
+equiv-top: build/vcarb/equivalence/verdict.txt
+
+# Layout stages
+# $(call layout_stage,LEVEL,SIDE,STAGE,INPUTS,TARGET)
+# SIDE is port or top. INPUTS are the files the stage reads besides its scripts and constraints; TARGET is the
+# phony name, such as place-port.
+define layout_stage
+build/$(1)/stamps/$(3).stamp: $(4) FORCE
+	$$(call stamp,$(4) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl) \
+	  $$(if $$(filter vcarb,$(1)),$$(TOP_SDC) $$(PORT_VIEW_FILES),$$(PORT_SDC)),\
+	  $$(LAYOUT_SETTINGS) $$(CORNER))
+
+build/$(1)/$(3)/$(3).odb: build/$(1)/stamps/$(3).stamp
+	mkdir -p build/$(1)/$(3)
+	LEVEL=$(1) STAGE=$(3) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth/$(1).v \
+	  SDC=$$(if $$(filter vcarb,$(1)),$$(TOP_SDC),$$(PORT_SDC)) \
+	  $$(call place_and_route,$$(firstword $$(wildcard flow/$(3)_$(2).tcl flow/$(3).tcl) flow/$(3)_$(2).tcl),build/$(1)/$(3)/$(3).log)
+
+$(5): build/$(1)/$(3)/$(3).odb
+.PHONY: $(5)
+endef
+
+$(eval $(call layout_stage,vcarb_port,port,floorplan,build/vcarb_port/synth/vcarb_port.v,floorplan-port))
+$(eval $(call layout_stage,vcarb_port,port,scan,build/vcarb_port/floorplan/floorplan.odb,scan-port))
+$(eval $(call layout_stage,vcarb_port,port,place,build/vcarb_port/scan/scan.odb,place-port))
+$(eval $(call layout_stage,vcarb,top,floorplan,build/vcarb/synth/vcarb.v $(PORT_VIEWS)/vcarb_port.lef,floorplan-top))
+$(eval $(call layout_stage,vcarb,top,scan,build/vcarb/floorplan/floorplan.odb,scan-top))
+$(eval $(call layout_stage,vcarb,top,place,build/vcarb/scan/scan.odb,place-top))
+
+# Partition timing views
+# One session a corner, because a session with several corners gives every view the slow clock-to-output.
+build/vcarb_port/stamps/views.stamp: build/vcarb_port/place/place.odb FORCE
+	$(call stamp,build/vcarb_port/place/place.odb flow/setup.tcl flow/settings_port.tcl flow/views.tcl $(PORT_VIEW_SDC),$(LAYOUT_SETTINGS) $(VIEW_CORNERS))
+
+$(PORT_VIEWS)/vcarb_port.lef: build/vcarb_port/stamps/views.stamp
+	mkdir -p build/vcarb_port/views
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=vcarb_port STAGE=views BUILD_DIR=build/vcarb_port VIEW_SDC=$(PORT_VIEW_SDC) CORNER=$$corner \
+	    $(call place_and_route,flow/views.tcl,build/vcarb_port/views/views_$$corner.log); \
+	done
+
+views-port: $(PORT_VIEWS)/vcarb_port.lef
+
+# Protocol models
+model:
+	$(MAKE) -C models/murphi
+
+# Testbench runs in the simulator
+# Each entry of the bench's plusargs is one run; every run goes ahead, and the summary counts the misses.
+BENCH_DIR = build/bench
+bench:
+	@test -f designs/vcarb.json || { echo "bench: designs/vcarb.json is missing"; exit 1; }
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  designs/vcarb.json > $(BENCH_DIR)/files.f
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  designs/vcarb.json > $(BENCH_DIR)/runs.txt
+	top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/vcarb.json); \
+	passed=0; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -c 'A-Za-z0-9_=\n' '_'); \
+	  echo "bench: $$plusargs"; \
+	  if $(call simulate,$(BENCH_DIR)/files.f,$$top,$$plusargs,$(BENCH_DIR)/$$name.log) \
+	     && tail -n 20 $(BENCH_DIR)/$$name.log | grep -q '^BENCH PASS' \
+	     && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "bench: miss in $$plusargs"; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Floorplan and scan targets of the placed levels
+check-floorplan-port: place-port
+	python3 scripts/check_floorplan.py --level vcarb_port --def build/vcarb_port/place/place.def \
+	  --floorplan build/vcarb_port/floorplan/floorplan.def --settings flow/settings_port.tcl
+
+check-floorplan-top: place-top
+	python3 scripts/check_floorplan.py --level vcarb --def build/vcarb/place/place.def \
+	  --floorplan build/vcarb/floorplan/floorplan.def --settings flow/settings_top.tcl \
+	  --port-lef build/vcarb_port/views/vcarb_port.lef
+
+# Sign-off
+# The command judges each level's last build; the partition comes first, because the top reads its views.
+# The early runs hold each level's constraints to its limits on the placed layout.
+early-port: place-port
+	signoff run signoff/vcarb_port.toml --early build/vcarb_port/place/place.def
+
+early-top: place-top
+	signoff run signoff/vcarb.toml --early build/vcarb/place/place.def
+
+signoff-port: place-port
+	signoff run signoff/vcarb_port.toml
+
+signoff-top: place-top
+	signoff run signoff/vcarb.toml
+
+signoff: signoff-port signoff-top
+
+# Continuous integration
+# The flow runs as far as it goes today, level by level, then the command's quick checks on each level.
+ci: synth-port equiv-port place-port check-floorplan-port early-port views-port \
+  synth-top equiv-top place-top check-floorplan-top early-top
+	signoff run signoff/vcarb_port.toml --only lock,design,bench
+	signoff run signoff/vcarb.toml --only lock,design,bench
+
+all: place-port views-port place-top
+
+clean:
+	rm -rf build/vcarb_port build/vcarb $(BENCH_DIR)
+
+.DEFAULT_GOAL := all
+.PHONY: synth-port synth-top equiv-port equiv-top views-port model bench check-floorplan-port \
+  check-floorplan-top early-port early-top signoff-port signoff-top signoff ci all clean
