@@ -156,8 +156,8 @@ BENCH_DIR = build/bench
 bench:
 	@test -f designs/vcarb.json || { echo "bench: designs/vcarb.json is missing"; exit 1; }
 	mkdir -p $(BENCH_DIR)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
-	  designs/vcarb.json > $(BENCH_DIR)/files.f
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
+	  designs/vcarb.json $(wildcard models/cells/*.sv models/sram/*.sv) > $(BENCH_DIR)/files.f
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
 	  designs/vcarb.json > $(BENCH_DIR)/runs.txt
 	top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/vcarb.json); \

@@ -1,0 +1,61 @@
+include = "signoff/vcarb_port.limits.toml"
+design = "designs/vcarb_port.json"
+patience = 3
+
+[files]
+synth = "build/vcarb_port/synth/vcarb_port.v"
+def = "build/vcarb_port/place/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vcarb_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vcarb_port_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/sram/fakeregfile_64x64.sv"]
+
+# Link pins, against the forwarded clock at the pin
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 1.65]
+output_ns = [0.0, 1.65]
+against = "pin"
+
+# Divider output
+[[timing.port]]
+name = "clk_port_out"
+modes = ["func"]
+output_ns = [0.0, 0.6928]
+
+[[timing.port]]
+name = "clk_port_out"
+modes = ["shift"]
+output_ns = [0.0, 9.8]
+
+# East-edge pins, flop to flop across the spine
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5928]
+output_ns = [0.0, 0.5928]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.7]
+output_ns = [0.0, 9.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after the first placement"
