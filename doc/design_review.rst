@@ -1,0 +1,149 @@
+============================
+Liskeard-VCARB design review
+============================
+
+Before design work, concrete cases were worked through the plan by hand, and
+every fault that a failing case showed was fixed in the plan. Rows R1
+to R10 are the findings on the first plan. Rows S1 to S5 are the cases of the
+second review, on the changed resets, restart, divider phase, isochronous
+credit and deadline rules. Each row names the testbench run, model, script or
+sign-off run that covers it. None of them has run yet, so every row is marked
+"not yet run" until its result is in the run records. Severity is serious
+unless marked minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R1
+     - One 256-byte write into an idle port is granted at about core cycle
+       10, before beats 2 to 7 have landed, so they leave stale and later
+       overwrite freed space.
+     - serious
+     - An entry is present from its header write and ready only when its last
+       beat is in the rank. The credit loop is derived again.
+     - ``+test=workload``, ``+test=resets`` (the same write after each
+       reset), rank-read assertion in every run. Not yet run.
+   * - R2
+     - A posted write waits for egress credit while 16 or more IDO reads pass
+       it. A wrapping stamp then makes a later plain read look older, and it
+       passes the write.
+     - serious
+     - Age kept exact as relative ages renumbered as entries leave, or an age
+       matrix. No free-running stamp.
+     - Murphi window model, ``+test=stamp``. Not yet run.
+   * - R3
+     - A stuck read or completion fragments a contiguous ring so a 256-byte
+       write cannot be placed. Four 228-byte writes and one 4-byte write fit
+       the data credits but need 33 of 32 beats.
+     - serious
+     - Pools per VC and type in whole blocks or slots. Header credits at most
+       the blocks, data credits at most 2B - H for beat pools.
+     - ``+test=credits``, Murphi message model (deadlock). Not yet run.
+   * - R4
+     - A port reset alone restores link credit while the core still holds the
+       port's writes. A core reset alone clears the pools and never returns
+       the credit.
+     - serious
+     - The core reset also holds every receive path and its credits. A port
+       reset flushes the port in the core domain before credits are
+       advertised.
+     - ``+test=resets``. Not yet run.
+   * - R5
+     - A TC's writes wait in VC2, the map returns the TC to VC0 and a later
+       flag write overtakes them. The asynchronous ``rst_ctl_n`` also changes
+       the map at an untimed instant.
+     - serious
+     - A TC moves only when the port's windows hold no entry of it.
+       ``rst_ctl_n`` resets the AXI4-Lite port only. Configuration changes at
+       a slot boundary.
+     - ``+test=regs`` (remap), ``+test=resets`` (``rst_ctl_n`` alone), with
+       the ordering scoreboard. Not yet run.
+   * - R6
+     - Data credit returns one beat at a time while three ports send 32-byte
+       writes. Each beat goes to a small packet and a 256-byte write is never
+       granted.
+     - serious
+     - A candidate short of data credit keeps the turn of its VC and type
+       until the credit covers the packet.
+     - ``+test=credits`` with a bound on the large write's wait. Not yet run.
+   * - R7
+     - Source latency on ``clk_port_in`` in the view's constraints is counted
+       again at the top, so ``pw_`` endpoints show about -30 ps where the slack
+       is about +470 ps, and hold is optimistic.
+     - serious
+     - Two partition constraint sets: latency for flow and sign-off, none for
+       the views.
+     - Flat-timing script at SS and FF against the top's sign-off timing:
+       Not yet run.
+   * - R8
+     - With the bypass mux in the partition, one view a corner loses either
+       the shift clock path and scan checks or the func latency.
+     - serious
+     - The mux moves to the top beside each partition. The partition keeps
+       the divider and plain clock pins and returns clk_port on
+       ``clk_port_fwd``.
+     - Top sign-off in both modes, flat-timing script in shift, scan shift
+       simulation through every chain. Not yet run.
+   * - R9
+     - A 1 shifted into one partition's div_sync stage, or the raw
+       ``test_mode`` arriving late, realigns one divider alone after shift.
+     - serious
+     - Dividers and the div_sync pipeline off the chains and held in test. A
+       registered ``test_mode`` travels with div_sync over equal depth.
+     - Divider-phase script with ones and X in every chain, ``+test=phase``:
+       Not yet run.
+   * - R10
+     - The 16-bit time wraps every 58.5 us, so an entry held longer is counted
+       twice, or an old one reads young and is never counted.
+     - minor
+     - Sticky late bit per entry, bound at most 0xFFFE, each entry counted
+       once.
+     - ``+test=iso`` (a VC3 entry held past one wrap). Not yet run.
+   * - S1
+     - Asynchronous assertion needs flops with an asynchronous clear, which
+       the kit's scan flops lack, and it cuts a transfer between clocks at an
+       untimed instant.
+     - serious
+     - Every reset synchronized in its own domain and used synchronously,
+       bypassed in test. Minimum lengths per reset.
+     - ``+test=resets`` (alone, together, minimum length, random start
+       state), four-state reset script. Not yet run.
+   * - S2
+     - After a reset the link or the fabric still holds its old credit counts
+       and part of a TLP. It adds the new initial credits to them and
+       overruns the pools.
+     - serious
+     - Restart handshakes ``rxN_flush`` and ``eg_flush``: the far side drops
+       partial TLPs and zeroes its counts before credits are advertised.
+     - ``+test=resets`` with link and fabric models that check the
+       handshakes. Not yet run.
+   * - S3
+     - The plan aligns the dividers to div_sync but fixes no edge. With an
+       odd pipeline depth clk_ctl rises one core cycle off the fabric's
+       560 MHz clock, and the AXI4-Lite paths lose half a clk_ctl period.
+     - serious
+     - Every divided clock rises at core edge E0+4, the fabric's parity, over
+       equal pipeline depth.
+     - Divider-phase script, ``+test=phase``. Not yet run.
+   * - S4
+     - A named port's VC3 candidate lacks credit in its slot, and other
+       ports' VC3 candidates of the same type take the returned credit in
+       their slots, so it misses every slot.
+     - serious
+     - The type's VC3 credit is reserved for that candidate until it is
+       granted.
+     - ``+test=iso``. Not yet run.
+   * - S5
+     - Only each port's oldest VC3 entry was checked. A VC3 read stuck for
+       credit stays oldest while younger VC3 writes pass it and leave past
+       their bound uncounted.
+     - minor
+     - Every present VC3 entry keeps its arrival time and a sticky late bit,
+       with one ``iso_late`` pulse per cycle per port.
+     - ``+test=iso``. Not yet run.
