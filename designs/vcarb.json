@@ -108,8 +108,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/vcarb_func.sdc",
-      "constraints/vcarb_shift.sdc"
+      "constraints/vcarb_func.sdc"
     ]
   },
   "goal": {

@@ -92,14 +92,14 @@
   "spec": "doc/plan.rst",
   "model": "tb/vcarb_ref_pkg.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/vcarb_port_func.sdc",
-      "constraints/vcarb_port_shift.sdc"
+      "constraints/vcarb_port_func.sdc"
     ]
   },
   "goal": {

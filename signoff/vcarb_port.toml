@@ -18,6 +18,11 @@ sdc = ["constraints/vcarb_port_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["models/sram/fakeregfile_64x64.sv"]
 
+# Payload ranks of the top, which the bench simulates around the partition
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/sram/fakeregfile_128x64.sv"]
+
 # Link pins, against the forwarded clock at the pin
 [[timing.port]]
 name = "rx_*"
