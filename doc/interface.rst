@@ -521,7 +521,8 @@ N is 0 to 3 and s is 0 to 255.
      - ISO_MAXLAT_N
      - RW, write clears
      - 0
-     - [15:0] largest VC3 latency of port N
+     - [15:0] largest age at header return of port N's VC3 packets,
+       saturating at 0xFFFF
    * - 0x400 + 4s
      - TTAB[s]
      - RW
@@ -541,9 +542,13 @@ whose late bit has set is counted even if it is granted before its count
 arrives. Whether an entry granted within 4 core cycles of its age passing the
 bound is counted is free.
 
-ISO_MAXLAT_N keeps the largest latency of port N's VC3 packets. A packet's
-latency is ``time_now`` in the cycle in which its ``dh_valid`` is high at the
-partition pin, minus its ``dh_time``, modulo 2^16.
+ISO_MAXLAT_N keeps the largest age, at header return, of port N's VC3
+packets. A packet's age is ``time_now`` in the cycle in which its ``dh_valid``
+is high at the partition pin, minus its arrival time. The arrival time is
+``time_now`` in the core cycle that begins two core edges after the clk_port
+edge at which its header was accepted on ``rxN_hdr``. The age saturates at
+0xFFFF, so a VC3 packet held past a wrap of the time base reads 0xFFFF. The
+partition returns the age on ``dh_age``.
 
 WEIGHT, BOUND_N and TTAB take effect at a slot boundary (a multiple of 32 core
 cycles of ``time_now``), no later than the second one after the write
@@ -569,8 +574,8 @@ Where requests meet
      - Several late entries within one clk_ctl cycle
      - Every one is counted, up to 0xFFFF.
    * - ISO_MAXLAT_N
-     - A new latency and a clearing write in one clk_ctl cycle
-     - The register holds the new latency.
+     - A new age and a clearing write in one clk_ctl cycle
+     - The register holds the new age.
    * - Any register
      - A read and a hardware update in one cycle
      - The read returns the value before or after, which is free. No update
@@ -782,11 +787,12 @@ East edge:
      - 7, 4
      - clk_core
      - First beat in the rank, and beats (0 to 8)
-   * - ``dh_time``
+   * - ``dh_age``
      - out
      - 16
      - clk_core
-     - Arrival time (``time_now`` when the header entered the window)
+     - Age of the entry in the cycle in which ``dh_valid`` is high, as for
+       ISO_MAXLAT_N: saturating at 0xFFFF for VC3, modulo 2^16 for VC0 to VC2
    * - ``prel_valid``, ``prel_vc``, ``prel_slot``
      - in
      - 1, 2, 4

@@ -119,9 +119,9 @@ Data flow
 #. The top grants at most one candidate per core cycle (``gnt_``). The granted
    entry leaves the window at the next core edge.
 #. The partition reads the header store on clk_core and returns the header with
-   its payload address (``dh_``) a fixed number of cycles after the grant. The
-   egress reads the beats from the rank and sends the header with the first
-   beat, then one beat per cycle, in grant order.
+   its payload address and age (``dh_``) a fixed number of cycles after the
+   grant. The egress reads the beats from the rank and sends the header with
+   the first beat, then one beat per cycle, in grant order.
 #. When the last beat has left, the top releases the entry (``prel_``). The
    partition frees the slot and the payload space and returns the link credits.
 
@@ -510,6 +510,14 @@ cycles. The top counts the pulses in ``LATE_COUNT_N``, sets ``LATE_FLAG[N]``
 and drives ``irq`` high while any enabled flag is set. The 16-bit time wraps
 every 65,536 core cycles (58.5 us), and the sticky bit keeps an entry held past
 a wrap from being counted twice.
+
+The partition returns each header with the entry's age at that moment
+(``dh_age``), and the top keeps the largest age of each port's VC3 packets in
+``ISO_MAXLAT_N``. A VC3 age saturates at 0xFFFF. For this every VC3 entry has
+two more sticky bits, checked every cycle and cleared when its slot is
+written. The first sets when the top bit of the age is 1, and the second when
+that bit has then returned to 0, which marks a wrap. VC0 to VC2 ages are taken
+modulo 2^16 from the arrival time in the header store.
 
 
 Floorplan

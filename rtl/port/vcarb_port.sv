@@ -59,7 +59,7 @@ module vcarb_port
   output logic [127:0]               dh_hdr,
   output logic [BEAT_ADDR_W-1:0]     dh_addr,
   output logic [3:0]                 dh_beats,
-  output logic [TIME_W-1:0]          dh_time,
+  output logic [TIME_W-1:0]          dh_age,
 
   // packet release
   input  logic                       prel_valid,
@@ -448,6 +448,11 @@ module vcarb_port
     .rx_flush(rx_flush)
   );
 
+  logic [SLOT_W-1:0]      read_slot;
+  logic [TIME_W-1:0]      iso_arrival;
+  logic                   iso_high;
+  logic                   iso_wrapped;
+
   vcarb_port_deadline u_deadline (
     .clk_core(clk_core),
     .reset(core_reset),
@@ -459,15 +464,22 @@ module vcarb_port
     .iso_present(present[VC_ISO]),
     .time_now(time_now_q),
     .cfg_bound(cfg_bound_q),
-    .iso_late(iso_late)
+    .iso_late(iso_late),
+    .read_slot(read_slot),
+    .read_arrival(iso_arrival),
+    .read_high(iso_high),
+    .read_wrapped(iso_wrapped)
   );
 
   // Read the header store for a grant and return it two edges later
   logic                   read_valid;
   logic [1:0]             read_vc;
   logic [1:0]             read_type;
-  logic [SLOT_W-1:0]      read_slot;
   logic [ENTRY_W-1:0]     read_addr;
+  logic [TIME_W-1:0]      read_time;
+  logic [TIME_W-1:0]      store_age;
+  logic [TIME_W-1:0]      iso_age;
+  logic                   iso_saturated;
   /* verilator lint_off UNUSEDSIGNAL */
   // The top bits of a header store entry are spare
   logic [HDR_ENTRY_W-1:0] read_data;
@@ -498,7 +510,21 @@ module vcarb_port
     read_vc <= gnt_vc_q;
     read_type <= gnt_type_q;
     read_slot <= gnt_slot_q;
+    read_time <= time_now_q + TIME_W'(3);
   end
+
+  // Take each age in the cycle in which dh_valid is high, on the time at the
+  // pin. read_time samples the input register in the grant cycle, two cycles
+  // before dh_valid, and that register lags the pin by one, so it adds 3.
+  // A VC3 age comes from the deadline check's own arrival time, which keeps
+  // the saturation off the header store's read path.
+  assign store_age = read_time - read_data[128 +: TIME_W];
+  assign iso_age = read_time - iso_arrival;
+
+  // Hold a VC3 age past 0xFFFF at 0xFFFF. The age passed 0x8000 long before
+  // it wraps, so a clear top bit now also means a wrap that the deadline
+  // check has not yet flagged.
+  assign iso_saturated = iso_wrapped || (iso_high && !iso_age[TIME_W-1]);
 
   vcarb_clock_gate u_dh_gate (
     .clk(clk_core),
@@ -512,7 +538,7 @@ module vcarb_port
     dh_type <= read_type;
     dh_slot <= read_slot;
     dh_hdr <= read_data[127:0];
-    dh_time <= read_data[128 +: TIME_W];
+    dh_age <= (read_vc != VC_ISO) ? store_age : (iso_saturated ? '1 : iso_age);
     dh_addr <= read_data[128 + TIME_W +: BEAT_ADDR_W];
     dh_beats <= read_data[128 + TIME_W + BEAT_ADDR_W +: 4];
   end

@@ -143,7 +143,7 @@ module vcarb (
   logic [3:0][127:0] dh_hdr;
   logic [3:0][6:0]   dh_addr;
   logic [3:0][3:0]   dh_beats;
-  logic [3:0][15:0]  dh_time;
+  logic [3:0][15:0]  dh_age;
   logic [3:0]        prel_valid;
   logic [3:0][1:0]   prel_vc;
   logic [3:0][3:0]   prel_slot;
@@ -171,13 +171,12 @@ module vcarb (
   logic [3:0][15:0]  tcmap;
   logic              slot_valid;
   logic [1:0]        slot_port;
-  logic [11:0][8:0]  credit_hdr_sum;
-  logic [11:0][12:0] credit_data_sum;
+  logic [11:0][1:0]  credit_hdr_left;
+  logic [11:0][5:0]  credit_data_left;
   logic              credit_cleared;
   logic              free;
-  logic              grant_valid;
-  logic [11:0]       grant_lane;
-  logic [4:0]        grant_dcred;
+  logic [11:0]       spend_lane;
+  logic [11:0][4:0]  spend_dcred;
   logic [3:0]        read_enable;
   logic [6:0]        read_addr;
   logic [3:0][255:0] read_data;
@@ -303,7 +302,7 @@ module vcarb (
     .dh_hdr(dh_hdr[0]),
     .dh_addr(dh_addr[0]),
     .dh_beats(dh_beats[0]),
-    .dh_time(dh_time[0]),
+    .dh_age(dh_age[0]),
     .prel_valid(prel_valid[0]),
     .prel_vc(prel_vc[0]),
     .prel_slot(prel_slot[0]),
@@ -355,7 +354,7 @@ module vcarb (
     .dh_hdr(dh_hdr[1]),
     .dh_addr(dh_addr[1]),
     .dh_beats(dh_beats[1]),
-    .dh_time(dh_time[1]),
+    .dh_age(dh_age[1]),
     .prel_valid(prel_valid[1]),
     .prel_vc(prel_vc[1]),
     .prel_slot(prel_slot[1]),
@@ -407,7 +406,7 @@ module vcarb (
     .dh_hdr(dh_hdr[2]),
     .dh_addr(dh_addr[2]),
     .dh_beats(dh_beats[2]),
-    .dh_time(dh_time[2]),
+    .dh_age(dh_age[2]),
     .prel_valid(prel_valid[2]),
     .prel_vc(prel_vc[2]),
     .prel_slot(prel_slot[2]),
@@ -459,7 +458,7 @@ module vcarb (
     .dh_hdr(dh_hdr[3]),
     .dh_addr(dh_addr[3]),
     .dh_beats(dh_beats[3]),
-    .dh_time(dh_time[3]),
+    .dh_age(dh_age[3]),
     .prel_valid(prel_valid[3]),
     .prel_vc(prel_vc[3]),
     .prel_slot(prel_slot[3]),
@@ -542,11 +541,10 @@ module vcarb (
     .clk_core(clk_core),
     .rst_n(core_reset_n),
     .ctl_phase(ctl_phase),
-    .time_now(time_now),
     .iso_late(iso_late),
     .dh_valid(dh_valid),
     .dh_vc(dh_vc),
-    .dh_time(dh_time),
+    .dh_age(dh_age),
     .late_flag_clear(late_flag_clear),
     .late_count_clear(late_count_clear),
     .iso_maxlat_clear(iso_maxlat_clear),
@@ -567,17 +565,16 @@ module vcarb (
     .slot_valid(slot_valid),
     .slot_port(slot_port),
     .weight(weight),
-    .credit_hdr_sum(credit_hdr_sum),
-    .credit_data_sum(credit_data_sum),
+    .credit_hdr_left(credit_hdr_left),
+    .credit_data_left(credit_data_left),
     .credit_cleared(credit_cleared),
     .free(free),
     .gnt_valid(gnt_valid),
     .gnt_vc(gnt_vc),
     .gnt_type(gnt_type),
     .gnt_slot(gnt_slot),
-    .grant_valid(grant_valid),
-    .grant_lane(grant_lane),
-    .grant_dcred(grant_dcred)
+    .spend_lane(spend_lane),
+    .spend_dcred(spend_dcred)
   );
 
   // Payload buffer
@@ -606,11 +603,10 @@ module vcarb (
     .dh_hdr(dh_hdr),
     .dh_addr(dh_addr),
     .dh_beats(dh_beats),
-    .grant_valid(grant_valid),
-    .grant_lane(grant_lane),
-    .grant_dcred(grant_dcred),
-    .credit_hdr_sum(credit_hdr_sum),
-    .credit_data_sum(credit_data_sum),
+    .spend_lane(spend_lane),
+    .spend_dcred(spend_dcred),
+    .credit_hdr_left(credit_hdr_left),
+    .credit_data_left(credit_data_left),
     .credit_cleared(credit_cleared),
     .free(free),
     .read_enable(read_enable),

@@ -6,12 +6,11 @@ module vcarb_deadline
   input  logic             clk_core,
   input  logic             rst_n,
   input  logic             ctl_phase,
-  input  logic [15:0]      time_now,
 
   input  logic [3:0]       iso_late,
   input  logic [3:0]       dh_valid,
   input  logic [3:0][1:0]  dh_vc,
-  input  logic [3:0][15:0] dh_time,
+  input  logic [3:0][15:0] dh_age,
 
   input  logic [3:0]       late_flag_clear,
   input  logic [3:0]       late_count_clear,
@@ -26,11 +25,10 @@ module vcarb_deadline
 
   logic [3:0]       iso_late_q;
   logic [3:0]       iso_dispatch_q;
-  logic [3:0][15:0] dh_time_q;
+  logic [3:0][15:0] dh_age_q;
   logic [3:0]       flag_clear;
   logic [3:0]       count_clear;
   logic [3:0]       maxlat_clear;
-  logic [3:0][15:0] latency;
   logic [3:0]       late_flag_q;
   logic [3:0][15:0] late_count_q;
   logic [3:0][15:0] maxlat_q;
@@ -52,7 +50,7 @@ module vcarb_deadline
   always_ff @(posedge clk_core) begin
     for (int n = 0; n < NUM_PORT; n++) begin
       if (dh_valid[n]) begin
-        dh_time_q[n] <= dh_time[n];
+        dh_age_q[n] <= dh_age[n];
       end
     end
   end
@@ -79,21 +77,16 @@ module vcarb_deadline
     end
   end
 
-  // Keep the largest VC3 latency, measured to the cycle of dh_valid at the
-  // pin, which is one before the registered header is seen here
-  for (genvar n = 0; n < NUM_PORT; n++) begin : g_latency
-    assign latency[n] = time_now - dh_time_q[n] - 16'd1;
-  end
-
+  // Keep the largest VC3 age at header return
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       maxlat_q <= '0;
     end else begin
       for (int n = 0; n < NUM_PORT; n++) begin
         if (maxlat_clear[n]) begin
-          maxlat_q[n] <= iso_dispatch_q[n] ? latency[n] : 16'h0;
-        end else if (iso_dispatch_q[n] && latency[n] > maxlat_q[n]) begin
-          maxlat_q[n] <= latency[n];
+          maxlat_q[n] <= iso_dispatch_q[n] ? dh_age_q[n] : 16'h0;
+        end else if (iso_dispatch_q[n] && dh_age_q[n] > maxlat_q[n]) begin
+          maxlat_q[n] <= dh_age_q[n];
         end
       end
     end

@@ -17,11 +17,10 @@ module vcarb_egress
   input  logic [3:0][6:0]    dh_addr,
   input  logic [3:0][3:0]    dh_beats,
 
-  input  logic               grant_valid,
-  input  logic [11:0]        grant_lane,
-  input  logic [4:0]         grant_dcred,
-  output logic [11:0][8:0]   credit_hdr_sum,
-  output logic [11:0][12:0]  credit_data_sum,
+  input  logic [11:0]        spend_lane,
+  input  logic [11:0][4:0]   spend_dcred,
+  output logic [11:0][1:0]   credit_hdr_left,
+  output logic [11:0][5:0]   credit_data_left,
   output logic               credit_cleared,
   output logic               free,
 
@@ -153,16 +152,17 @@ module vcarb_egress
   assign credit_cleared = !rst_n || flush_q;
 
   for (genvar c = 0; c < 12; c++) begin : g_credit
-    logic        return_hit;
-    logic        spend_hit;
+    logic [7:0]  return_hdr;
+    logic [11:0] return_data;
     logic [8:0]  hdr_sum;
     logic [12:0] data_sum;
+    logic        hdr_plenty;
+    logic        data_plenty;
 
-    assign return_hit = return_lane_q[c];
-    assign spend_hit = grant_valid && grant_lane[c];
-    assign hdr_sum = {1'b0, hdr_credit_q[c]} - {8'h0, spend_hit} + (return_hit ? {1'b0, return_hdr_q} : 9'h0);
-    assign data_sum = {1'b0, data_credit_q[c]} - (spend_hit ? {8'h0, grant_dcred} : 13'h0)
-                    + (return_hit ? {1'b0, return_data_q} : 13'h0);
+    assign return_hdr = return_lane_q[c] ? return_hdr_q : 8'h0;
+    assign return_data = return_lane_q[c] ? return_data_q : 12'h0;
+    assign hdr_sum = {1'b0, hdr_credit_q[c]} - {8'h0, spend_lane[c]} + {1'b0, return_hdr};
+    assign data_sum = {1'b0, data_credit_q[c]} - {8'h0, spend_dcred[c]} + {1'b0, return_data};
 
     always_ff @(posedge clk_core) begin
       if (credit_cleared) begin
@@ -174,8 +174,16 @@ module vcarb_egress
       end
     end
 
-    assign credit_hdr_sum[c] = hdr_sum;
-    assign credit_data_sum[c] = data_sum;
+    // Tell the scheduler the credit left after this cycle, from the low bits
+    // of the sums alone. A check never asks for more than 2 headers or 32 data
+    // credits, so a count of 4 headers or 64 data credits before the spend
+    // reads as 3 or 63. This keeps the wide carries out of the credit check.
+    assign hdr_plenty = |hdr_credit_q[c][7:2] || |return_hdr[7:2]
+                      || {1'b0, hdr_credit_q[c][1:0]} + {1'b0, return_hdr[1:0]} > 3'd3;
+    assign data_plenty = |data_credit_q[c][11:6] || |return_data[11:6]
+                       || {1'b0, data_credit_q[c][5:0]} + {1'b0, return_data[5:0]} > 7'd63;
+    assign credit_hdr_left[c] = hdr_plenty ? 2'd3 : hdr_sum[1:0];
+    assign credit_data_left[c] = data_plenty ? 6'd63 : data_sum[5:0];
   end
 
   // Merge the headers returned by the partitions, at most one a cycle

@@ -15,8 +15,8 @@ module vcarb_sched
   input  logic                 slot_valid,
   input  logic [1:0]           slot_port,
   input  logic [2:0][7:0]      weight,
-  input  logic [11:0][8:0]     credit_hdr_sum,
-  input  logic [11:0][12:0]    credit_data_sum,
+  input  logic [11:0][1:0]     credit_hdr_left,
+  input  logic [11:0][5:0]     credit_data_left,
   input  logic                 credit_cleared,
   input  logic                 free,
 
@@ -25,9 +25,8 @@ module vcarb_sched
   output logic [3:0][1:0]      gnt_type,
   output logic [3:0][3:0]      gnt_slot,
 
-  output logic                 grant_valid,
-  output logic [11:0]          grant_lane,
-  output logic [4:0]           grant_dcred
+  output logic [11:0]          spend_lane,
+  output logic [11:0][4:0]     spend_dcred
 );
 
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
@@ -73,7 +72,8 @@ module vcarb_sched
   logic [3:0][1:0]       gnt_vc_q;
   logic [3:0][1:0]       gnt_type_q;
   logic [3:0][3:0]       gnt_slot_q;
-  logic [3:0][4:0]       gnt_dcred_q;
+  logic [11:0]           spend_lane_q;
+  logic [11:0][4:0]      spend_dcred_q;
 
   // Arbitration state
   logic [COUNT_W-1:0]         outstanding_q;
@@ -86,7 +86,6 @@ module vcarb_sched
 
   logic [11:0]           last_lane;
   logic                  last_valid;
-  logic [4:0]            last_dcred;
   logic [3:0][11:0]      request;
   logic [3:0][11:0]      credit_ok;
   logic                  room;
@@ -118,15 +117,7 @@ module vcarb_sched
   logic                  at_limit;
 
   // Grant of the last cycle, by lane
-  always_comb begin
-    last_lane = '0;
-    last_dcred = '0;
-    for (int p = 0; p < NUM_PORT; p++) begin
-      last_lane = last_lane | last_q[p];
-      last_dcred = last_dcred | (gnt_valid_q[p] ? gnt_dcred_q[p] : 5'd0);
-    end
-  end
-
+  assign last_lane = spend_lane_q;
   assign last_valid = |last_lane;
 
   // Carry each mask one cycle ahead, as the candidates are registered
@@ -151,8 +142,7 @@ module vcarb_sched
   end
 
   // Register the candidates, whether each is open, and whether it has
-  // credit before the grant now in flight is spent. The sums before the
-  // counters saturate decide alike and are faster.
+  // credit before the grant now in flight is spent
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       cand_valid_q <= '0;
@@ -165,12 +155,12 @@ module vcarb_sched
         for (int c = 0; c < 12; c++) begin
           open_q[p][c] <= cand_valid[p][c]
                         && !(mask_next[p][c] && cand_slot[p][4*c +: 4] == mask_slot_next[p][c]);
-          credit_ok_q[p][c] <= !credit_cleared && credit_hdr_sum[c] != 9'd0
-                             && credit_data_sum[c] >= {8'd0, cand_dcred[p][5*c +: 5]};
+          credit_ok_q[p][c] <= !credit_cleared && credit_hdr_left[c] != 2'd0
+                             && credit_data_left[c] >= {1'b0, cand_dcred[p][5*c +: 5]};
         end
       end
       for (int c = 0; c < 12; c++) begin
-        credit_spare_q[c] <= !credit_cleared && credit_hdr_sum[c] >= 9'd2 && credit_data_sum[c] >= 13'd32;
+        credit_spare_q[c] <= !credit_cleared && credit_hdr_left[c] >= 2'd2 && credit_data_left[c] >= 6'd32;
       end
     end
   end
@@ -258,22 +248,41 @@ module vcarb_sched
     end
   end
 
+  // Register the credits that the grant spends, by lane. The egress counters
+  // and the credit check then start from these registers, without a merge of
+  // the ports first.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      spend_lane_q <= '0;
+      spend_dcred_q <= '0;
+    end else begin
+      for (int c = 0; c < 12; c++) begin
+        logic       lane;
+        logic [4:0] dcred;
+        lane = 1'b0;
+        dcred = '0;
+        for (int p = 0; p < NUM_PORT; p++) begin
+          lane = lane | grant[p][c];
+          dcred = dcred | (grant[p][c] ? cand_dcred_q[p][c] : 5'd0);
+        end
+        spend_lane_q[c] <= lane;
+        spend_dcred_q[c] <= dcred;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < NUM_PORT; p++) begin
       if (|grant[p]) begin
         logic [3:0] slot;
-        logic [4:0] dcred;
         slot = '0;
-        dcred = '0;
         for (int c = 0; c < 12; c++) begin
           slot = slot | (grant[p][c] ? cand_slot_q[p][c] : 4'd0);
-          dcred = dcred | (grant[p][c] ? cand_dcred_q[p][c] : 5'd0);
         end
         gnt_vc_q[p] <= {|grant[p][11:6], |grant[p][5:3] || |grant[p][11:9]};
         gnt_type_q[p] <= {grant[p][2] || grant[p][5] || grant[p][8] || grant[p][11],
                           grant[p][1] || grant[p][4] || grant[p][7] || grant[p][10]};
         gnt_slot_q[p] <= slot;
-        gnt_dcred_q[p] <= dcred;
       end
     end
   end
@@ -372,8 +381,7 @@ module vcarb_sched
   assign gnt_vc = gnt_vc_q;
   assign gnt_type = gnt_type_q;
   assign gnt_slot = gnt_slot_q;
-  assign grant_valid = last_valid;
-  assign grant_lane = last_lane;
-  assign grant_dcred = last_dcred;
+  assign spend_lane = spend_lane_q;
+  assign spend_dcred = spend_dcred_q;
 
 endmodule
