@@ -1,0 +1,5 @@
+run,commit,level,stage,clock,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2,utilization_pct,record
+r01,54f81b4,vcarb_port,synth,clk_core,,,,,,19252,3070.3,,r01_first_synthesis.rst
+r01,54f81b4,vcarb,synth,clk_core,,,,,,16240,2725.2,,r01_first_synthesis.rst
+r01,54f81b4,vcarb_port,place,clk_core,28.5,0.0,,,,,3744.6,66.0,r01_first_synthesis.rst
+r01,54f81b4,vcarb,place,clk_core,-31.9,-183.1,,,,,4793.9,68.5,r01_first_synthesis.rst
