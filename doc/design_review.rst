@@ -3,13 +3,13 @@ Liskeard-VCARB design review
 ============================
 
 Before design work, concrete cases were worked through the plan by hand, and
-every fault that a failing case showed was fixed in the plan. Rows R1
-to R10 are the findings on the first plan. Rows S1 to S5 are the cases of the
-second review, on the changed resets, restart, divider phase, isochronous
-credit and deadline rules. Each row names the testbench run, model, script or
-sign-off run that covers it. None of them has run yet, so every row is marked
-"not yet run" until its result is in the run records. Severity is serious
-unless marked minor.
+every fault that a failing case showed was fixed in the plan. Rows R1 to R10
+are the findings on the first plan. Rows S1 to S5 are the cases of a second
+reading of the plan, on resets, restart after a reset, divider phase,
+isochronous credit and deadlines. Each row names the testbench run, model,
+script or sign-off run that covers it, and says whether it has passed and at
+which commit. A row marked "not yet run" has no result in the run records.
+Severity is serious unless marked minor.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ unless marked minor.
      - An entry is present from its header write and ready only when its last
        beat is in the rank. The credit loop is derived again.
      - ``+test=workload``, ``+test=resets`` (the same write after each
-       reset), rank-read assertion in every run. Not yet run.
+       reset), rank-read assertion in every run. Passes at 6516520.
    * - R2
      - A posted write waits for egress credit while 16 or more IDO reads pass
        it. A wrapping stamp then makes a later plain read look older, and it
@@ -36,7 +36,8 @@ unless marked minor.
      - serious
      - Age kept exact as relative ages renumbered as entries leave, or an age
        matrix. No free-running stamp.
-     - Murphi window model, ``+test=stamp``. Not yet run.
+     - Murphi window model (not yet run), ``+test=stamp`` (passes at
+       6516520).
    * - R3
      - A stuck read or completion fragments a contiguous ring so a 256-byte
        write cannot be placed. Four 228-byte writes and one 4-byte write fit
@@ -44,7 +45,8 @@ unless marked minor.
      - serious
      - Pools per VC and type in whole blocks or slots. Header credits at most
        the blocks, data credits at most 2B - H for beat pools.
-     - ``+test=credits``, Murphi message model (deadlock). Not yet run.
+     - ``+test=credits`` (passes at 6516520), Murphi message model
+       (deadlock, not yet run).
    * - R4
      - A port reset alone restores link credit while the core still holds the
        port's writes. A core reset alone clears the pools and never returns
@@ -53,7 +55,7 @@ unless marked minor.
      - The core reset also holds every receive path and its credits. A port
        reset flushes the port in the core domain before credits are
        advertised.
-     - ``+test=resets``. Not yet run.
+     - ``+test=resets``. Passes at 6516520.
    * - R5
      - A TC's writes wait in VC2, the map returns the TC to VC0 and a later
        flag write overtakes them. The asynchronous ``rst_ctl_n`` also changes
@@ -63,7 +65,7 @@ unless marked minor.
        ``rst_ctl_n`` resets the AXI4-Lite port only. Configuration changes at
        a slot boundary.
      - ``+test=regs`` (remap), ``+test=resets`` (``rst_ctl_n`` alone), with
-       the ordering scoreboard. Not yet run.
+       the ordering scoreboard. Passes at 6516520.
    * - R6
      - Data credit returns one beat at a time while three ports send 32-byte
        writes. Each beat goes to a small packet and a 256-byte write is never
@@ -71,7 +73,8 @@ unless marked minor.
      - serious
      - A candidate short of data credit keeps the turn of its VC and type
        until the credit covers the packet.
-     - ``+test=credits`` with a bound on the large write's wait. Not yet run.
+     - ``+test=credits`` with a bound on the large write's wait. Passes at
+       6516520.
    * - R7
      - Source latency on ``clk_port_in`` in the view's constraints is counted
        again at the top, so ``pw_`` endpoints show about -30 ps where the slack
@@ -104,25 +107,30 @@ unless marked minor.
      - minor
      - Sticky late bit per entry, bound at most 0xFFFE, each entry counted
        once.
-     - ``+test=iso`` (a VC3 entry held past one wrap). Not yet run.
+     - ``+test=iso`` (a VC3 entry held past one wrap). Passes at 6516520.
    * - S1
-     - Asynchronous assertion needs flops with an asynchronous clear, which
-       the kit's scan flops lack, and it cuts a transfer between clocks at an
-       untimed instant.
+     - ``rst_port0_n`` falls just before the core edge that lands a payload
+       beat. With an asynchronous clear the ``pw_`` address bits clear while
+       valid is still seen, so a granted packet's unread beat is
+       overwritten. ``rst_ctl_n`` can cut a register write in the same way.
+       STA does not time the event and RTL simulation changes all bits
+       together.
      - serious
      - Every reset synchronized in its own domain and used synchronously,
        bypassed in test. Minimum lengths per reset.
      - ``+test=resets`` (alone, together, minimum length, random start
-       state), four-state reset script. Not yet run.
+       state) passes at 6516520; four-state reset script not yet run.
    * - S2
-     - After a reset the link or the fabric still holds its old credit counts
-       and part of a TLP. It adds the new initial credits to them and
-       overruns the pools.
+     - ``rst_core_n`` alone is pulsed while a link has sent a header and
+       three of eight data beats. The link, not reset, sends the other five,
+       which the block takes as the next TLP's data, and it adds fresh
+       initial credits to the 32 it still holds. The fabric likewise keeps a
+       cut packet and old credits.
      - serious
      - Restart handshakes ``rxN_flush`` and ``eg_flush``: the far side drops
        partial TLPs and zeroes its counts before credits are advertised.
      - ``+test=resets`` with link and fabric models that check the
-       handshakes. Not yet run.
+       handshakes. Passes at 6516520.
    * - S3
      - The plan aligns the dividers to div_sync but fixes no edge. With an
        odd pipeline depth clk_ctl rises one core cycle off the fabric's
@@ -130,7 +138,8 @@ unless marked minor.
      - serious
      - Every divided clock rises at core edge E0+4, the fabric's parity, over
        equal pipeline depth.
-     - Divider-phase script, ``+test=phase``. Not yet run.
+     - Divider-phase script (not yet run), ``+test=phase`` with the AXI
+       driver on its own model of the fabric's divider (passes at 6516520).
    * - S4
      - A named port's VC3 candidate lacks credit in its slot, and other
        ports' VC3 candidates of the same type take the returned credit in
@@ -138,12 +147,13 @@ unless marked minor.
      - serious
      - The type's VC3 credit is reserved for that candidate until it is
        granted.
-     - ``+test=iso``. Not yet run.
+     - ``+test=iso``. Passes at 6516520.
    * - S5
      - Only each port's oldest VC3 entry was checked. A VC3 read stuck for
-       credit stays oldest while younger VC3 writes pass it and leave past
-       their bound uncounted.
+       credit stays oldest while a younger VC3 write passes it and leaves
+       past its bound, so the counter shows one late request instead of
+       two.
      - minor
      - Every present VC3 entry keeps its arrival time and a sticky late bit,
        with one ``iso_late`` pulse per cycle per port.
-     - ``+test=iso``. Not yet run.
+     - ``+test=iso``. Passes at 6516520.
