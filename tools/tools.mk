@@ -75,3 +75,9 @@ tool-versions:
 	@for tool in $(SYNTH) $(EQCHECK) $(SIM) $(PNR); do $$tool --version 2>&1 | head -1; done
 
 .PHONY: tool-versions
+
+# Simulator options of the project's checks
+# Checks build with their own thread count; netlists run without specify blocks.
+CHECK_THREADS ?= 4
+CHECK_SIM_OPTIONS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+GATE_SIM_OPTIONS = -nospecify -D GATE_LEVEL
