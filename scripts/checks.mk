@@ -1,0 +1,227 @@
+# Project checks
+
+# Settings
+# The checks judge what the flow has built and build nothing themselves, so a check whose inputs are missing
+# fails. Simulations and router sessions take at most CHECK_THREADS threads.
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+LAYOUT_STAGES ?= place cts route
+CHECK_LAYOUT ?= yes
+PORT_SYNTH_NETLIST = build/vcarb_port/synth/vcarb_port.v
+TOP_SYNTH_NETLIST = build/vcarb/synth/vcarb.v
+PORT_CHAINS = build/vcarb_port/scan/chains.txt
+TOP_CHAINS = build/vcarb/scan/chains.txt
+LAYOUT_NETLISTS = $(CHECKS_DIR)/layout
+CHAIN_LENGTHS = python3 scripts/scan_lengths.py --port $(PORT_CHAINS) --top $(TOP_CHAINS)
+
+# Inputs that the self-test replaces with bad ones
+DIVIDER_SWAP ?=
+RESET_X_SWAP ?=
+WORKLOAD_SWAP ?=
+SLVT_NETLISTS ?= vcarb_port=$(LAYOUT_NETLISTS)/vcarb_port.v vcarb=$(LAYOUT_NETLISTS)/vcarb.v
+SCAN_PORT_NETLIST ?= $(LAYOUT_NETLISTS)/vcarb_port.v
+SCAN_TOP_NETLIST ?= $(LAYOUT_NETLISTS)/vcarb.v
+UTILIZATION_PORT_FLOORPLAN ?= build/vcarb_port/floorplan/floorplan.def
+UTILIZATION_PORT_PLACED ?= build/vcarb_port/place/place.def
+UTILIZATION_TOP_PLACED ?= build/vcarb/place/place.def
+
+# Run a simulation and judge it by the testbench's PASS and FAIL lines
+# $(call check_sim,FILE_LIST,TOP,OPTIONS,LOG,WORD,NAME)
+check_sim = echo "$(6): simulating $(2), log in $(4)"; \
+  if $(call simulate,$(1),$(2),$(CHECK_SIM_OPTIONS) $(3),$(4)) && grep -q '^$(5) PASS' $(4) \
+    && ! grep -q '$(5) FAIL' $(4); then echo "PASS $(6)"; else echo "FAIL $(6): see $(4)"; exit 1; fi
+
+# Latest layout stage of a level, or nothing
+# The shell looks, because make's own cache of folders misses databases written earlier in the same run.
+latest_stage = $(lastword $(foreach stage,$(LAYOUT_STAGES),$(shell test -f build/$(1)/$(stage)/$(stage).odb && echo $(stage))))
+
+# Netlists of the latest layout stages
+# $(call layout_netlist,LEVEL)
+define layout_netlist
+stage="$(call latest_stage,$(1))"; \
+if [ -z "$$stage" ]; then echo "FAIL check-layout-netlists: $(1) has no database of the stages $(LAYOUT_STAGES)"; exit 1; fi; \
+rm -f $(LAYOUT_NETLISTS)/$(1).v; \
+echo "check-layout-netlists: $(1) from build/$(1)/$$stage/$$stage.odb"; \
+if ! LAYOUT_DB=build/$(1)/$$stage/$$stage.odb NETLIST_OUT=$(LAYOUT_NETLISTS)/$(1).v \
+  $(call place_and_route,scripts/write_netlist.tcl,$(LAYOUT_NETLISTS)/$(1).log) > /dev/null \
+  || [ ! -s $(LAYOUT_NETLISTS)/$(1).v ]; then \
+  echo "FAIL check-layout-netlists: no netlist from build/$(1)/$$stage/$$stage.odb, see $(LAYOUT_NETLISTS)/$(1).log"; \
+  exit 1; \
+fi; \
+echo "$$stage" > $(LAYOUT_NETLISTS)/$(1).stage;
+endef
+
+check-layout-netlists: THREADS = $(CHECK_THREADS)
+check-layout-netlists:
+	@mkdir -p $(LAYOUT_NETLISTS)
+	@$(call layout_netlist,vcarb_port) $(call layout_netlist,vcarb)
+
+# Divider phase
+# The RTL always runs. Once both levels have a layout, the same testbench also runs on their netlists, with
+# the ones and X shifted through the whole length of every chain.
+check-divider-phase:
+	@mkdir -p $(CHECKS_DIR)/divider
+	@python3 scripts/sim_files.py rtl --output $(CHECKS_DIR)/divider/rtl.f $(foreach swap,$(DIVIDER_SWAP),--swap $(swap)) \
+	  --add tests/divider/vcarb_divider_tb.sv
+	@$(call check_sim,$(CHECKS_DIR)/divider/rtl.f,vcarb_divider_tb,,$(CHECKS_DIR)/divider/rtl.log,DIVIDER,check-divider-phase on the RTL)
+	@if [ -n "$(call latest_stage,vcarb_port)" ] && [ -n "$(call latest_stage,vcarb)" ]; then \
+	  $(MAKE) --no-print-directory check-layout-netlists || exit 1; \
+	  longest=$$($(CHAIN_LENGTHS) --longest) || { echo "FAIL check-divider-phase: no chain lengths"; exit 1; }; \
+	  python3 scripts/sim_files.py netlist --output $(CHECKS_DIR)/divider/netlist.f \
+	    --netlist $(LAYOUT_NETLISTS)/vcarb.v --netlist $(LAYOUT_NETLISTS)/vcarb_port.v \
+	    --add tests/divider/vcarb_divider_tb.sv || exit 1; \
+	  $(call check_sim,$(CHECKS_DIR)/divider/netlist.f,vcarb_divider_tb,$(GATE_SIM_OPTIONS) +shift_cycles=$$((longest + 16)),$(CHECKS_DIR)/divider/netlist.log,DIVIDER,check-divider-phase on the layout netlists); \
+	else \
+	  echo "check-divider-phase: note: not run on a netlist, because a level has no layout database yet"; \
+	fi
+
+# Control outputs after reset
+# The RTL always runs; the synthesized netlists run when both exist.
+check-reset-x:
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	@python3 scripts/sim_files.py rtl --output $(CHECKS_DIR)/reset_x/rtl.f $(foreach swap,$(RESET_X_SWAP),--swap $(swap)) \
+	  --add tests/reset_x/vcarb_reset_x_tb.sv
+	@$(call check_sim,$(CHECKS_DIR)/reset_x/rtl.f,vcarb_reset_x_tb,,$(CHECKS_DIR)/reset_x/rtl.log,RESET_X,check-reset-x on the RTL)
+	@if [ -f $(TOP_SYNTH_NETLIST) ] && [ -f $(PORT_SYNTH_NETLIST) ]; then \
+	  newer=$$(find rtl -name '*.sv' \( -newer $(TOP_SYNTH_NETLIST) -o -newer $(PORT_SYNTH_NETLIST) \) | wc -l); \
+	  if [ "$$newer" -gt 0 ]; then echo "check-reset-x: note: $$newer RTL files are newer than the synthesized netlists"; fi; \
+	  python3 scripts/sim_files.py netlist --output $(CHECKS_DIR)/reset_x/netlist.f \
+	    --netlist $(TOP_SYNTH_NETLIST) --netlist $(PORT_SYNTH_NETLIST) --add tests/reset_x/vcarb_reset_x_tb.sv || exit 1; \
+	  $(call check_sim,$(CHECKS_DIR)/reset_x/netlist.f,vcarb_reset_x_tb,$(GATE_SIM_OPTIONS),$(CHECKS_DIR)/reset_x/netlist.log,RESET_X,check-reset-x on the synthesized netlists); \
+	elif [ -f $(TOP_SYNTH_NETLIST) ] || [ -f $(PORT_SYNTH_NETLIST) ]; then \
+	  echo "FAIL check-reset-x: only one of $(TOP_SYNTH_NETLIST) and $(PORT_SYNTH_NETLIST) exists"; exit 1; \
+	else \
+	  echo "check-reset-x: note: no synthesized netlist yet, so only the RTL was simulated"; \
+	fi
+
+# SLVT share of the final netlists
+check-slvt: $(if $(filter yes,$(CHECK_LAYOUT)),check-layout-netlists)
+	@python3 scripts/check_slvt.py $(foreach netlist,$(SLVT_NETLISTS),--netlist $(netlist))
+
+# Throughput at the smallest window
+check-workload-depth10:
+	@mkdir -p $(CHECKS_DIR)/depth10
+	@python3 scripts/patch_copy.py --file rtl/vcarb_pkg.sv --regex 'WINDOW_DEPTH = \d+;' --replace 'WINDOW_DEPTH = 10;' \
+	  --out $(CHECKS_DIR)/depth10/rtl
+	@python3 scripts/sim_files.py rtl --bench --output $(CHECKS_DIR)/depth10/files.f \
+	  --swap rtl/vcarb_pkg.sv=$(CHECKS_DIR)/depth10/rtl/vcarb_pkg.sv $(foreach swap,$(WORKLOAD_SWAP),--swap $(swap))
+	@echo "check-workload-depth10: simulating +test=workload at WINDOW_DEPTH 10, log in $(CHECKS_DIR)/depth10/workload.log"
+	@top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/vcarb.json); \
+	if ! $(call simulate,$(CHECKS_DIR)/depth10/files.f,$$top,$(CHECK_SIM_OPTIONS) +test=workload,$(CHECKS_DIR)/depth10/workload.log) > /dev/null; then \
+	  echo "FAIL check-workload-depth10: the simulation stopped, see $(CHECKS_DIR)/depth10/workload.log"; exit 1; \
+	fi
+	@python3 scripts/check_workload.py $(CHECKS_DIR)/depth10/workload.log --label check-workload-depth10
+
+# Scan shift through every chain of the layout netlists
+check-scan-shift: $(if $(filter yes,$(CHECK_LAYOUT)),check-layout-netlists)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@python3 scripts/sim_files.py netlist --output $(CHECKS_DIR)/scan/files.f \
+	  --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_PORT_NETLIST) --add tests/scan_shift/vcarb_scan_tb.sv
+	@lengths=$$($(CHAIN_LENGTHS)) || { echo "FAIL check-scan-shift: no chain lengths"; exit 1; }; \
+	echo "check-scan-shift: chain lengths $$lengths"; \
+	$(call check_sim,$(CHECKS_DIR)/scan/files.f,vcarb_scan_tb,$(GATE_SIM_OPTIONS) $$lengths,$(CHECKS_DIR)/scan/scan.log,SCAN,check-scan-shift)
+
+# Utilization and the notch
+# scripts/check_floorplan.py holds the partition to 56% +- 2 at floorplan among its other checks; this check
+# reuses its readers, holds the partition to 56% +- 1, reports the placed figures and fails on a cell in the notch.
+check-utilization:
+	@python3 scripts/check_utilization.py --port-floorplan $(UTILIZATION_PORT_FLOORPLAN) \
+	  --port-placed $(UTILIZATION_PORT_PLACED) --top-placed $(UTILIZATION_TOP_PLACED) \
+	  --port-lef $(PORT_VIEWS)/vcarb_port.lef
+
+# All checks
+# Each check runs even when one before it fails, and the summary names every failed check.
+CHECKS = check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
+	echo "PASS checks: $(CHECKS)"
+
+# Self-test of the checks on bad inputs
+# Each case runs a check on a bad input from tests/cases and passes only when that check fails with its own
+# FAIL line.
+SELFTEST_DIR = $(CHECKS_DIR)/selftest
+
+# $(call expect_failure,CASE,TARGET,SETTINGS,PATTERN)
+define expect_failure
+echo "checks-selftest: $(1): $(2) on a bad input, log in $(SELFTEST_DIR)/$(1).log"; \
+if $(MAKE) --no-print-directory $(2) CHECKS_DIR=$(SELFTEST_DIR)/$(1) $(3) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+  echo "FAIL checks-selftest: $(2) passed the bad input $(1)"; exit 1; \
+elif grep -q -- '$(4)' $(SELFTEST_DIR)/$(1).log; then \
+  echo "PASS checks-selftest: $(2) failed on $(1): $$(grep -m1 -- '$(4)' $(SELFTEST_DIR)/$(1).log)"; \
+else \
+  echo "FAIL checks-selftest: $(2) stopped on $(1) without the line '$(4)', see $(SELFTEST_DIR)/$(1).log"; exit 1; \
+fi
+endef
+
+# $(call rtl_case,CASE) copies the file of tests/cases/CASE.json with its change
+rtl_case = mkdir -p $(SELFTEST_DIR)/$(1) && \
+  python3 scripts/patch_copy.py --case tests/cases/$(1).json --out $(SELFTEST_DIR)/$(1)/rtl --swap-file $(SELFTEST_DIR)/$(1)/swap.txt
+
+selftest-divider_ports_early selftest-divider_ctl_late:
+	@$(call rtl_case,$(@:selftest-%=%))
+	@$(call expect_failure,$(@:selftest-%=%),check-divider-phase,DIVIDER_SWAP=$$(cat $(SELFTEST_DIR)/$(@:selftest-%=%)/swap.txt),DIVIDER FAIL: after div_sync)
+
+selftest-reset_x_bvalid:
+	@$(call rtl_case,reset_x_bvalid)
+	@$(call expect_failure,reset_x_bvalid,check-reset-x,RESET_X_SWAP=$$(cat $(SELFTEST_DIR)/reset_x_bvalid/swap.txt),RESET_X FAIL: axi_bvalid)
+
+selftest-workload_posted_credit:
+	@$(call rtl_case,workload_posted_credit)
+	@$(call expect_failure,workload_posted_credit,check-workload-depth10,WORKLOAD_SWAP=$$(cat $(SELFTEST_DIR)/workload_posted_credit/swap.txt),FAIL check-workload-depth10: link_holdoff_cycles)
+
+selftest-workload_logs:
+	@for log in slow holdoff crashed; do \
+	  echo "checks-selftest: workload_$$log: the throughput judge on tests/cases/workload_$$log.txt"; \
+	  if python3 scripts/check_workload.py tests/cases/workload_$$log.txt --label workload_$$log; then \
+	    echo "FAIL checks-selftest: the throughput judge passed tests/cases/workload_$$log.txt"; exit 1; \
+	  fi; \
+	  echo "PASS checks-selftest: the throughput judge failed on workload_$$log"; \
+	done
+
+selftest-slvt_over:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,slvt_over,check-slvt,CHECK_LAYOUT=no SLVT_NETLISTS=case=tests/cases/slvt_over.v,FAIL check-slvt: case: SLVT share)
+
+selftest-slvt_missing:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,slvt_missing,check-slvt,LAYOUT_STAGES=absent,FAIL check-layout-netlists: vcarb_port has no database)
+
+selftest-scan_si_tied:
+	@$(MAKE) --no-print-directory check-layout-netlists
+	@mkdir -p $(SELFTEST_DIR)/scan_si_tied
+	@python3 scripts/patch_copy.py --case tests/cases/scan_si_tied.json --file $(LAYOUT_NETLISTS)/vcarb_port.v \
+	  --out $(SELFTEST_DIR)/scan_si_tied/netlist
+	@$(call expect_failure,scan_si_tied,check-scan-shift,CHECK_LAYOUT=no SCAN_TOP_NETLIST=$(LAYOUT_NETLISTS)/vcarb.v SCAN_PORT_NETLIST=$(SELFTEST_DIR)/scan_si_tied/netlist/vcarb_port.v,SCAN FAIL: chain 1:)
+
+selftest-utilization_port_srams:
+	@mkdir -p $(SELFTEST_DIR)/utilization_port_srams
+	@python3 scripts/patch_copy.py --case tests/cases/utilization_port_srams.json --file $(UTILIZATION_PORT_FLOORPLAN) \
+	  --out $(SELFTEST_DIR)/utilization_port_srams/layout
+	@$(call expect_failure,utilization_port_srams,check-utilization,UTILIZATION_PORT_FLOORPLAN=$(SELFTEST_DIR)/utilization_port_srams/layout/floorplan.def,FAIL check-utilization: partition utilization)
+
+selftest-utilization_notch_cell:
+	@mkdir -p $(SELFTEST_DIR)/utilization_notch_cell
+	@python3 scripts/patch_copy.py --case tests/cases/utilization_notch_cell.json --file $(UTILIZATION_TOP_PLACED) \
+	  --out $(SELFTEST_DIR)/utilization_notch_cell/layout
+	@$(call expect_failure,utilization_notch_cell,check-utilization,UTILIZATION_TOP_PLACED=$(SELFTEST_DIR)/utilization_notch_cell/layout/place.def,FAIL check-utilization: 1 instances in the notch)
+
+SELFTESTS = selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
+  selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
+  selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell
+
+checks-selftest:
+	@failed=""; \
+	for selftest in $(SELFTESTS); do \
+	  $(MAKE) --no-print-directory $$selftest || failed="$$failed $$selftest"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks-selftest:$$failed"; exit 1; fi; \
+	echo "PASS checks-selftest: every check failed on its bad input"
+
+.PHONY: check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift \
+  check-utilization checks checks-selftest $(SELFTESTS)
