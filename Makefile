@@ -218,3 +218,5 @@ clean:
 .DEFAULT_GOAL := all
 .PHONY: synth-port synth-top equiv-port equiv-top views-port model bench check-floorplan-port \
   check-floorplan-top early-port early-top signoff-port signoff-top signoff ci all clean
+
+include scripts/checks.mk
