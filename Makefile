@@ -207,6 +207,7 @@ signoff: signoff-port signoff-top
 # The flow runs as far as it goes today, level by level, then the command's quick checks on each level.
 ci: synth-port equiv-port place-port check-floorplan-port early-port views-port \
   synth-top equiv-top place-top check-floorplan-top early-top
+	$(MAKE) checks
 	signoff run signoff/vcarb_port.toml --only lock,design,bench
 	signoff run signoff/vcarb.toml --only lock,design,bench
 
