@@ -81,3 +81,20 @@ tool-versions:
 CHECK_THREADS ?= 4
 CHECK_SIM_OPTIONS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 GATE_SIM_OPTIONS = -nospecify -D GATE_LEVEL
+
+# Prove a layout's netlist equal to the RTL
+# The netlist is written from the stage's database. Its chains are stitched, so scan_en is held low and the
+# scan outputs, which the RTL ties low, are taken off both designs.
+# $(call prove_layout,TOP,FILE_LIST,DATABASE,STAGES,WORK_DIR,CLOCKS,BLACK_BOXES)
+define prove_layout
+	rm -rf $(5)
+	mkdir -p $(5)/in
+	LAYOUT_DB=$(3) NETLIST_OUT=$(5)/layout.v $(call place_and_route,scripts/write_netlist.tcl,$(5)/write_netlist.log) > /dev/null
+	python3 tools/drop_ports.py $(5)/layout.v scan_out > $(5)/in/net.v
+	cp -r $(4) $(5)/in/stages
+	$(SYNTH) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
+	  --remove-port scan_out --findings $(5)/in/ref.findings -o $(5)/in/ref.v -f $(2) 2>&1 | tee $(5)/reference.log
+	tclsh tools/eqcheck_job.tcl top=$(1) 'clocks=$(6)' 'libs=$(SYNTH_LIBS)' findings=$(5)/in/ref.findings \
+	  golden_x=$(EQCHECK_GOLDEN_X) wall=$(EQCHECK_WALL_S) threads=$(SYNTH_THREADS) scan=1 > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml 2>&1 | tee verdict.txt
+endef
