@@ -105,6 +105,18 @@ build/vcarb/equivalence/verdict.txt: build/vcarb/stamps/equivalence.stamp
 
 equiv-top: build/vcarb/equivalence/verdict.txt
 
+# Equivalence of each placed netlist with its RTL
+# The last netlist of the flow holds the scan chains; it is proved in functional mode.
+build/vcarb_port/layout_equivalence/verdict.txt: build/vcarb_port/place/place.odb build/vcarb_port/equivalence/verdict.txt
+	$(call prove_layout,vcarb_port,build/vcarb_port/synth/files.f,build/vcarb_port/place/place.odb,build/vcarb_port/synth/stages,build/vcarb_port/layout_equivalence,clk_core clk_port_in,)
+
+equiv-layout-port: build/vcarb_port/layout_equivalence/verdict.txt
+
+build/vcarb/layout_equivalence/verdict.txt: build/vcarb/place/place.odb build/vcarb/equivalence/verdict.txt
+	$(call prove_layout,vcarb,build/vcarb/synth/files.f,build/vcarb/place/place.odb,build/vcarb/synth/stages,build/vcarb/layout_equivalence,clk_core,vcarb_port)
+
+equiv-layout-top: build/vcarb/layout_equivalence/verdict.txt
+
 # Layout stages
 # $(call layout_stage,LEVEL,SIDE,STAGE,INPUTS,TARGET)
 # SIDE is port or top. INPUTS are the files the stage reads besides its scripts and constraints; TARGET is the
@@ -205,8 +217,8 @@ signoff: signoff-port signoff-top
 
 # Continuous integration
 # The flow runs as far as it goes today, level by level, then the command's quick checks on each level.
-ci: synth-port equiv-port place-port check-floorplan-port early-port views-port \
-  synth-top equiv-top place-top check-floorplan-top early-top
+ci: synth-port equiv-port place-port equiv-layout-port check-floorplan-port early-port views-port \
+  synth-top equiv-top place-top equiv-layout-top check-floorplan-top early-top
 	$(MAKE) checks
 	signoff run signoff/vcarb_port.toml --only lock,design,bench
 	signoff run signoff/vcarb.toml --only lock,design,bench
@@ -217,7 +229,7 @@ clean:
 	rm -rf build/vcarb_port build/vcarb $(BENCH_DIR)
 
 .DEFAULT_GOAL := all
-.PHONY: synth-port synth-top equiv-port equiv-top views-port model bench check-floorplan-port \
+.PHONY: synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
   check-floorplan-top early-port early-top signoff-port signoff-top signoff ci all clean
 
 include scripts/checks.mk
