@@ -435,6 +435,11 @@ header credit and all of its data credits, and takes them at the grant. You
 may return credits at any time and in any grouping, but never hold more than
 255 header or 4,095 data credits of one VC and type outstanding at the block.
 
+For every VC and type that carries traffic you must advertise at least one
+header credit and the data credits of the largest packet of that type (16 for
+P and CPL, 2 for NP). With less, the first packet of that type that needs more
+is never granted, and everything behind it in its VC and type waits with it.
+
 Egress restart
 --------------
 

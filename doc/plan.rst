@@ -320,6 +320,10 @@ section *TLP format*. The PCIe table leaves NP after NP and CPL after CPL of
 another transaction open, and the block lets them pass, so that one stuck
 request never blocks its type.
 
+A TLP with both RO and IDO set orders as RO where RO applies. RO on a
+non-posted request has no effect. The IDO check of a completion compares its
+completer ID with the requester ID of the posted request it would pass.
+
 An entry is eligible when it may pass every older present entry of its VC. A
 candidate is the oldest entry of its VC and type that is eligible and ready.
 An entry is present from its header write until the core edge after its grant.
@@ -435,9 +439,14 @@ back-to-back packets leave without a gap. The specification requires at least
 grant bubbles.
 
 A grant is needed only every 9 core cycles on average. The top masks a granted
-(port, VC, type) until a candidate refreshed after the grant arrives. That grant
-loop is a fixed number of core cycles, at most 8, well below the 36 cycles
-between one port's writes.
+(port, VC, type) while its registered candidate still names the granted slot.
+The partition's pick already drops the slot of a grant that arrives in the
+same cycle, so one (port, VC, type) can be granted again two core cycles
+later. A mask that expired before the top's candidate stopped naming the
+granted entry would grant it twice. The eligible bit of a slot that is not
+present is always 0, so a newly written entry is never picked on a bit
+computed while its slot was empty. Both rules are checked by the pipeline
+model (*Protocol models*).
 
 The testbench run ``+test=workload`` drives four links with back-to-back
 256-byte memory writes (TC0 to VC0) and ample fabric credit, and prints:
