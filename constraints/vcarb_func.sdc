@@ -60,10 +60,9 @@ set_output_delay {*}$core_ref -max $egress_budget $egress_outputs
 set_output_delay {*}$core_ref -min 0 $egress_outputs
 
 # div_sync and interrupt on clk_core
-# The scan pins share the south edge with them and take the same budget.
 set south_budget 450
-set south_inputs [get_ports {div_sync scan_in*}]
-set south_outputs [get_ports {irq scan_out*}]
+set south_inputs [get_ports div_sync]
+set south_outputs [get_ports irq]
 set_input_delay {*}$core_ref -max $south_budget $south_inputs
 set_input_delay {*}$core_ref -min 0 $south_inputs
 set_output_delay {*}$core_ref -max $south_budget $south_outputs
@@ -100,3 +99,16 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_ctl_n]
 set_max_delay -ignore_clock_latency [expr {4 * $core_period}] -from [get_ports rst_port*_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n rst_port*_n}]
+
+# Scan pins on clk_core
+# They keep the south edge's budget and their hold checks, but setup is not timed in this mode: with scan_en
+# held low no functional output depends on scan_in, which the equivalence proof of the placed netlist with
+# scan_en at 0 shows, and scan_out carries no function. The shift mode times their setup against clk_core.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_ref -max $south_budget $scan_inputs
+set_input_delay {*}$core_ref -min 0 $scan_inputs
+set_output_delay {*}$core_ref -max $south_budget $scan_outputs
+set_output_delay {*}$core_ref -min 0 $scan_outputs
+set_false_path -setup -from $scan_inputs
+set_false_path -setup -to $scan_outputs

@@ -28,9 +28,10 @@ name = "vcarb_port"
 lef = "build/vcarb_port/views/vcarb_port.lef"
 lib = { slow = "build/vcarb_port/views/vcarb_port_SS.lib", typical = "build/vcarb_port/views/vcarb_port_TT.lib", fast = "build/vcarb_port/views/vcarb_port_FF.lib" }
 
-# Scan pins, both modes
+# Scan pins, timed in shift only
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
