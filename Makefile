@@ -15,10 +15,11 @@ include tools/tools.mk
 # A layout stage runs flow/STAGE_port.tcl or flow/STAGE_top.tcl (else flow/STAGE.tcl) in the router, from the
 # repository's root, with these variables in its environment:
 #   LEVEL       vcarb_port or vcarb
-#   STAGE       floorplan, scan, place or views
+#   STAGE       floorplan, scan, place, cts, route or views
 #   BUILD_DIR   build/LEVEL; the stage writes build/LEVEL/STAGE/STAGE.odb and .def, and its log there
 #   NETLIST     the synthesized netlist, build/LEVEL/synth/LEVEL.v
 #   SDC         the level's functional constraints, used by the flow and sign-off
+#   SHIFT_SDC   the level's scan shift constraints, timed beside SDC from the clock tree on
 #   VIEW_SDC    the partition's constraints for its timing views
 #   CORNER      library corner of the session: SS, TT or FF (the constraints take their latencies from it)
 #   THREADS     threads of the session
@@ -30,8 +31,10 @@ VIEW_CORNERS ?= SS TT FF
 export CORNER THREADS PORT_VIEWS
 
 PORT_SDC = constraints/vcarb_port_func.sdc
+PORT_SHIFT_SDC = constraints/vcarb_port_shift.sdc
 PORT_VIEW_SDC = constraints/vcarb_port_view.sdc
 TOP_SDC = constraints/vcarb_func.sdc
+TOP_SHIFT_SDC = constraints/vcarb_shift.sdc
 
 # Sources of each level
 # The design files come from the sign-off's design description where it exists, else from rtl/. The
@@ -124,13 +127,14 @@ equiv-layout-top: build/vcarb/layout_equivalence/verdict.txt
 define layout_stage
 build/$(1)/stamps/$(3).stamp: $(4) FORCE
 	$$(call stamp,$(4) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl) \
-	  $$(if $$(filter vcarb,$(1)),$$(TOP_SDC) $$(PORT_VIEW_FILES),$$(PORT_SDC)),\
+	  $$(if $$(filter vcarb,$(1)),$$(TOP_SDC) $$(TOP_SHIFT_SDC) $$(PORT_VIEW_FILES),$$(PORT_SDC) $$(PORT_SHIFT_SDC)),\
 	  $$(LAYOUT_SETTINGS) $$(CORNER))
 
 build/$(1)/$(3)/$(3).odb: build/$(1)/stamps/$(3).stamp
 	mkdir -p build/$(1)/$(3)
 	LEVEL=$(1) STAGE=$(3) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth/$(1).v \
 	  SDC=$$(if $$(filter vcarb,$(1)),$$(TOP_SDC),$$(PORT_SDC)) \
+	  SHIFT_SDC=$$(if $$(filter vcarb,$(1)),$$(TOP_SHIFT_SDC),$$(PORT_SHIFT_SDC)) \
 	  $$(call place_and_route,$$(firstword $$(wildcard flow/$(3)_$(2).tcl flow/$(3).tcl) flow/$(3)_$(2).tcl),build/$(1)/$(3)/$(3).log)
 
 $(5): build/$(1)/$(3)/$(3).odb
@@ -140,14 +144,74 @@ endef
 $(eval $(call layout_stage,vcarb_port,port,floorplan,build/vcarb_port/synth/vcarb_port.v,floorplan-port))
 $(eval $(call layout_stage,vcarb_port,port,scan,build/vcarb_port/floorplan/floorplan.odb,scan-port))
 $(eval $(call layout_stage,vcarb_port,port,place,build/vcarb_port/scan/scan.odb,place-port))
+$(eval $(call layout_stage,vcarb_port,port,cts,build/vcarb_port/place/place.odb,cts-port))
+$(eval $(call layout_stage,vcarb_port,port,route,build/vcarb_port/cts/cts.odb,route-port))
 $(eval $(call layout_stage,vcarb,top,floorplan,build/vcarb/synth/vcarb.v $(PORT_VIEWS)/vcarb_port.lef,floorplan-top))
 $(eval $(call layout_stage,vcarb,top,scan,build/vcarb/floorplan/floorplan.odb,scan-top))
 $(eval $(call layout_stage,vcarb,top,place,build/vcarb/scan/scan.odb,place-top))
+$(eval $(call layout_stage,vcarb,top,cts,build/vcarb/place/place.odb,cts-top))
+$(eval $(call layout_stage,vcarb,top,route,build/vcarb/cts/cts.odb,route-top))
+
+# Routed results held to the open items
+# A router violation or a negative slack of the route stage fails unless the project's list of open items
+# (signoff/pending) names it.
+OPEN_ITEMS = signoff/pending
+check-route-port: route-port
+	tclsh flow/check_route.tcl vcarb_port build/vcarb_port/route/summary.txt $(OPEN_ITEMS)
+
+check-route-top: route-top
+	tclsh flow/check_route.tcl vcarb build/vcarb/route/summary.txt $(OPEN_ITEMS)
+
+# GDS of each routed level
+# The partition's GDS is merged into the top's. The SRAMs have no drawn layout and stay black boxes.
+ASAP7_LEF_DIR = $(ASAP7_DIR)/lef
+CELL_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile.*
+# $(call merge_gds,LEVEL,EXTRA_LEFS,EXTRA_GDS)
+define merge_gds
+	mkdir -p build/$(1)/gds
+	klayout -zz -r flow/gds.py -rd def=build/$(1)/route/route.def -rd top=$(1) -rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	  -rd 'lefs=$(CELL_LEFS) $(2)' -rd 'gds=$(CELL_GDS) $(3)' -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
+	  -rd out=build/$(1)/gds/$(1).gds 2>&1 | tee build/$(1)/gds/gds.log
+	test -s build/$(1)/gds/$(1).gds
+endef
+
+build/vcarb_port/stamps/gds.stamp: build/vcarb_port/route/route.odb FORCE
+	$(call stamp,build/vcarb_port/route/route.def flow/gds.py,$(GDS_ALLOW_EMPTY))
+
+build/vcarb_port/gds/vcarb_port.gds: build/vcarb_port/stamps/gds.stamp
+	$(call merge_gds,vcarb_port,$(ASAP7_LEF_DIR)/fakeregfile_64x64.lef,)
+
+gds-port: build/vcarb_port/gds/vcarb_port.gds
+
+build/vcarb/stamps/gds.stamp: build/vcarb/route/route.odb build/vcarb_port/gds/vcarb_port.gds FORCE
+	$(call stamp,build/vcarb/route/route.def build/vcarb_port/gds/vcarb_port.gds flow/gds.py,$(GDS_ALLOW_EMPTY))
+
+build/vcarb/gds/vcarb.gds: build/vcarb/stamps/gds.stamp
+	$(call merge_gds,vcarb,$(ASAP7_LEF_DIR)/fakeregfile_128x64.lef $(PORT_VIEWS)/vcarb_port.lef,build/vcarb_port/gds/vcarb_port.gds)
+
+gds-top: build/vcarb/gds/vcarb.gds
+
+# Pictures of the routed levels
+picture-port: route-port
+	mkdir -p build/vcarb_port/picture
+	QT_QPA_PLATFORM=offscreen LEVEL=vcarb_port DEF=build/vcarb_port/route/route.def IMAGE=build/vcarb_port/picture/route.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > build/vcarb_port/picture/picture.log 2>&1
+	test -s build/vcarb_port/picture/route.png
+
+picture-top: route-top
+	mkdir -p build/vcarb/picture
+	QT_QPA_PLATFORM=offscreen LEVEL=vcarb DEF=build/vcarb/route/route.def IMAGE=build/vcarb/picture/route.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > build/vcarb/picture/picture.log 2>&1
+	test -s build/vcarb/picture/route.png
 
 # Partition timing views
-# One session a corner, because a session with several corners gives every view the slow clock-to-output.
-build/vcarb_port/stamps/views.stamp: build/vcarb_port/place/place.odb FORCE
-	$(call stamp,build/vcarb_port/place/place.odb flow/setup.tcl flow/settings_port.tcl flow/views.tcl $(PORT_VIEW_SDC),$(LAYOUT_SETTINGS) $(VIEW_CORNERS))
+# They are written from the routed partition and its extracted parasitics, one session a corner, because a
+# session with several corners gives every view the slow clock-to-output.
+build/vcarb_port/stamps/views.stamp: build/vcarb_port/route/route.odb FORCE
+	$(call stamp,build/vcarb_port/route/route.odb build/vcarb_port/route/route.spef flow/setup.tcl flow/settings_port.tcl \
+	  flow/views.tcl $(PORT_VIEW_SDC),$(LAYOUT_SETTINGS) $(VIEW_CORNERS))
 
 $(PORT_VIEWS)/vcarb_port.lef: build/vcarb_port/stamps/views.stamp
 	mkdir -p build/vcarb_port/views
@@ -208,29 +272,37 @@ early-port: place-port
 early-top: place-top
 	signoff run signoff/vcarb.toml --early build/vcarb/place/place.def
 
-signoff-port: place-port
+# The whole runs judge the routed layouts and their GDS. make signoff builds both levels to GDS first, then
+# runs the command on each level and the project's own checks.
+signoff-port: gds-port views-port
 	signoff run signoff/vcarb_port.toml
 
-signoff-top: place-top
+signoff-top: gds-top
 	signoff run signoff/vcarb.toml
 
-signoff: signoff-port signoff-top
+SIGNOFF_CHECKS = $(if $(wildcard scripts/checks.mk),checks)
+signoff: gds-port views-port gds-top picture-port picture-top
+	signoff run signoff/vcarb_port.toml
+	signoff run signoff/vcarb.toml
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS))
 
 # Continuous integration
-# The flow runs as far as it goes today, level by level, then the command's quick checks on each level.
-ci: synth-port equiv-port place-port equiv-layout-port check-floorplan-port early-port views-port \
-  synth-top equiv-top place-top equiv-layout-top check-floorplan-top early-top
+# The flow runs at full size through detailed routing, level by level, then the command's quick checks on
+# each level.
+ci: synth-port equiv-port place-port equiv-layout-port check-floorplan-port early-port route-port check-route-port \
+  views-port synth-top equiv-top place-top equiv-layout-top check-floorplan-top early-top route-top check-route-top
 	$(MAKE) checks
 	signoff run signoff/vcarb_port.toml --only lock,design,bench
 	signoff run signoff/vcarb.toml --only lock,design,bench
 
-all: place-port views-port place-top
+all: gds-port views-port gds-top
 
 clean:
 	rm -rf build/vcarb_port build/vcarb $(BENCH_DIR)
 
 .DEFAULT_GOAL := all
 .PHONY: synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
-  check-floorplan-top early-port early-top signoff-port signoff-top signoff ci all clean
+  check-floorplan-top early-port early-top check-route-port check-route-top gds-port gds-top picture-port picture-top \
+  signoff-port signoff-top signoff ci all clean
 
 include scripts/checks.mk

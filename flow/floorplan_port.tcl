@@ -56,7 +56,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the header store
-# SRAMs are found by master, ordered by name, and set side by side across the middle of the core. Each stands
+# SRAMs are found by master, ordered by name, and set side by side across the core, their row centred at
+# sram_row_center of the die's width. Each stands
 # at the same phase of the M5 straps, so that no strap ends on the end of a supply pin.
 set srams [lsort [get_cells -filter "ref_name =~ $sram_pattern"]]
 set sram_count [llength $srams]
@@ -65,7 +66,7 @@ set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] get
 set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getHeight]]
 set sram_pitch [expr {$grid_pitch * round(($sram_width + $sram_spacing) / $grid_pitch)}]
 set row_span [expr {($sram_count - 1) * $sram_pitch + $sram_width}]
-set x [expr {$core_margin_x + $sram_grid_phase + $grid_pitch * round((($die_width - $row_span) / 2 - $core_margin_x - $sram_grid_phase) / $grid_pitch)}]
+set x [expr {$core_margin_x + $sram_grid_phase + $grid_pitch * round(($sram_row_center * $die_width - $row_span / 2 - $core_margin_x - $sram_grid_phase) / $grid_pitch)}]
 set y [expr {2.16 * round(($die_height - $sram_height) / 2 / 2.16)}]
 foreach sram $srams {
   place_macro -macro_name [get_full_name $sram] -location [list $x $y] -orientation $sram_orientation -exact
@@ -117,7 +118,8 @@ puts "flow: [llength $west_ports] pins on the west edge, [llength $east_ports] o
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $east_ports -region right:*
 set_routing_layers -signal $signal_layers
-place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks \
+  -group_pins $clock_pin_group
 
 # Report the floorplan
 report_design_area

@@ -22,11 +22,19 @@ set core_margin_y 0.540
 set pin_layers {M4 M6}
 set pin_corner_keepout 2.0
 set west_pin_patterns {rx_* clk_port_fwd rst_port_n}
+# The core clock, the divider output and the returned port clock stand together, so that the divided
+# clock's way out to the top's clock mux and back is short.
+set clock_pin_group {clk_core clk_port_out clk_port_in}
 
 # SRAMs
-# The header store sits in the middle, one SRAM beside the other, mirrored so that the pin edge faces the
-# window logic at the east. The channel of about 13 um east of each SRAM holds its pin buffers.
+# The header store sits one SRAM beside the other, mirrored so that the pin edge faces the window logic at
+# the east. The channel of about 13 um east of each SRAM holds its pin buffers. Its row is centred at 30% of
+# the width, west of the middle, because an SRAM column leaves only its channels and M6 to the wires that
+# cross it, and the most wires cross the middle (about 1,400 nets, against 500 to 900 in the west third).
+# Centred in the middle, global routing overflowed over the middle SRAM, and on a 10% larger outline the
+# router still ended with about 2,600 violations in its channels.
 set sram_pattern {fakeregfile_64x64}
+set sram_row_center 0.30
 set sram_orientation MY
 set sram_spacing 14.0
 set sram_grid_phase 1.0
@@ -65,3 +73,24 @@ set scan_first_bit 0
 set scan_strip_height 10.0
 set scan_exclude_patterns {*clkdiv* *div_sync_q* *div_pipe*}
 set scan_first_stage_patterns {*meta_n*}
+
+# Clock tree
+# Trees are built and timed with M5 wires. The skew bound leaves room within the 60 ps that a level may have,
+# and hold is repaired with a margin for the flat timing of the hierarchy. The divider's ring flops hang on
+# the clk_core pin's net through a buffer of their own, ahead of the tree: on a leaf the divided clock left
+# the partition 400 ps after clk_core arrived, and the port registers, behind the top's clock mux and their
+# own tree, came 420 ps after the core registers.
+set signoff_corners {SS FF}
+set clock_wire_layer M5
+set clock_max_skew 40
+set root_clock_buffer BUFx4_ASAP7_75t_R
+set root_clock_sinks {clk_core {u_clkdiv.clkdiv_lead_q* u_clkdiv.clkdiv_lag_q*}}
+set divided_clock_ports {clk_port_out}
+set hold_margin 10
+
+# Routing
+# Detailed routing starts only from a global route without overflow whose setup slack is within the limit
+# below, so that a run which cannot close stops before its longest step. Fillers go in after routing.
+set route_setup_floor -45
+set route_threads 8
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

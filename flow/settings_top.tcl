@@ -28,7 +28,11 @@ set sram_pattern {fakeregfile_128x64}
 set sram_rank_regexp {rank[^0-9]*([0-9]+)}
 set sram_pair_gap 4.32
 set sram_stack_gap 2.16
-set sram_grid_phase 1.0
+# The phase puts each SRAM on the same M5 track phase as the partition's header store (1.54 um past a
+# multiple of 5.4 um from the die's origin). One M5 track further east, the pins of mirrored SRAMs lay on
+# M5 track centres, and the vias dropped onto them broke M4 corner and end-of-line spacing to the SRAMs'
+# own supply pins (about 2,000 router violations).
+set sram_grid_phase 0.46
 set sram_halo_x 1.0
 set sram_halo_y 0.54
 
@@ -81,3 +85,25 @@ set scan_first_bit 8
 set scan_strip_height 10.0
 set scan_exclude_patterns {*clkdiv* *div_sync_q* *div_pipe*}
 set scan_first_stage_patterns {*meta_n*}
+
+# Clock tree
+# Trees are built and timed with M5 wires, as in the partition. The skew bound leaves room within the 60 ps
+# that a level may have, and hold is repaired with a margin for the flat timing of the hierarchy. The
+# control clock's divider flop hangs on the clk_core pin's net ahead of the tree, as in the partition: on a
+# leaf the clk_ctl registers came 378 ps after the core registers, and 54 ps after them from the root.
+set signoff_corners {SS FF}
+set clock_wire_layer M5
+set clock_max_skew 40
+set divided_clock_ports {}
+set root_clock_buffer BUFx4_ASAP7_75t_R
+set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
+set hold_margin 10
+
+# Routing
+# Detailed routing starts only from a global route without overflow whose setup slack is within the limit
+# below. Fillers go in after routing. The limit is wider than the partition's because the top's worst paths
+# are logic depth that routing cannot change (the scheduler's credit check, a ripple of eight full adders,
+# about 60 ps short after the tree), and the routed top is still wanted for its congestion and rule checks.
+set route_setup_floor -80
+set route_threads 8
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -48,6 +48,26 @@ proc read_libraries {corner} {
   }
 }
 
+# Library files of one corner
+proc corner_libraries {corner} {
+  set lib_dir $::platform_dir/lib/NLDM
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  foreach sram $::sram_masters {
+    lappend files $lib_dir/$sram.lib
+  }
+  if {$::level eq "vcarb"} {
+    lappend files [file normalize [flow_env PORT_VIEWS build/vcarb_port/views]]/vcarb_port_$corner.lib
+  }
+  return $files
+}
+
 # Read the technology and cell abstracts
 proc read_abstracts {} {
   set lef_dir $::platform_dir/lef
@@ -77,6 +97,68 @@ proc open_stage {stage name} {
   read_db $::build_dir/$stage/$name.odb
 }
 
+# Open a stage's database with the libraries of several corners
+# The SRAMs' typical view is read once and serves every corner.
+proc open_stage_corners {stage name corners} {
+  read_abstracts
+  if {$::level eq "vcarb"} {
+    read_lef [file normalize [flow_env PORT_VIEWS build/vcarb_port/views]]/vcarb_port.lef
+  }
+  set read {}
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      if {$file in $read} { continue }
+      read_liberty $file
+      lappend read $file
+    }
+  }
+  read_db $::build_dir/$stage/$name.odb
+}
+
+# Time every mode at every corner
+# Each corner and mode is a scene with a mode of its own, because the constraints take the clock latencies of
+# the corner named by CORNER when they are read. The functional mode comes from SDC and scan shift from
+# SHIFT_SDC.
+proc timing_modes {} {
+  return [list func [flow_env SDC] shift [flow_env SHIFT_SDC]]
+}
+
+proc define_timing_scenes {corners} {
+  set ::timing_corners $corners
+  foreach corner $corners {
+    foreach {mode sdc} [timing_modes] {
+      read_constraints ${mode}_$corner $sdc $corner
+      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [corner_libraries $corner]
+    }
+  }
+  source $::platform_dir/setRC.tcl
+  if {[info exists ::grid_m8_m9_rc]} {
+    foreach {layer resistance} $::grid_m8_m9_rc {
+      set_layer_rc -layer $layer -resistance $resistance
+    }
+  }
+}
+
+# Read the constraints again into every scene's mode, as after the clock tree
+proc reread_timing_scenes {} {
+  foreach corner $::timing_corners {
+    foreach {mode sdc} [timing_modes] {
+      read_constraints ${mode}_$corner $sdc $corner
+    }
+  }
+}
+
+proc read_constraints {mode sdc corner} {
+  set saved $::env(CORNER)
+  set ::env(CORNER) $corner
+  read_sdc -mode $mode $sdc
+  set ::env(CORNER) $saved
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Apply the timing setup of sign-off
 # The level's SDC carries the derates (5%, SRAMs 10%) and the uncertainties. The clocks are ideal before
 # the tree, so the uncertainty stands for skew and jitter.
@@ -88,6 +170,136 @@ proc apply_timing_setup {} {
       set_layer_rc -layer $layer -resistance $resistance
     }
   }
+}
+
+# Keep repairs off the divided clocks
+# The constraints time a divider output port as data, so hold repair would pad the clock with buffers. The
+# nets from the divider's flop to each such port are set dont_touch instead.
+proc keep_divided_clocks {ports} {
+  foreach port $ports {
+    set nets [list [get_nets -of_objects [get_ports $port]]]
+    foreach cell [get_fanin -to [get_ports $port] -only_cells -levels 3] {
+      if {[get_full_name $cell] eq ""} { continue }
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend nets [get_nets -of_objects $pin]
+      }
+    }
+    foreach net $nets {
+      set_dont_touch $net
+      puts "flow: [get_full_name $net] kept as it is, on the divided clock to $port"
+    }
+  }
+}
+
+# Report timing of every scene
+# The summary has one line a figure, in ps: worst and total negative slack for setup and hold in each scene.
+proc report_scene_timing {dir} {
+  set summary [open $dir/summary.txt w]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    foreach {check side} {setup max hold min} {
+      puts $summary [format "%s_wns_%s_ps %.1f" $check $name [worst_slack -$side -scene $name]]
+      puts $summary [format "%s_tns_%s_ps %.1f" $check $name [total_negative_slack -$side -scene $name]]
+    }
+    report_checks -path_delay max -scenes $name -group_path_count 20 -format end > $dir/setup_ends_$name.rpt
+    report_checks -path_delay min -scenes $name -group_path_count 20 -format end > $dir/hold_ends_$name.rpt
+    report_checks -path_delay max -scenes $name -group_path_count 5 -fields {slew cap fanout} -digits 1 > $dir/setup_paths_$name.rpt
+    report_checks -path_delay min -scenes $name -group_path_count 5 -fields {slew cap fanout} -digits 1 > $dir/hold_paths_$name.rpt
+    report_clock_latency -scenes $name > $dir/clock_latency_$name.rpt
+    report_clock_skew -scenes $name > $dir/clock_skew_$name.rpt
+    report_check_types -scenes $name -max_slew -max_capacitance -max_fanout -violators > $dir/limits_$name.rpt
+  }
+  close $summary
+  puts "flow: timing of [llength [get_scenes]] scenes in $dir/summary.txt"
+}
+
+# Rising-edge arrival at a pin, midway between early and late, in a scene
+proc rise_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+  set head "([get_name $clock] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Whether a register is a divider flop clocked from the root
+proc root_clocked {cell} {
+  set name [get_full_name $cell]
+  foreach {port patterns} $::root_clock_sinks {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# Clock pins of the SRAMs and partitions
+proc macro_clock_pins {} {
+  set pins {}
+  foreach cell [get_cells *] {
+    if {![get_property $cell is_macro]} { continue }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+# Report the clock trees
+# For each clock and functional scene: the arrival at the registers from the level's clock pin, the source
+# latency of the constraints included, as least, mean and largest (divider flops on the root left out), and
+# the arrival at each macro clock pin
+# and clock output port (clk_*), so that the macros can be seen against their registers.
+proc report_clock_tree {dir} {
+  set out [open $dir/clock_tree.txt w]
+  foreach scene [get_scenes -modes [lsearch -all -inline [lmap mode [get_modes] {get_name $mode}] func_*]] {
+    set scene [get_name $scene]
+    set_scene $scene
+    foreach clock [all_clocks] {
+      set times {}
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [root_clocked $cell]} { continue }
+        set time [rise_arrival $pin $clock $scene]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {[llength $times] == 0} { continue }
+      set least [tcl::mathfunc::min {*}$times]
+      set most [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $out [format "%s %s registers %d least %.1f mean %.1f largest %.1f skew %.1f" $scene \
+        [get_name $clock] [llength $times] $least $mean $most [expr {$most - $least}]]
+      foreach pin [macro_clock_pins] {
+        set time [rise_arrival $pin $clock $scene]
+        if {$time ne ""} {
+          puts $out [format "%s %s macro %s %.1f (%+.1f from the mean)" $scene [get_name $clock] [get_full_name $pin] \
+            $time [expr {$time - $mean}]]
+        }
+      }
+    }
+    foreach port [get_ports -quiet clk_* -filter "direction == output"] {
+      foreach clock [all_clocks] {
+        set time [rise_arrival $port $clock $scene]
+        if {$time ne ""} {
+          puts $out [format "%s %s port %s %.1f" $scene [get_name $clock] [get_full_name $port] $time]
+        }
+      }
+    }
+  }
+  close $out
+
+  # Count the scan enable tree
+  set enable_nets [dict create]
+  foreach pin [get_pins -quiet */SE] {
+    dict incr enable_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+  set widest 0
+  dict for {net loads} $enable_nets {
+    if {$loads > $widest} { set widest $loads }
+  }
+  puts "flow: scan enable reaches [llength [get_pins -quiet */SE]] SE pins over [dict size $enable_nets] nets, at most $widest a net"
 }
 
 # Write the stage's checkpoint

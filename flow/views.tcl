@@ -2,14 +2,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Read the placed partition
+# Read the routed partition with its extracted parasitics
 # The views' constraints carry no source latency and no driving cell, so the top adds its own. Each corner is
 # written in a session of its own, because a session with several corners mixes their clock-to-output delays
 # into every view.
-open_stage place place
+open_stage route route
 read_sdc [flow_env VIEW_SDC]
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build_dir/route/route.spef
 set view_dir [stage_dir views]
 
 # Write the timing model of this corner

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/vcarb_port/synth/vcarb_port.v"
-def = "build/vcarb_port/place/place.def"
+def = "build/vcarb_port/route/route.def"
+gds = "build/vcarb_port/gds/vcarb_port.gds"
 
 [[mode]]
 name = "func"
@@ -64,3 +65,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after the first placement"
+
+# Divider flops clocked from the root of the core tree
+# The divided clock must leave early, so that the port registers behind the top's clock mux and their own
+# tree meet the core registers; its output is a clock, not a budgeted data port.
+[[timing.offset]]
+name = ["u_clkdiv.clkdiv_lead_q*", "u_clkdiv.clkdiv_lag_q*"]
+reason = "the divider's ring flops hang on the clk_core pin's net ahead of the tree, so that clk_port_in returns near the core registers' arrival"

@@ -1,0 +1,86 @@
+# Routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the clock tree stage at both sign-off corners, in both modes
+set ::clock_tree_built 1
+open_stage_corners cts cts $signoff_corners
+define_timing_scenes $signoff_corners
+
+# Read the constraints again once every mode has its scene
+# Port delays count from the mean register arrival of a scene, which a mode read before its scene lacks:
+# the inputs then launched at the clock's edge with no latency, and hold repair padded nothing there.
+reread_timing_scenes
+set_dont_use $dont_use_cells
+
+# Leave crosstalk to sign-off
+# Repairs otherwise buffer nets that run over the partitions or into blocks for their neighbours' coupling,
+# which no limit asks for: at the top that took 139,000 buffers in one repair and overfilled the rows.
+set_signoff_parts -noise_cures 0
+
+set_routing_layers -signal $signal_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set_thread_count $route_threads
+set report_dir [stage_dir route]
+keep_divided_clocks $divided_clock_ports
+
+# Route globally
+global_route -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+puts [format "flow: global route, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Repair on the global routes and legalize
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_scene_timing [stage_dir route/global]
+
+# Stop before detailed routing if timing is far off
+# The global route fails by itself on overflow. A setup miss beyond the floor will not close in detailed
+# routing, so the paths and congestion are read first.
+set global_setup [worst_slack -max]
+puts [format "flow: repaired global route, setup %.1f ps, hold %.1f ps" $global_setup [worst_slack -min]]
+if {$global_setup < $route_setup_floor} {
+  error [format "flow: setup %.1f ps after global routing is below %.1f ps; see %s" \
+    $global_setup $route_setup_floor $report_dir/global]
+}
+
+# Route in detail
+# ASAP7's technology LEF has no antenna rules, so the router's antenna cure and check_antennas have nothing
+# to judge; both still run.
+detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
+set router_violations [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+
+# Fill the rows
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Write the routed layout before extraction, which drops the router's patches
+write_stage route route
+write_verilog $report_dir/route.v
+
+# Extract and time each scene from the written parasitics
+# A route that ends with violations still gets its timing report: extraction then goes past the shorts,
+# and the violations stand in the summary.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+write_spef $report_dir/route.spef
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $report_dir/route.spef
+}
+report_scene_timing $report_dir
+report_clock_tree $report_dir
+report_wire_length -summary
+
+# Record the routing results
+set summary [open $report_dir/summary.txt a]
+puts $summary "router_violations $router_violations"
+puts $summary "antenna_violations $antenna_violations"
+puts $summary "wiring_faults [check_wiring]"
+close $summary
