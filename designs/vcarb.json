@@ -94,7 +94,9 @@
       "+test=resets",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=stamp",
-      "+test=phase"
+      "+test=phase",
+      "+test=window",
+      "+test=sched"
     ]
   },
   "spec": "doc/plan.rst",
