@@ -381,10 +381,10 @@ takes exactly one block or slot of its pool, so no free space is ever unusable.
      - 104-111, 112-119, 120-127
      - 1/16, NPH1/8, 1/16
 
-NPH0 = min(8, WINDOW_DEPTH - 6) and NPH1 = min(8, WINDOW_DEPTH - 2), which
-gives 8 and 8 at depth 16 and 4 and 8 at depth 10. The header credits of a VC
-add up to at most WINDOW_DEPTH (VC0: 4 + NPH0 + 2, VC1 to VC3: 1 + NPH1 + 1),
-so the window never overflows.
+NPH0 = WINDOW_DEPTH - 6 and NPH1 = WINDOW_DEPTH - 2, which gives 10 and 14
+at depth 16 and 4 and 8 at depth 10. The header credits of a VC add up to
+exactly WINDOW_DEPTH (VC0: 4 + NPH0 + 2, VC1 to VC3: 1 + NPH1 + 1), so the
+window never overflows and every slot of it can hold an entry.
 
 Data-credit bound
 -----------------
@@ -396,10 +396,10 @@ when it advertises at most D = 2B - H data credits. The same bound, with the
 fragmenting ring, is why four 228-byte writes and one 4-byte write (61 credits)
 could not fit 32 beats (see *Liskeard-VCARB design review*, R3).
 
-The NP pools follow it exactly. B = 8 one-beat slots and H = NPH header
-credits give 2B - H = 16 - NPH >= 8, and 8 data credits are advertised. Every
-NP TLP with data takes at least one credit, so at most 8 are in flight, one a
-slot.
+The NP pools are counted like the block pools below. Every NP TLP with data
+takes exactly one one-beat slot and at least one data credit, so the 8 data
+credits of a pool keep at most 8 such TLPs in flight, one a slot, whatever
+NPH is. An NP TLP without data (a read) takes a header credit and no slot.
 
 A block pool is safe on a different count. Every TLP with data takes one whole
 block whatever its length, and the space left in a block is never lent to

@@ -32,8 +32,8 @@ module vcarb_port_credit
 
   localparam int DRAIN_CYCLES = 16;
   localparam int SETTLE_CYCLES = 8;
-  localparam int NPH0 = (WINDOW_DEPTH - 6 < 8) ? WINDOW_DEPTH - 6 : 8;
-  localparam int NPH1 = (WINDOW_DEPTH - 2 < 8) ? WINDOW_DEPTH - 2 : 8;
+  localparam int NPH0 = WINDOW_DEPTH - 6;
+  localparam int NPH1 = WINDOW_DEPTH - 2;
   localparam int HDR_ACC_W = 4;
   localparam int DATA_ACC_W = 7;
 
