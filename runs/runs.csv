@@ -3,3 +3,7 @@ r01,54f81b4,vcarb_port,synth,clk_core,,,,,,19252,3070.3,,r01_first_synthesis.rst
 r01,54f81b4,vcarb,synth,clk_core,,,,,,16240,2725.2,,r01_first_synthesis.rst
 r01,54f81b4,vcarb_port,place,clk_core,28.5,0.0,,,,,3744.6,66.0,r01_first_synthesis.rst
 r01,54f81b4,vcarb,place,clk_core,-31.9,-183.1,,,,,4793.9,68.5,r01_first_synthesis.rst
+r02,a972708,vcarb_port,place,clk_core,28.5,0.0,,,,,,,r02_placement_in_ci.rst
+r02,a972708,vcarb,place,clk_core,37.3,0.0,,,,,,,r02_placement_in_ci.rst
+r03,02bbaed,vcarb_port,route,clk_core,31.8,0.0,-38.9,0,0,19443,4119.9,71.9,r03_first_route_and_signoff.rst
+r03,02bbaed,vcarb,route,clk_core,-0.4,-0.4,10.0,0,3223,16069,4449.7,,r03_first_route_and_signoff.rst
