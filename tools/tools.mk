@@ -59,8 +59,10 @@ define prove
 endef
 
 # Run a layout stage
+# The flow sources LAYOUT_HOOKS for the router's own options; without it the flow keeps to OpenROAD's.
 # $(call place_and_route,SCRIPT,LOG)
-place_and_route = $(PNR) -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1)
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+place_and_route = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1)
 
 # Settings that a layout stamp records
 LAYOUT_SETTINGS = $(shell $(PNR) --version 2>/dev/null | head -1)

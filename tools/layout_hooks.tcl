@@ -1,0 +1,24 @@
+# Router extensions for the flow
+
+# Leave crosstalk cures to sign-off
+# laypnr's repairs otherwise buffer nets over the partitions and into blocks for their neighbours' coupling.
+proc flow_leave_crosstalk {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Bound the skew of the tree builder
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+proc flow_clock_tree_options {skew} {
+  return [list -max_skew $skew]
+}
+
+# Extract past router shorts
+# A route that ends with violations still gets its timing report.
+proc flow_extraction_options {} {
+  return {-allow_connection_faults}
+}
+
+# Count wiring faults of the routed layout
+proc flow_wiring_faults {} {
+  return [check_wiring]
+}
