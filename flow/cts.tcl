@@ -10,7 +10,7 @@ set_dont_use $dont_use_cells
 # Leave crosstalk to sign-off
 # Repairs otherwise buffer nets that run over the partitions or into blocks for their neighbours' coupling,
 # which no limit asks for: at the top that took 139,000 buffers in one repair and overfilled the rows.
-set_signoff_parts -noise_cures 0
+flow_leave_crosstalk
 
 set_routing_layers -signal $signal_layers
 set report_dir [stage_dir cts]
@@ -22,7 +22,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Build the trees
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis {*}[flow_clock_tree_options $clock_max_skew]
 report_cts -out_file $report_dir/cts.rpt
 
 # Clock the divider from the root

@@ -16,7 +16,7 @@ set_dont_use $dont_use_cells
 # Leave crosstalk to sign-off
 # Repairs otherwise buffer nets that run over the partitions or into blocks for their neighbours' coupling,
 # which no limit asks for: at the top that took 139,000 buffers in one repair and overfilled the rows.
-set_signoff_parts -noise_cures 0
+flow_leave_crosstalk
 
 set_routing_layers -signal $signal_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -69,7 +69,7 @@ write_verilog $report_dir/route.v
 # Extract and time each scene from the written parasitics
 # A route that ends with violations still gets its timing report: extraction then goes past the shorts,
 # and the violations stand in the summary.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]
 write_spef $report_dir/route.spef
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $report_dir/route.spef
@@ -82,5 +82,8 @@ report_wire_length -summary
 set summary [open $report_dir/summary.txt a]
 puts $summary "router_violations $router_violations"
 puts $summary "antenna_violations $antenna_violations"
-puts $summary "wiring_faults [check_wiring]"
+set wiring_faults [flow_wiring_faults]
+if {$wiring_faults ne ""} {
+  puts $summary "wiring_faults $wiring_faults"
+}
 close $summary

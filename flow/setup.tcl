@@ -22,6 +22,16 @@ set corner [flow_env CORNER SS]
 set platform_dir [flow_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set_thread_count [flow_env THREADS 4]
 
+# Router extensions
+# The tool layer may define these again in LAYOUT_HOOKS; OpenROAD alone takes the defaults.
+proc flow_leave_crosstalk {} {}
+proc flow_clock_tree_options {skew} { return {} }
+proc flow_extraction_options {} { return {} }
+proc flow_wiring_faults {} { return "" }
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Stage folders
 proc stage_dir {stage} {
   set dir $::build_dir/$stage
