@@ -3,11 +3,15 @@
 set_units -time ps -capacitance fF
 
 # Core clock
-# Shift runs every flop from the clk_core pin at 10 ns, the control and port domains included.
+# Shift runs every flop from the clk_core pin at 10 ns, the control and port domains included. The clock is
+# named apart from the functional clk_core, because the flow times both modes in one session and a port
+# budget's reference register is chosen among the registers of the named clock in every mode: under one name
+# a clk_ctl register, clocked by clk_core only in shift, was chosen for the functional budgets, which then
+# counted from the ideal edge.
 set shift_period 10000
-create_clock -name clk_core -period $shift_period [get_ports clk_core]
-set_clock_uncertainty -setup 27 [get_clocks clk_core]
-set_clock_uncertainty -hold 10 [get_clocks clk_core]
+create_clock -name clk_core_shift -period $shift_period [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core_shift]
+set_clock_uncertainty -hold 10 [get_clocks clk_core_shift]
 
 # Hold the test pins
 # Shift mode: test_mode high makes every clock mux pass clk_core, holds the dividers and releases the reset
@@ -19,7 +23,7 @@ set_case_analysis 1 [get_ports scan_en]
 # The link clock pins carry clk_core in shift, through each partition's clock mux and the partition's buffer.
 set link_clocks {}
 foreach n {0 1 2 3} {
-  create_generated_clock -name clk_port${n}_out -source [get_pins u_port_clock_mux$n.u_mux/Y] -master_clock clk_core -divide_by 1 [get_ports clk_port$n]
+  create_generated_clock -name clk_port${n}_out -source [get_pins u_port_clock_mux$n.u_mux/Y] -master_clock clk_core_shift -divide_by 1 [get_ports clk_port$n]
   lappend link_clocks clk_port${n}_out
 }
 set_clock_uncertainty -setup 27 [get_clocks $link_clocks]
@@ -41,7 +45,7 @@ source /opt/signoff/sdc.tcl
 
 # Pins on clk_core
 # Every functional budget is kept in shift, against clk_core where the functional clock is divided.
-set core_ref [at_mean_arrival clk_core]
+set core_ref [at_mean_arrival clk_core_shift]
 foreach {pattern budget} {eg_* 320 axi_* 980 div_sync 450 irq 450 scan_in* 450 scan_out* 450} {
   set inputs [get_ports $pattern -filter "direction == input"]
   set outputs [get_ports $pattern -filter "direction == output"]
