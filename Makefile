@@ -108,15 +108,16 @@ build/vcarb/equivalence/verdict.txt: build/vcarb/stamps/equivalence.stamp
 
 equiv-top: build/vcarb/equivalence/verdict.txt
 
-# Equivalence of each placed netlist with its RTL
-# The last netlist of the flow holds the scan chains; it is proved in functional mode.
-build/vcarb_port/layout_equivalence/verdict.txt: build/vcarb_port/place/place.odb build/vcarb_port/equivalence/verdict.txt
-	$(call prove_layout,vcarb_port,build/vcarb_port/synth/files.f,build/vcarb_port/place/place.odb,build/vcarb_port/synth/stages,build/vcarb_port/layout_equivalence,clk_core clk_port_in,)
+# Equivalence of each routed netlist with its RTL
+# The last netlist of the flow holds the scan chains, the clock trees and the repair buffers; it is proved in
+# functional mode.
+build/vcarb_port/layout_equivalence/verdict.txt: build/vcarb_port/route/route.odb build/vcarb_port/equivalence/verdict.txt
+	$(call prove_layout,vcarb_port,build/vcarb_port/synth/files.f,build/vcarb_port/route/route.odb,build/vcarb_port/synth/stages,build/vcarb_port/layout_equivalence,clk_core clk_port_in,)
 
 equiv-layout-port: build/vcarb_port/layout_equivalence/verdict.txt
 
-build/vcarb/layout_equivalence/verdict.txt: build/vcarb/place/place.odb build/vcarb/equivalence/verdict.txt
-	$(call prove_layout,vcarb,build/vcarb/synth/files.f,build/vcarb/place/place.odb,build/vcarb/synth/stages,build/vcarb/layout_equivalence,clk_core,vcarb_port)
+build/vcarb/layout_equivalence/verdict.txt: build/vcarb/route/route.odb build/vcarb/equivalence/verdict.txt
+	$(call prove_layout,vcarb,build/vcarb/synth/files.f,build/vcarb/route/route.odb,build/vcarb/synth/stages,build/vcarb/layout_equivalence,clk_core,vcarb_port)
 
 equiv-layout-top: build/vcarb/layout_equivalence/verdict.txt
 
@@ -126,7 +127,7 @@ equiv-layout-top: build/vcarb/layout_equivalence/verdict.txt
 # phony name, such as place-port.
 define layout_stage
 build/$(1)/stamps/$(3).stamp: $(4) FORCE
-	$$(call stamp,$(4) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl) \
+	$$(call stamp,$(4) $$(LAYOUT_HOOKS) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl) \
 	  $$(if $$(filter vcarb,$(1)),$$(TOP_SDC) $$(TOP_SHIFT_SDC) $$(PORT_VIEW_FILES),$$(PORT_SDC) $$(PORT_SHIFT_SDC)),\
 	  $$(LAYOUT_SETTINGS) $$(CORNER))
 
@@ -287,13 +288,22 @@ signoff: gds-port views-port gds-top picture-port picture-top
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS))
 
 # Continuous integration
-# The flow runs at full size through detailed routing, level by level, then the command's quick checks on
-# each level.
-ci: synth-port equiv-port place-port equiv-layout-port check-floorplan-port early-port route-port check-route-port \
-  views-port synth-top equiv-top place-top equiv-layout-top check-floorplan-top early-top route-top check-route-top
+# The flow runs at full size through detailed routing, level by level, with the routed netlists proved equal
+# to the RTL, then the project's checks and the command's quick checks on each level. The two levels' checks
+# run side by side, because the mutant and coverage runs take most of the time.
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
+ci: synth-port equiv-port place-port check-floorplan-port early-port route-port check-route-port equiv-layout-port \
+  views-port synth-top equiv-top place-top check-floorplan-top early-top route-top check-route-top equiv-layout-top
 	$(MAKE) checks
-	signoff run signoff/vcarb_port.toml --only lock,design,bench
-	signoff run signoff/vcarb.toml --only lock,design,bench
+	$(MAKE) -j2 ci-signoff-port ci-signoff-top
+
+ci-signoff-port:
+	signoff run signoff/vcarb_port.toml --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_port.log 2>&1; \
+	  status=$$?; cat build/ci_signoff_port.log; exit $$status
+
+ci-signoff-top:
+	signoff run signoff/vcarb.toml --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_top.log 2>&1; \
+	  status=$$?; cat build/ci_signoff_top.log; exit $$status
 
 all: gds-port views-port gds-top
 
@@ -302,7 +312,7 @@ clean:
 
 .DEFAULT_GOAL := all
 .PHONY: synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
-  check-floorplan-top early-port early-top check-route-port check-route-top gds-port gds-top picture-port picture-top \
+  check-floorplan-top early-port early-top ci-signoff-port ci-signoff-top check-route-port check-route-top gds-port gds-top picture-port picture-top \
   signoff-port signoff-top signoff ci all clean
 
 include scripts/checks.mk
