@@ -559,6 +559,12 @@ WEIGHT, BOUND_N and TTAB take effect at a slot boundary (a multiple of 32 core
 cycles of ``time_now``), no later than the second one after the write
 response. TCMAP_N follows the rule in section *TC to VC map*.
 
+A VC3 credit reservation (implementation plan, section *VC3 credit
+reservation*) ends only in a slot of the port that holds it. Take a port out
+of the time table only while it has no VC3 entries, because otherwise a
+reservation that it holds stays and no other port's VC3 candidate of that
+type is granted again.
+
 
 Where requests meet
 ===================
