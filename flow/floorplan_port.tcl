@@ -86,13 +86,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $grid_top_layer
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width $grid_m5_width -spacing 0.072 -pitch $grid_pitch -offset 0.300
+set grid_m5_offset 0.300
+add_pdn_stripe -grid core_grid -layer M5 -width $grid_m5_width -spacing 0.072 -pitch $grid_pitch -offset $grid_m5_offset
 add_pdn_stripe -grid core_grid -layer M6 -width $grid_m6_width -spacing 0.096 -pitch $grid_pitch -offset 0.513
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
-define_pdn_grid -name sram_grid -macro -cells $sram_master -halo [list $sram_halo_x $sram_halo_y] -voltage_domains CORE
+define_pdn_grid -name sram_grid -macro -cells $sram_master -halo 0 -voltage_domains CORE -grid_over_pg_pins
+
+# Add straps over the SRAMs
+# An SRAM's M4 rails met only one core strap a net, which carried all of its current. Finer M5 straps over
+# its supply pins take the current up to M6 at several points. The core straps stop where these begin, so
+# the grid has no halo: with one, the core straps also stopped short of the rails beside the SRAM. The
+# offset, counted from the SRAM's origin, puts one strap of each net on the line of the core strap that it
+# replaces.
+set sram_box [[$block findInst [get_full_name [lindex $srams 0]]] getBBox]
+set strap_phase [expr {$core_margin_x + $grid_m5_offset - [ord::dbu_to_microns [$sram_box xMin]]}]
+set sram_m5_offset [expr {fmod(fmod($strap_phase, $sram_m5_pitch) + $sram_m5_pitch, $sram_m5_pitch)}]
+add_pdn_stripe -grid sram_grid -layer M5 -width $grid_m5_width -spacing 0.072 -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6}
 pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [stage_dir floorplan]/grid_$net.rpt

@@ -34,6 +34,22 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair the scan enable tree
+# Case analysis holds the enable in every mode, so the timer gives its nets no real slew and the repairs
+# above pass them by, while sign-off measures their slew all the same: at the partition a 16-load enable
+# net across the whole width reached 486 ps at SS, over the 320 ps limit. The enable is freed in every mode
+# for one repair of slew and load, and the constraints are read again after it.
+if {[info exists scan_enable_port]} {
+  foreach mode [get_modes] {
+    set_mode [get_name $mode]
+    unset_case_analysis [get_ports $scan_enable_port]
+  }
+  repair_design
+  reread_timing_scenes
+  puts [format "flow: scan enable tree repaired, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

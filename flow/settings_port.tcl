@@ -52,6 +52,10 @@ set grid_top_layer M6
 set grid_m5_width 0.12
 set grid_m6_width 0.288
 set grid_pitch 5.4
+# Each SRAM takes its 2 mW and more through its M4 rails. With only the core straps above it, the drop at
+# the SRAMs was 1.18% on VDD and 1.03% on VSS, against 0.66% at worst among the cells, so each SRAM gets
+# four M5 straps a net of its own.
+set sram_m5_pitch 2.16
 
 # Routing
 # Signals route on M2-M6, and M1 is left to the cells' pins.
@@ -86,11 +90,18 @@ set clock_max_skew 40
 set root_clock_buffer BUFx4_ASAP7_75t_R
 set root_clock_sinks {clk_core {u_clkdiv.clkdiv_lead_q* u_clkdiv.clkdiv_lag_q*}}
 set divided_clock_ports {clk_port_out}
-set hold_margin 10
+set fast_clock_cells {clk_core_root_buf* u_clkdiv.clkdiv_lead_q* u_clkdiv.clkdiv_lag_q*}
+set fast_clock_masters {DFFHQN DFFHQNx3_ASAP7_75t_SL INV INVx4_ASAP7_75t_SL BUF BUFx8_ASAP7_75t_SL}
+set fast_clock_roots {clk_port_in}
+# Hold is repaired on the global routes. Detailed routing then took up to 12 ps from the scan paths at FF,
+# so a 10 ps margin left 2 ps misses at sign-off.
+set hold_margin 20
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit
 # below, so that a run which cannot close stops before its longest step. Fillers go in after routing.
 set route_setup_floor -45
 set route_threads 8
+# The scan enable tree gets its own repair after the timing repairs, with its case analysis lifted.
+set scan_enable_port scan_en
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

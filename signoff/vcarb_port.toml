@@ -2,6 +2,11 @@ include = "signoff/vcarb_port.limits.toml"
 design = "designs/vcarb_port.json"
 patience = 3
 
+# Clocks of one phase
+# clk_port is this partition's own divide-by-4 of clk_core, aligned by div_sync and returned through the top's
+# clock mux, so every path between the two is synchronous and timed as a single-cycle path.
+related_clocks = [["clk_core", "clk_port"]]
+
 [files]
 synth = "build/vcarb_port/synth/vcarb_port.v"
 def = "build/vcarb_port/route/route.def"
@@ -32,15 +37,17 @@ output_ns = [0.0, 1.65]
 against = "pin"
 
 # Divider output
+# The pin is a clock for the top's clock mux, sent from flops on the root of the core tree. Its minimum delay
+# grants that lead over the mean register arrival, up to the 300 ps of the core tree's budget.
 [[timing.port]]
 name = "clk_port_out"
 modes = ["func"]
-output_ns = [0.0, 0.6928]
+output_ns = [0.3, 0.6928]
 
 [[timing.port]]
 name = "clk_port_out"
 modes = ["shift"]
-output_ns = [0.0, 9.8]
+output_ns = [0.3, 9.8]
 
 # East-edge pins, flop to flop across the spine
 [[timing.port]]
@@ -72,3 +79,17 @@ reason = "the flow swaps the flops for scan flops and stitches the chains after 
 [[timing.offset]]
 name = ["u_clkdiv.clkdiv_lead_q*", "u_clkdiv.clkdiv_lag_q*"]
 reason = "the divider's ring flops hang on the clk_core pin's net ahead of the tree, so that clk_port_in returns near the core registers' arrival"
+
+# Port reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_port_n"]
+to = ["u_port_sync.meta_n"]
+modes = ["func"]
+reason = "the link's asynchronous reset enters the two-flop vcarb_sync on clk_port, whose output is used as a synchronous reset"
+
+# Unused port number
+[[allow]]
+what = "unread_input"
+names = ["port_id"]
+reason = "the partition interface carries the port number as a tie-off, but nothing in the partition differs between ports: the top takes a packet's port from the partition whose dh_valid brought it"
