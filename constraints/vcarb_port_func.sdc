@@ -20,11 +20,11 @@ switch -glob -- $role {
 }
 
 # Core clock
-# The source latency is the top's trunk from the clk_core pin to this partition's clk_core pin. The values are
-# first estimates, the trunk's budget of 250 ps at the slow corner scaled by the buffer delays of the other
-# corners, and give way to the latencies measured at the top.
+# The source latency is the top's trunk from the clk_core pin to this partition's clk_core pin, as the flat
+# timing of the routed top measured it (128 to 152 ps at SS and 75 to 89 ps at FF over the four instances);
+# the typical value lies between them.
 set core_period 892.8
-set core_latency [dict get {slow 250 typical 190 fast 150} $role]
+set core_latency [dict get {slow 140 typical 105 fast 82} $role]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_latency -source $core_latency [get_clocks clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
@@ -32,10 +32,10 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
 # clk_port_in carries the divide-by-4 of this partition's own divider, returned through the top's clock mux. Its
-# source latency is the core latency plus the divider's clock-to-output and the mux (about 100 ps at the slow
-# corner), again a first estimate until the top measures it.
+# source latency is the arrival at the pin that the flat timing of the routed top measured: the trunk, the
+# divider's clock-to-output, the mux and the top's buffer (276 to 322 ps at SS and 162 to 190 ps at FF).
 set port_period 3571.2
-set port_latency [dict get {slow 350 typical 260 fast 200} $role]
+set port_latency [dict get {slow 298 typical 230 fast 176} $role]
 create_clock -name clk_port -period $port_period [get_ports clk_port_in]
 set_clock_latency -source $port_latency [get_clocks clk_port]
 set_clock_uncertainty -setup 107 [get_clocks clk_port]
@@ -88,7 +88,13 @@ set_output_delay {*}$core_ref -min 0 $payload_outputs
 # 200 ps from the core clock to the pin, for the divider's flop, its output inverter and the port buffer.
 set divider_budget 200
 set_output_delay {*}$core_ref -max [expr {$core_period - $divider_budget}] [get_ports clk_port_out]
-set_output_delay {*}$core_ref -min 0 [get_ports clk_port_out]
+
+# The pin is a clock at the top's clock mux, and no register captures it. Its flops hang on the clk_core
+# pin's net ahead of the partition's core tree, so the divided clock leaves before the mean register arrival
+# that the budget counts from, by up to the whole tree (300 ps in the clock budget). The minimum delay grants
+# that lead, so the hold check at the pin starts 300 ps before the mean arrival.
+set divider_lead 300
+set_output_delay {*}$core_ref -min $divider_lead [get_ports clk_port_out]
 
 # Link pins on the west edge
 # The top allows 1600 ps against the forwarded clock at its own pins. The top's wires and port buffers between

@@ -21,18 +21,19 @@ switch -glob -- $role {
 
 # Core clock
 # Shift runs every flop from the clk_core pin at 10 ns. The source latency is the top's trunk to this
-# partition's clk_core pin, a first estimate as in functional mode.
+# partition's clk_core pin, as in functional mode.
 set shift_period 10000
-set core_latency [dict get {slow 250 typical 190 fast 150} $role]
+set core_latency [dict get {slow 140 typical 105 fast 82} $role]
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_latency -source $core_latency [get_clocks clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
-# In shift the top's clock mux passes clk_core to clk_port_in, so the port tree carries the core clock, later
-# by the mux alone (about 40 ps at the slow corner).
-set port_latency [dict get {slow 290 typical 220 fast 175} $role]
+# In shift the top's clock mux passes clk_core to clk_port_in, so the port tree carries the core clock. The
+# flat timing of the routed top put the port registers 48 ps (SS) and 31 ps (FF) earlier than in functional
+# mode, and the latencies are the functional ones less that.
+set port_latency [dict get {slow 250 typical 195 fast 145} $role]
 create_clock -name clk_port -period $shift_period [get_ports clk_port_in]
 set_clock_latency -source $port_latency [get_clocks clk_port]
 set_clock_uncertainty -setup 27 [get_clocks clk_port]
@@ -74,10 +75,13 @@ set_output_delay {*}$core_ref -max [expr {$shift_period - $core_budget}] $core_o
 set_output_delay {*}$core_ref -min 0 $core_outputs
 
 # Divider output
-# The divider is held in shift; its pin keeps the functional 200 ps budget.
+# The divider is held in shift; its pin keeps the functional budgets. Its hold budget is the divider's lead
+# over the mean register arrival, up to the whole core tree (300 ps), because its flops hang on the clk_core
+# pin's net ahead of the tree and the pin feeds the top's clock mux, not a register.
 set divider_budget 200
+set divider_lead 300
 set_output_delay {*}$core_ref -max [expr {$shift_period - $divider_budget}] [get_ports clk_port_out]
-set_output_delay {*}$core_ref -min 0 [get_ports clk_port_out]
+set_output_delay {*}$core_ref -min $divider_lead [get_ports clk_port_out]
 
 # Link pins on the west edge
 # 1600 ps at the top's pins against the forwarded clock, less up to 50 ps of the top's wires and port buffers.
