@@ -58,6 +58,20 @@ foreach {port patterns} $root_clock_sinks {
   }
 }
 
+# Speed up the divided clocks
+# The divided clock leaves through the divider flop, its inverter, the port buffer and the top's clock mux
+# before the port clock's own tree. In RVT and x1 drive these took 290 ps at SS against a planned 150, and
+# the port registers came 220 ps after the core registers with which they exchange data. Their SLVT twins of
+# higher drive, and SLVT in the port clock's tree, take the difference out of the path.
+set fast_cells [divided_clock_cells $divided_clock_ports]
+foreach pattern $fast_clock_cells {
+  foreach cell [get_cells $pattern] {
+    lappend fast_cells [get_full_name $cell]
+  }
+}
+speed_up_cells [lsort -unique $fast_cells] $fast_clock_masters
+speed_up_tree $fast_clock_roots
+
 keep_divided_clocks $divided_clock_ports
 
 # Read the constraints again on the built tree

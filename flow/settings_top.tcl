@@ -95,6 +95,9 @@ set signoff_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 40
 set divided_clock_ports {}
+set fast_clock_cells {u_port_clock_mux*.u_mux}
+set fast_clock_masters {AO22 AO22x2_ASAP7_75t_SL}
+set fast_clock_roots {u_port_clock_mux0.u_mux/Y u_port_clock_mux1.u_mux/Y u_port_clock_mux2.u_mux/Y u_port_clock_mux3.u_mux/Y}
 set root_clock_buffer BUFx4_ASAP7_75t_R
 set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
 set hold_margin 10

@@ -201,6 +201,94 @@ proc keep_divided_clocks {ports} {
   }
 }
 
+# Give cells on a clock's way a faster master of the same function
+# Each cell's master is matched by its function (the name ahead of the drive strength) in the list of
+# masters, and cells without a match are kept. The cells are then kept from repairs, which otherwise size
+# them back for area.
+proc speed_up_cells {names masters} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "flow: no cell $name to speed up"
+    }
+    set old [[$inst getMaster] getName]
+    if {![regexp {^([A-Z0-9]+?)x[0-9]} $old -> function] || ![dict exists $masters $function]} {
+      puts "flow: $name ($old) kept, no faster master of its function"
+      continue
+    }
+    set master [$db findMaster [dict get $masters $function]]
+    if {$master eq "NULL"} {
+      error "flow: no master [dict get $masters $function]"
+    }
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+    puts "flow: $name from $old to [$master getName], kept from repairs"
+  }
+}
+
+# Give every buffer, inverter and clock gate of a clock tree its SLVT twin
+# The tree is followed from each root (a port, or an instance pin given as instance/pin) through buffers,
+# inverters and clock gates down to the registers and macros, and each such cell takes the master of the
+# same function and drive in SLVT. The cells are then kept from repairs.
+proc speed_up_tree {roots} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach root $roots {
+    if {[set bterm [$block findBTerm $root]] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    } elseif {[set iterm [$block findITerm $root]] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    } else {
+      error "flow: no port or pin $root to start a tree from"
+    }
+  }
+  set swapped 0
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [$net getName] in $seen} { continue }
+    lappend seen [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set old [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|ICG)[^_]*_ASAP7_75t_(R|L|SL)$} $old -> function vt]} { continue }
+      if {$vt ne "SL"} {
+        set twin [regsub {_(R|L)$} $old _SL]
+        set master [$db findMaster $twin]
+        if {$master eq "NULL"} {
+          error "flow: no SLVT twin $twin of [$inst getName]"
+        }
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+        incr swapped
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  puts "flow: $swapped cells of the trees from [join $roots {, }] in SLVT"
+}
+
+# Cells that drive a divided clock out through a port
+proc divided_clock_cells {ports} {
+  set names {}
+  foreach port $ports {
+    foreach cell [get_fanin -to [get_ports $port] -only_cells -levels 3] {
+      set name [get_full_name $cell]
+      if {$name ne "" && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
 # Report timing of every scene
 # The summary has one line a figure, in ps: worst and total negative slack for setup and hold in each scene.
 proc report_scene_timing {dir} {
