@@ -129,9 +129,75 @@ check-utilization:
 	  --port-placed $(UTILIZATION_PORT_PLACED) --top-placed $(UTILIZATION_TOP_PLACED) \
 	  --port-lef $(PORT_VIEWS)/vcarb_port.lef
 
+# Flat design across the hierarchy
+# The clock tree and flat timing checks link the top's routed netlist with the partition's, read each
+# level's parasitics (the partition's for every instance) and time both modes of the top's constraints at
+# the sign-off corners. A miss fails unless the open items list its key.
+FLAT_TOP_NETLIST ?= build/vcarb/route/route.v
+FLAT_TOP_SPEF ?= build/vcarb/route/route.spef
+FLAT_PORT_NETLIST ?= build/vcarb_port/route/route.v
+FLAT_PORT_SPEF ?= build/vcarb_port/route/route.spef
+FLAT_FUNC_SDC ?= constraints/vcarb_func.sdc
+FLAT_SHIFT_SDC ?= constraints/vcarb_shift.sdc
+FLAT_CORNERS ?= SS FF
+OPEN_ITEMS ?= signoff/pending
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC)
+FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+  PORT_SPEF=$(FLAT_PORT_SPEF) FUNC_SDC=$(FLAT_FUNC_SDC) SHIFT_SDC=$(FLAT_SHIFT_SDC) FLAT_CORNERS='$(FLAT_CORNERS)'
+FLAT_PROGRESS = grep --line-buffered -E '^(flat|clock_tree|flat_timing):|^Error'
+
+# $(call flat_session,NAME,SCRIPT,LOG,SETTINGS)
+define flat_session
+for file in $(FLAT_INPUTS); do \
+  if [ ! -s $$file ]; then echo "FAIL $(1): $$file is missing"; exit 1; fi; \
+done; \
+echo "$(1): timing the flat design, log in $(3)"; \
+if ! $(FLAT_ENV) $(4) $(call place_and_route,$(2),$(3)) | $(FLAT_PROGRESS); then \
+  echo "FAIL $(1): the router session stopped, see $(3)"; exit 1; \
+fi
+endef
+
+# Clock tree of the flat design
+# The arrivals at every register and SRAM clock pin are measured from the clk_core pin, and the judge holds
+# them to the insertion and skew limits. CLOCK_TREE_CASE names a file of arrivals to judge in place of a
+# measurement.
+CLOCK_TREE_DIR = $(CHECKS_DIR)/clock_tree
+CLOCK_TREE_CASE ?=
+CLOCK_PAIR_PATHS ?= 16
+
+check-clock-tree: THREADS = $(CHECK_THREADS)
+check-clock-tree:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@if [ -z "$(CLOCK_TREE_CASE)" ]; then \
+	  $(call flat_session,check-clock-tree,scripts/clock_tree.tcl,$(CLOCK_TREE_DIR)/arrivals.log,CLOCK_ARRIVALS=$(CLOCK_TREE_DIR)/arrivals.txt CLOCK_PAIR_PATHS=$(CLOCK_PAIR_PATHS)); \
+	fi
+	@status=0; \
+	tclsh scripts/clock_tree_judge.tcl $(or $(CLOCK_TREE_CASE),$(CLOCK_TREE_DIR)/arrivals.txt) $(OPEN_ITEMS) \
+	  > $(CLOCK_TREE_DIR)/clock_tree.txt || status=$$?; \
+	cat $(CLOCK_TREE_DIR)/clock_tree.txt; \
+	exit $$status
+
+# Flat timing
+# Setup and hold of every scene, and every path between clk_core and the divided clocks, are held to zero
+# slack and printed beside the top's own timing on the partition's views and sign-off's last report.
+FLAT_TIMING_DIR = $(CHECKS_DIR)/flat_timing
+FLAT_VIEW_SUMMARY ?= build/vcarb/route/summary.txt
+FLAT_SIGNOFF_REPORT ?= build/signoff/vcarb/report.json
+
+check-flat-timing: THREADS = $(CHECK_THREADS)
+check-flat-timing:
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@$(call flat_session,check-flat-timing,scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/flat_timing.log,FLAT_TIMING_DIR=$(FLAT_TIMING_DIR))
+	@status=0; \
+	tclsh scripts/flat_timing_judge.tcl $(FLAT_TIMING_DIR) '$(FLAT_CORNERS)' $(OPEN_ITEMS) $(FLAT_VIEW_SUMMARY) \
+	  $(FLAT_SIGNOFF_REPORT) > $(FLAT_TIMING_DIR)/flat_timing.txt || status=$$?; \
+	cat $(FLAT_TIMING_DIR)/flat_timing.txt; \
+	exit $$status
+
 # All checks
 # Each check runs even when one before it fails, and the summary names every failed check.
-CHECKS = check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization
+CHECKS = check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization \
+  check-clock-tree check-flat-timing
 
 checks:
 	@failed=""; \
@@ -211,9 +277,50 @@ selftest-utilization_notch_cell:
 	  --out $(SELFTEST_DIR)/utilization_notch_cell/layout
 	@$(call expect_failure,utilization_notch_cell,check-utilization,UTILIZATION_TOP_PLACED=$(SELFTEST_DIR)/utilization_notch_cell/layout/place.def,FAIL check-utilization: 1 instances in the notch)
 
+# A partition netlist with a late clock branch
+# The same bad copy serves both flat checks. The open items are left out, so that a listed miss of the real
+# design cannot hide the bad input's.
+LATE_BRANCH_NETLIST = $(SELFTEST_DIR)/clock_late_branch/netlist/$(notdir $(FLAT_PORT_NETLIST))
+late_branch_copy = mkdir -p $(SELFTEST_DIR)/clock_late_branch && \
+  python3 scripts/patch_copy.py --case tests/cases/clock_late_branch.json --file $(FLAT_PORT_NETLIST) \
+    --out $(SELFTEST_DIR)/clock_late_branch/netlist
+
+selftest-clock_late_branch:
+	@$(late_branch_copy)
+	@$(call expect_failure,clock_late_branch,check-clock-tree,FLAT_PORT_NETLIST=$(LATE_BRANCH_NETLIST) OPEN_ITEMS=/dev/null,FAIL check-clock-tree: func_SS clk_port0 skew in u_port0 .*u_rx.data_q.0.)
+
+selftest-flat_late_branch:
+	@$(late_branch_copy)
+	@$(call expect_failure,flat_late_branch,check-flat-timing,FLAT_PORT_NETLIST=$(LATE_BRANCH_NETLIST) OPEN_ITEMS=/dev/null,FAIL check-flat-timing: func_SS setup clk_port0 to clk_core.*from u_port0/u_rx.data_q.0.)
+
+selftest-flat_module_pin:
+	@mkdir -p $(SELFTEST_DIR)/flat_module_pin
+	@python3 scripts/patch_copy.py --case tests/cases/flat_module_pin.json --file $(FLAT_FUNC_SDC) \
+	  --out $(SELFTEST_DIR)/flat_module_pin/constraints
+	@$(call expect_failure,flat_module_pin,check-flat-timing,FLAT_FUNC_SDC=$(SELFTEST_DIR)/flat_module_pin/constraints/$(notdir $(FLAT_FUNC_SDC)) OPEN_ITEMS=/dev/null,FAIL check-flat-timing: func_SS: a constraint query found nothing on the flat netlist: get_pins u_clkdiv2/test_mode)
+
+selftest-clock_pair_skew:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,clock_pair_skew,check-clock-tree,CLOCK_TREE_CASE=tests/cases/clock_pair_skew.txt OPEN_ITEMS=/dev/null,FAIL check-clock-tree: func_SS clk_port1 to clk_core skew in u_port1-top +130.0 ps)
+
+# Routed summaries with a miss that the open items do not list
+selftest-route_unlisted_slack selftest-route_unlisted_violations:
+	@mkdir -p $(SELFTEST_DIR)
+	@summary=tests/cases/$(@:selftest-%=%).txt; \
+	echo "checks-selftest: $(@:selftest-%=%): flow/check_route.tcl on $$summary"; \
+	if tclsh flow/check_route.tcl vcarb $$summary tests/cases/route_open_items.txt > $(SELFTEST_DIR)/$(@:selftest-%=%).log 2>&1; then \
+	  echo "FAIL checks-selftest: flow/check_route.tcl passed $$summary"; exit 1; \
+	elif grep -q 'check_route: FAIL, .* is not listed' $(SELFTEST_DIR)/$(@:selftest-%=%).log; then \
+	  echo "PASS checks-selftest: flow/check_route.tcl failed on $(@:selftest-%=%): $$(grep -m1 'is not listed' $(SELFTEST_DIR)/$(@:selftest-%=%).log)"; \
+	else \
+	  echo "FAIL checks-selftest: flow/check_route.tcl stopped on $$summary without an unlisted miss, see $(SELFTEST_DIR)/$(@:selftest-%=%).log"; exit 1; \
+	fi
+
 SELFTESTS = selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
   selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
-  selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell
+  selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell \
+  selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew \
+  selftest-route_unlisted_slack selftest-route_unlisted_violations
 
 checks-selftest:
 	@failed=""; \
@@ -224,4 +331,4 @@ checks-selftest:
 	echo "PASS checks-selftest: every check failed on its bad input"
 
 .PHONY: check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift \
-  check-utilization checks checks-selftest $(SELFTESTS)
+  check-utilization check-clock-tree check-flat-timing checks checks-selftest $(SELFTESTS)
