@@ -749,9 +749,46 @@ and 40 s together:
    * - ``+test=phase``
      - Divided-clock edges after div_sync and after leaving shift
 
-Project scripts cover flat timing across the hierarchy, the divider phase in a
-four-state simulation with ones and X in the chains, a scan shift through every
-chain, a four-state check that no control output is unknown after reset, and
-the WINDOW_DEPTH 10 workload. None of these has run yet. Results are kept in
-the run records, and *Liskeard-VCARB design review* maps each review finding to
-its run.
+``make checks`` runs the project's own checks on the routed layouts, for what
+the sign-off command does not measure. Each fails on a miss that
+``signoff/pending`` does not list, and ``make checks-selftest`` shows each one
+failing on a bad input from ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - ``check-divider-phase``
+     - Four-state simulation of the RTL and of both levels' routed netlists:
+       all five divided clocks rise on the same core edge after div_sync and
+       after leaving shift, with ones and X shifted through every chain
+   * - ``check-reset-x``
+     - Four-state simulation: no control output is unknown after reset
+   * - ``check-slvt``
+     - SLVT cells at most 32% of each level's routed netlist
+   * - ``check-workload-depth10``
+     - The workload at WINDOW_DEPTH 10: at least 25 beats in every 32 core
+       cycles and no link hold-off
+   * - ``check-scan-shift``
+     - A pattern shifted through every chain of the routed netlists, the
+       partitions' chains included at the top
+   * - ``check-utilization``
+     - Partition utilization at the floorplan (56%) and no cell in the notch
+   * - ``check-clock-tree``
+     - On the routed top with the routed partition in each instance: insertion
+       from the clk_core pin (650 ps for clk_core, 765 ps for the divided
+       clocks, late arrival), skew within a level (60 ps) and across the
+       hierarchy and between clocks at registers that exchange data (120 ps),
+       on arrivals midway between early and late, at SS and FF in both modes.
+       The divider flops on the clock root are listed apart.
+   * - ``check-flat-timing``
+     - Setup and hold of the same flat design at SS and FF in both modes, and
+       every path between clk_core and the divided clocks, beside the top's
+       timing on the partition's views
+
+Static IR drop is judged by the sign-off command at each level against its
+share (1.0% in a partition, 2.0% at the top). The constraints set no slew limit
+on the clock paths, so no own check of clock slew is needed. Results are kept
+in the run records, and *Liskeard-VCARB design review* maps each review finding
+to its run.
