@@ -745,9 +745,17 @@ and 40 s together:
      - Each reset alone in mid-traffic, together, at minimum length, from a
        random start state, and an access in the first cycle after each reset
    * - ``+test=stamp``
-     - A starved posted write passed by more entries than the age range
+     - A starved posted write passed by more entries than the age range, a
+       blocked VC filled while others drain, completion pairs across the
+       window, data credit returned one at a time, and each slot held until
+       its own release
    * - ``+test=phase``
      - Divided-clock edges after div_sync and after leaving shift
+   * - ``+test=window``
+     - A blocking posted write moved through all 16 window positions of each
+       VC, with the entries behind it in the freed slots
+   * - ``+test=sched``
+     - Weights, error responses and scarce data credit of every VC and type
 
 ``make checks`` runs the project's own checks on the routed layouts, for what
 the sign-off command does not measure. Each fails on a miss that
