@@ -123,14 +123,21 @@ set pairs [expr {([llength $columns] + 1) / 2}]
 set pair_pitch [expr {$grid_pitch * max(1, round(($sram_width + $sram_pair_gap) / $grid_pitch))}]
 set leg_width [expr {$die_width - $core_margin - $notch_x}]
 set zone [expr {($leg_width - $pairs * ($pair_pitch + $sram_width)) / ($pairs + 1)}]
+
+# Step the pairs on the grid and centre them
+# The step is rounded down to the grid, so the outer zones come out wider than the inner ones: the landing
+# registers of all four ports stand west of the first pair, where the buses from the spine turn east.
+set pair_step [expr {$grid_pitch * floor(($zone + $pair_pitch + $sram_width) / $grid_pitch)}]
+set pair_span [expr {($pairs - 1) * $pair_step + $pair_pitch + $sram_width}]
+set first_pair_x [expr {$notch_x + ($leg_width - $pair_span) / 2}]
 set column_height [expr {$stack * ($sram_height + $sram_stack_gap) - $sram_stack_gap}]
 set column_y [snap [expr {$core_margin + ($notch_y - $core_margin - $column_height) / 2}] 2.16]
-puts [format "flow: %d ranks in %d columns of %d SRAMs, logic zones %.1f um wide" \
-  [dict size $ranks] [llength $columns] $stack $zone]
+puts [format "flow: %d ranks in %d columns of %d SRAMs, pairs %.1f um apart, outer zones %.1f um wide" \
+  [dict size $ranks] [llength $columns] $stack $pair_step [expr {$first_pair_x - $notch_x}]]
 for {set index 0} {$index < [llength $columns]} {incr index} {
   lassign [lindex $columns $index] rank names
   set pair [expr {$index / 2}]
-  set pair_x [expr {$notch_x + ($pair + 1) * $zone + $pair * ($pair_pitch + $sram_width)}]
+  set pair_x [expr {$first_pair_x + $pair * $pair_step}]
   set x [expr {$core_margin + $sram_grid_phase + [snap [expr {$pair_x - $core_margin - $sram_grid_phase}] $grid_pitch]}]
   set orientation R0
   if {$index % 2} {
@@ -161,6 +168,42 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count [$site getWidth]
 }
 
+# Close the channels and the edge strips of the west leg to rows
+# Rows west of the spine stay only beside a partition, where the link pins' port buffers stand. In the
+# channels and along the south and north edges the placer had spread about 4,500 buffers and scheduler
+# cells, whose wires then crowded into the channels' mouths at the spine (the router's shorts there).
+set spine_row_start [expr {$core_margin + $site_width * ceil(($spine_x - $core_margin) / $site_width - 1e-9)}]
+set spine_row_x [ord::microns_to_dbu $spine_row_start]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set site [$row getSite]
+  set bottom [ord::dbu_to_microns $y]
+  set top [ord::dbu_to_microns [expr {$y + [$site getHeight]}]]
+  set beside 0
+  dict for {number port_bottom} $port_y {
+    if {$bottom >= $port_bottom && $top <= $port_bottom + $port_height} { set beside 1 }
+  }
+  if {$beside || $x >= $spine_row_x} { continue }
+  set count [expr {[$row getSiteCount] - ($spine_row_x - $x) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$count > 0} {
+    odb::dbRow_create $block $name $site $spine_row_x $y $orient HORIZONTAL $count [$site getWidth]
+  }
+}
+
+# Block placement in the channels and the edge strips too
+# Without rows there, global placement still spread cells into them, and legalizing then moved those cells
+# into the port buffer column at the west edge (a path of 111 ps of wire through it).
+set strip_bottom $core_margin
+foreach number [lsort -integer [dict keys $port_y]] {
+  set port_bottom [dict get $port_y $number]
+  create_blockage -region [list $core_margin $strip_bottom $spine_row_start $port_bottom]
+  set strip_bottom [expr {$port_bottom + $port_height}]
+}
+create_blockage -region [list $core_margin $strip_bottom $spine_row_start [expr {$die_height - $core_margin}]]
+
 # Close the notch to placement and to wires on every layer
 # The wiring obstruction reaches a little beyond the notch, because grid straps end past their last via.
 set notch_box [list $notch_x $notch_y $die_width $die_height]
@@ -187,8 +230,12 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $grid_pitch -offset 0.300
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_pitch -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width $grid_m7_width -spacing 0.544 -pitch $grid_m7_pitch -offset 2.0
-add_pdn_stripe -grid core_grid -layer M8 -width $grid_m8_width -spacing 2.0 -pitch $grid_m8_m9_pitch -offset 5.0
-add_pdn_stripe -grid core_grid -layer M9 -width $grid_m9_width -spacing 2.0 -pitch $grid_m8_m9_pitch -offset 5.0
+set grid_m8_spacing [expr {$grid_m8_m9_pitch / 2 - $grid_m8_width}]
+set grid_m9_spacing [expr {$grid_m8_m9_pitch / 2 - $grid_m9_width}]
+add_pdn_stripe -grid core_grid -layer M8 -width $grid_m8_width -spacing $grid_m8_spacing -pitch $grid_m8_m9_pitch \
+  -offset $grid_m8_m9_offset
+add_pdn_stripe -grid core_grid -layer M9 -width $grid_m9_width -spacing $grid_m9_spacing -pitch $grid_m8_m9_pitch \
+  -offset $grid_m8_m9_offset
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
@@ -197,8 +244,16 @@ add_pdn_connect -grid core_grid -layers {M7 M8} -cut_pitch $grid_cut_pitch_m7_m8
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $grid_cut_pitch_m8_m9
 define_pdn_grid -name port_grid -macro -cells $port_master -voltage_domains CORE
 add_pdn_connect -grid port_grid -layers {M6 M7} -cut_pitch $grid_cut_pitch_m6_m7
-define_pdn_grid -name sram_grid -macro -cells [lindex $sram_masters 0] -halo [list $sram_halo_x $sram_halo_y] -voltage_domains CORE
+define_pdn_grid -name sram_grid -macro -cells [lindex $sram_masters 0] -halo [list $sram_halo_x $sram_grid_halo_y] \
+  -voltage_domains CORE
+add_pdn_stripe -grid sram_grid -layer M5 -width $grid_sram_m5_width -spacing [expr {$grid_sram_m5_pitch / 2 - $grid_sram_m5_width}] \
+  -pitch $grid_sram_m5_pitch -offset $grid_sram_m5_offset
+add_pdn_stripe -grid sram_grid -layer M7 -width $grid_m7_width -spacing [expr {$grid_sram_m7_pitch / 2 - $grid_m7_width}] \
+  -pitch $grid_sram_m7_pitch -offset $grid_sram_m7_offset
 add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6}
+add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch $grid_cut_pitch_m6_m7
+add_pdn_connect -grid sram_grid -layers {M7 M8} -cut_pitch $grid_cut_pitch_m7_m8
 pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [stage_dir floorplan]/grid_$net.rpt
@@ -215,10 +270,12 @@ proc ports_matching {patterns} {
   return [lsort -unique $names]
 }
 set assigned {}
+set link_names {}
 dict for {number y} $port_y {
   set names [ports_matching [list rx${number}_* clk_port$number rst_port${number}_n]]
   set_io_pin_constraint -pin_names $names -region [format "left:%.3f-%.3f" $y [expr {$y + $port_height}]]
   lappend assigned {*}$names
+  lappend link_names {*}$names
 }
 set names [ports_matching $east_pin_patterns]
 set_io_pin_constraint -pin_names $names -region [format "right:%.3f-%.3f" $pin_corner_keepout [expr {$notch_y - $pin_corner_keepout}]]
@@ -241,6 +298,30 @@ if {[llength $unassigned] > 0} {
 set_routing_layers -signal $signal_layers
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks
+
+# Buffer every port
+buffer_ports
+
+# Fence the link pins' buffers into the west column
+# Only they may use the rows beside the partitions' west edges. Unfenced, a clump of the egress header
+# multiplexers drifted into the column in global placement, 150 um from the spine.
+set column [odb::dbRegion_create $block port_buffer_column]
+$column setRegionType EXCLUSIVE
+dict for {number y} $port_y {
+  odb::dbBox_create $column [ord::microns_to_dbu $core_margin] [ord::microns_to_dbu $y] \
+    [ord::microns_to_dbu $port_x] [ord::microns_to_dbu [expr {$y + $port_height}]]
+}
+set fenced 0
+foreach name $link_names {
+  set net [[$block findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { continue }
+    $column addInst $inst
+    incr fenced
+  }
+}
+puts "flow: $fenced port buffers of the link pins fenced into the west column"
 
 # Report the floorplan
 set cell_area 0.0

@@ -24,6 +24,22 @@ set_thread_count $route_threads
 set report_dir [stage_dir route]
 keep_divided_clocks $divided_clock_ports
 
+# Lower the global routing capacity where the level's settings ask for it
+# A box is given against the inner corner of the notch, which the floorplan's outline record holds.
+if {[info exists route_notch_corner_adjustment]} {
+  set outline [open $build_dir/floorplan/outline.txt]
+  foreach line [split [read $outline] \n] {
+    if {[lindex $line 0] eq "notch_um"} { lassign [lrange $line 1 2] corner_x corner_y }
+  }
+  close $outline
+  lassign $route_notch_corner_box west south east north
+  set box [list [expr {$corner_x + $west}] [expr {$corner_y + $south}] [expr {$corner_x + $east}] [expr {$corner_y + $north}]]
+  foreach {layer adjustment} $route_notch_corner_adjustment {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+  puts "flow: global routing capacity lowered in ($box) um"
+}
+
 # Route globally
 global_route -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing

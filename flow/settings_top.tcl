@@ -4,13 +4,15 @@ set sram_masters {fakeregfile_128x64}
 set port_master vcarb_port
 
 # Floorplan
-# The outline height H follows from the partition: its width is 0.825 H - 32 (see the partition settings), so
-# H = (partition width + 32) / 0.825, and the die is the 1.5 H by H bounding box of the L. The partitions
-# stack from 3 um above the south edge with 8 um channels. The north-east 45% by 50% is the notch, closed to
-# cells and to wires on every layer.
+# The outline height H follows from the partition: the west leg, 0.825 H wide, holds the west gap, the
+# partition and the spine, so H = (partition width + gap + spine) / 0.825, and the die is the 1.5 H by H
+# bounding box of the L. The west gap is 5 um, wider than the partition's own settings assume, because the
+# link pins' port buffers stand in it: about 415 buffers beside each partition fill a 4 um column of rows to
+# about 20%. The partitions stack from 3 um above the south edge with 8 um channels. The north-east 45% by 50%
+# is the notch, closed to cells and to wires on every layer.
 set leg_share 0.825
 set outline_aspect 1.5
-set outline_west_gap 2.0
+set outline_west_gap 5.0
 set outline_spine 30.0
 set outline_channel 8.0
 set outline_edge 3.0
@@ -33,8 +35,11 @@ set sram_stack_gap 2.16
 # M5 track centres, and the vias dropped onto them broke M4 corner and end-of-line spacing to the SRAMs'
 # own supply pins (about 2,000 router violations).
 set sram_grid_phase 0.46
+# The rows stop 1.35 um above and below an SRAM, so the 2.16 um gap between the two SRAMs of a column holds
+# no row. Its short grid straps, drawn as channel fill between the SRAMs' own M7 straps, had their vias
+# overlap (112 V6 spacing violations).
 set sram_halo_x 1.0
-set sram_halo_y 0.54
+set sram_halo_y 1.35
 
 # Pins
 # Link pins sit on the west edge beside their partition, egress on the east edge of the south leg, and the
@@ -53,16 +58,26 @@ set tap_distance 25
 
 # Power grid
 # M1/M2 rails, M5/M6 straps over the top's own rows, M7 straps that also reach the partitions' M6 pins, and
-# M8/M9 straps every 25 um, so that each rail's bumps, 50 um apart, land on strap crossings. Vias above M6 keep
-# the deck's cut spacing, which the grid's default arrays break. The platform gives M8 and M9 no resistance, so
+# M8/M9 straps of the widest width the deck allows (2 um) at 6 um a rail, which carry the bumps' current
+# across the die. Over each SRAM its own grid adds M5 straps every 1.08 um and M7 straps every 2.7 um a
+# rail: the sign-off drop counts about 8 mW an SRAM (its Liberty's clock energy and the specification's
+# 2 mW), and with the core straps alone the M5 to M6 vias over it dropped 11 mV. Vias above M6 keep the
+# deck's cut spacing, which the grid's default arrays break. The platform gives M8 and M9 no resistance, so
 # they get the extraction rules' values.
 set grid_pitch 5.4
 set grid_m7_width 0.544
 set grid_m7_pitch 10.8
-set grid_m8_width 1.6
-set grid_m9_width 1.6
-set grid_m8_m9_pitch 25.0
-set grid_cut_pitch_m6_m7 {0.34 0.08}
+set grid_m8_width 2.0
+set grid_m9_width 2.0
+set grid_m8_m9_pitch 6.0
+set grid_m8_m9_offset 2.0
+set sram_grid_halo_y 1.08
+set grid_sram_m5_width 0.12
+set grid_sram_m5_pitch 1.08
+set grid_sram_m5_offset 0.3
+set grid_sram_m7_pitch 2.7
+set grid_sram_m7_offset 0.5
+set grid_cut_pitch_m6_m7 0.08
 set grid_cut_pitch_m7_m8 0.08
 set grid_cut_pitch_m8_m9 0.114
 set grid_m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
@@ -73,7 +88,9 @@ set signal_layers M2-M7
 set max_signal_layer M7
 
 # Placement
-# Top ports mostly pass straight to a partition or a register, so they get no port buffers.
+# Every port gets a buffer, the link pins too, although they pass straight to a partition: sign-off wants a
+# buffer between each switching port and the logic or block behind it. The floorplan inserts them, so that
+# it can fence the link pins' buffers into the west column, and placement adds none.
 set place_density 0.60
 set buffer_block_ports 0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_SL}
@@ -108,5 +125,12 @@ set hold_margin 10
 # are logic depth that routing cannot change (the scheduler's credit check, a ripple of eight full adders,
 # about 60 ps short after the tree), and the routed top is still wanted for its congestion and rule checks.
 set route_setup_floor -80
-set route_threads 8
+set route_threads 6
+
+# The buses of ports 2 and 3 come down the spine and turn east into the landing zone at the inner corner of
+# the notch. Global routing filled that corner's horizontal layers to 85-94% and its vertical ones to 93%,
+# and the router left about 1,100 violations there. A quarter of the capacity is taken away in a box from 15 um
+# west to 20 um east of the corner and 20 um below it, so that part of the buses turns further south.
+set route_notch_corner_box {-15 -20 20 0}
+set route_notch_corner_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
