@@ -72,6 +72,23 @@ foreach pattern $fast_clock_cells {
 speed_up_cells [lsort -unique $fast_cells] $fast_clock_masters
 speed_up_tree $fast_clock_roots
 
+# Move the divided clock's inverter and port buffer beside its pin
+# Left where placement put them, 100 ps of wire lay between the divider flop and the port, and the divided
+# clock left 260 ps after the clk_core pin in one run and 140 ps in another. The flops already stand by the
+# clk_core pin, which is grouped with the divided clock's pin.
+foreach port $divided_clock_ports {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {[$pin_box xMin] - [ord::microns_to_dbu 3.0]}]
+  set y [$pin_box yMin]
+  foreach name [divided_clock_cells [list $port]] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isSequential]} { continue }
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setLocation $x $y
+    puts "flow: $name moved beside $port"
+  }
+}
+
 keep_divided_clocks $divided_clock_ports
 
 # Read the constraints again on the built tree

@@ -302,6 +302,22 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
 # Buffer every port
 buffer_ports
 
+# Keep the port buffers from repairs
+# Setup repair at placement takes buffer chains out, and in one run it took the buffers of ten egress inputs
+# with them, which sign-off fails. The clock pins' buffers are left to the tree builder.
+set kept 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[string match clk_* [get_full_name $port]]} { continue }
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { continue }
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "flow: $kept port buffers kept from repairs"
+
 # Fence the link pins' buffers into the west column
 # Only they may use the rows beside the partitions' west edges. Unfenced, a clump of the egress header
 # multiplexers drifted into the column in global placement, 150 um from the spine.
