@@ -292,17 +292,18 @@ signoff: gds-port views-port gds-top picture-port picture-top
 # to the RTL, then the project's checks and the command's quick checks on each level. The two levels' checks
 # run side by side, because the mutant and coverage runs take most of the time.
 CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
+CI_SIGNOFF_CORES = 7
 ci: synth-port equiv-port place-port check-floorplan-port early-port route-port check-route-port equiv-layout-port \
   views-port synth-top equiv-top place-top check-floorplan-top early-top route-top check-route-top equiv-layout-top
 	$(MAKE) checks
 	$(MAKE) -j2 ci-signoff-port ci-signoff-top
 
 ci-signoff-port:
-	signoff run signoff/vcarb_port.toml --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_port.log 2>&1; \
+	signoff run signoff/vcarb_port.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_port.log 2>&1; \
 	  status=$$?; cat build/ci_signoff_port.log; exit $$status
 
 ci-signoff-top:
-	signoff run signoff/vcarb.toml --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_top.log 2>&1; \
+	signoff run signoff/vcarb.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_top.log 2>&1; \
 	  status=$$?; cat build/ci_signoff_top.log; exit $$status
 
 all: gds-port views-port gds-top

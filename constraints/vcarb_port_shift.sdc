@@ -30,10 +30,10 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
-# In shift the top's clock mux passes clk_core to clk_port_in, so the port tree carries the core clock. The
-# flat timing of the routed top put the port registers 48 ps (SS) and 31 ps (FF) earlier than in functional
-# mode, and the latencies are the functional ones less that.
-set port_latency [dict get {slow 250 typical 195 fast 145} $role]
+# In shift the top's clock mux passes clk_core to clk_port_in straight from the core trunk in the spine, so
+# the port tree carries the core clock. Flat timing of the routed top measured 153 to 198 ps at the pin at SS
+# and 87 to 112 ps at FF.
+set port_latency [dict get {slow 175 typical 130 fast 100} $role]
 create_clock -name clk_port -period $shift_period [get_ports clk_port_in]
 set_clock_latency -source $port_latency [get_clocks clk_port]
 set_clock_uncertainty -setup 27 [get_clocks clk_port]

@@ -304,14 +304,16 @@ buffer_ports
 
 # Keep the port buffers from repairs
 # Setup repair at placement takes buffer chains out, and in one run it took the buffers of ten egress inputs
-# with them, which sign-off fails. The clock pins' buffers are left to the tree builder.
+# with them, which sign-off fails. The clock pins' buffers are left to the tree builder, and the scan pins'
+# to the scan stage, which rewires them. Pins under case analysis (test_mode) get no buffer, and the cells
+# behind them are left alone.
 set kept 0
 foreach port [concat [all_inputs] [all_outputs]] {
-  if {[string match clk_* [get_full_name $port]]} { continue }
+  if {[string match clk_* [get_full_name $port]] || [string match scan_* [get_full_name $port]]} { continue }
   set net [[$block findBTerm [get_full_name $port]] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} { continue }
+    if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
     $inst setDoNotTouch 1
     incr kept
   }

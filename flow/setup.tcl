@@ -222,6 +222,7 @@ proc speed_up_cells {names masters} {
     if {$master eq "NULL"} {
       error "flow: no master [dict get $masters $function]"
     }
+    $inst setDoNotTouch 0
     $inst swapMaster $master
     $inst setDoNotTouch 1
     puts "flow: $name from $old to [$master getName], kept from repairs"
@@ -263,6 +264,7 @@ proc speed_up_tree {roots} {
         if {$master eq "NULL"} {
           error "flow: no SLVT twin $twin of [$inst getName]"
         }
+        $inst setDoNotTouch 0
         $inst swapMaster $master
         $inst setDoNotTouch 1
         incr swapped
