@@ -25,6 +25,18 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS), \
   $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib \
   $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# Libraries of the layout proofs
+# The clock-tree stage gives the divided clocks' cells SLVT masters, so the routed netlists need those too.
+LAYOUT_VTS ?= LVT RVT SLVT
+LAYOUT_LIBS = $(foreach vt,$(LAYOUT_VTS), \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(SYNTH_CORNER)_nldm_220123.lib \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(SYNTH_CORNER)_nldm_220122.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(SYNTH_CORNER)_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(SYNTH_CORNER)_nldm_211120.lib.gz \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(SYNTH_CORNER)_nldm_211120.lib.gz) \
+  $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+  $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
 # Settings that the stamps record
 SYNTH_SETTINGS = $(shell $(SYNTH) --version 2>/dev/null | head -1) $(SYNTH_CORNER) $(SYNTH_VTS) $(SYNTH_EFFORT)
 
@@ -94,9 +106,9 @@ define prove_layout
 	LAYOUT_DB=$(3) NETLIST_OUT=$(5)/layout.v $(call place_and_route,scripts/write_netlist.tcl,$(5)/write_netlist.log) > /dev/null
 	python3 tools/drop_ports.py $(5)/layout.v scan_out > $(5)/in/net.v
 	cp -r $(4) $(5)/in/stages
-	$(SYNTH) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
+	$(SYNTH) ref --top $(1) $(foreach lib,$(LAYOUT_LIBS),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
 	  --remove-port scan_out --findings $(5)/in/ref.findings -o $(5)/in/ref.v -f $(2) 2>&1 | tee $(5)/reference.log
-	tclsh tools/eqcheck_job.tcl top=$(1) 'clocks=$(6)' 'libs=$(SYNTH_LIBS)' findings=$(5)/in/ref.findings \
+	tclsh tools/eqcheck_job.tcl top=$(1) 'clocks=$(6)' 'libs=$(LAYOUT_LIBS)' findings=$(5)/in/ref.findings \
 	  golden_x=$(EQCHECK_GOLDEN_X) wall=$(EQCHECK_WALL_S) threads=$(SYNTH_THREADS) scan=1 > $(5)/job.yaml
 	cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml 2>&1 | tee verdict.txt
 endef
