@@ -2,7 +2,7 @@
 Liskeard-VCARB implementation plan
 ==================================
 
-:RTL freeze: not yet declared
+:RTL freeze: commit b49606f, with the outline in section *Frozen outline*
 
 Liskeard-VCARB is the inbound virtual-channel arbiter for the four PCIe Gen4 x4
 root ports of an automotive vision SoC. It takes transaction layer packets
@@ -638,6 +638,29 @@ At first synthesis the areas are measured and the outline is redrawn from
 them. At RTL freeze the outline is fixed and the bounding box becomes the
 block's die-area goal. Project scripts measure utilization over the L, skew
 and insertion delay.
+
+Frozen outline
+--------------
+
+The RTL is frozen at commit b49606f. The partition's floorplan fills its core
+to 56% with standard cells and SRAMs, which gives the outlines below. The
+bounding box is the die-area goal of the top's sign-off configuration, and the
+partition's outline the goal of its own. After the freeze, an RTL change cites
+the report, review finding or failing test that needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Partition outline
+     - 148.662 x 46.980 um (6,984 um\ :sup:`2`)
+   * - Bounding box of the L (W x H)
+     - 333.936 x 223.020 um (74,474 um\ :sup:`2`)
+   * - Notch
+     - from (183.654, 111.510) um to the north-east corner
+   * - West gap, spine, channels
+     - 5, 30 and 8 um
 
 
 Clock trees
