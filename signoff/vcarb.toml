@@ -113,12 +113,6 @@ to = ["u_port*.scan_in"]
 modes = ["func"]
 reason = "scan_en is 0 in the functional mode, so the partitions' chains ignore scan_in. The shift mode times it against the shift clock"
 
-# Frozen outline
-# The bounding box of the L at RTL freeze, 333.936 by 223.020 um, which the partitions' 56% utilization gives.
-[[goal]]
-figure = "die_area_um2"
-max = 74475
-
 # Supply bumps on M9
 # Each rail's bumps stand on a 50 um lattice, VSS half a pitch off VDD, outside the notch, and every bump
 # feeds each strap of its rail under its 16 um pad at three points. Written by flow/power_sources.tcl from the

@@ -94,8 +94,3 @@ what = "unread_input"
 names = ["port_id"]
 reason = "the partition interface carries the port number as a tie-off, but nothing in the partition differs between ports: the top takes a packet's port from the partition whose dh_valid brought it"
 
-# Frozen outline
-# The partition's outline at RTL freeze, 148.662 by 46.980 um, at 56% utilization of its core at the floorplan.
-[[goal]]
-figure = "die_area_um2"
-max = 6985
