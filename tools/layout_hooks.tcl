@@ -22,3 +22,11 @@ proc flow_extraction_options {} {
 proc flow_wiring_faults {} {
   return [check_wiring]
 }
+
+# Repair on the routed parasitics
+# laypnr's own command repairs, routes the changed nets and extracts again in rounds, and undoes a round that
+# loses.
+proc flow_routed_repair {setup_margin hold_margin extract_options} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract_options \
+    -route_args {-or_seed 1}
+}
