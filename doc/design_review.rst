@@ -6,10 +6,11 @@ Before design work, concrete cases were worked through the plan by hand, and
 every fault that a failing case showed was fixed in the plan. Rows R1 to R10
 are the findings on the first plan. Rows S1 to S5 are the cases of a second
 reading of the plan, on resets, restart after a reset, divider phase,
-isochronous credit and deadlines. Each row names the testbench run, model,
-script or sign-off run that covers it, and says whether it has passed and at
-which commit. A row marked "not yet run" has no result in the run records.
-Severity is serious unless marked minor.
+isochronous credit and deadlines. Rows S6 and S7 are cases found in
+verification after the RTL freeze, each fixed in the RTL. Each row names the
+testbench run, model, script or sign-off run that covers it, and says whether
+it has passed and at which commit. A row marked "not yet run" has no result
+in the run records. Severity is serious unless marked minor.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,43 @@ Severity is serious unless marked minor.
      - Every present VC3 entry keeps its arrival time and a sticky late bit,
        with one ``iso_late`` pulse per cycle per port.
      - ``+test=iso``. Passes at 6516520.
+   * - S6
+     - Port 1's 256-byte VC3 write lacks credit in its slot, so port 1 holds
+       the VC3 posted reservation. Software then rewrites the time table
+       without port 1. The reservation ended only in a slot of port 1, so it
+       stays for good, and no other port's VC3 posted write is granted
+       again. Software cannot see the reservation.
+     - serious
+     - The scheduler also drops a reservation after a whole table period
+       (8,192 core cycles) in which no slot names its port. A port that owns
+       any slot is named once in every period, so its reservation keeps its
+       purpose.
+     - ``+test=sched``: port 1 keeps the reservation through a period in
+       which it owns its slot, and the VC3 writes of ports 0 and 2 leave
+       within one period after the rewrite (8,031 core cycles). On the
+       scheduler without the release they still wait when the period ends.
+       Passes on the working tree.
+   * - S7
+     - At a core edge that is also a clk_port edge, the divider flop and
+       every core register take their new values together, and clk_port
+       rises in simulation only after them. Registers on clk_port then take
+       data launched at that same edge, which the hardware takes one port
+       cycle later. A credit transfer register whose type bit flips at every
+       core edge is then wrong before the port edge and right again at it,
+       and passes every run. clk_ctl from the control divider has the same
+       order.
+     - serious
+     - Each divider drives its clock from a flop written with a blocking
+       assignment that no other register reads (a copy of the lead flop in
+       ``vcarb_clkdiv4``), so the divided edge falls in the same simulation
+       step as the core edge. An assertion at each divided edge checks that
+       the divider's phase has not yet moved on.
+     - The divider assertions in every run (they fail at each divided edge
+       on the previous dividers). With the transfer register's type bit
+       flipping at every core edge, every run now fails on the link model's
+       credit checks, in the simulator and in Verilator. Passes on the
+       working tree. Sign-off's mutant run simulates a netlist written from
+       the RTL, where the clock copy is an ordinary flop again, so that
+       change still survives there (the top's run on the working tree, 26 of
+       30 caught). Netlist simulations keep the old order, so no check in
+       the testbench may depend on it.

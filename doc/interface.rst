@@ -560,10 +560,15 @@ cycles of ``time_now``), no later than the second one after the write
 response. TCMAP_N follows the rule in section *TC to VC map*.
 
 A VC3 credit reservation (implementation plan, section *VC3 credit
-reservation*) ends only in a slot of the port that holds it. Take a port out
-of the time table only while it has no VC3 entries, because otherwise a
-reservation that it holds stays and no other port's VC3 candidate of that
-type is granted again.
+reservation*) ends when its candidate is granted, when a slot of its port
+comes and the candidate is gone, or when a whole pass of the time table
+(8,192 core cycles) goes by in which no slot names its port. While the port
+owns any slot its reservation stays, because every slot comes round once in
+each pass. If you take the port out of the time table, its reservation ends
+at most one pass after the change takes effect, and the other ports' VC3
+candidates of that type are granted in their slots again. A rewrite that moves a port's only slot to one that
+the current pass has already left can also end its reservation. The port
+then takes a new one in its next slot if its candidate still lacks credit.
 
 
 Where requests meet

@@ -30,6 +30,8 @@ module vcarb_sched
 );
 
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+  localparam int TABLE_CYCLES = TTAB_SLOTS * SLOT_CYCLES;
+  localparam int ABSENT_W = $clog2(TABLE_CYCLES);
 
   // Rotating priority: the first request at or after the one-hot pointer
   function automatic logic [3:0] pick4(input logic [3:0] request, input logic [3:0] pointer);
@@ -83,6 +85,9 @@ module vcarb_sched
   logic [7:0]            vc_used_q;
   logic [2:0]            reserve_valid_q;
   logic [2:0][1:0]       reserve_port_q;
+  logic [2:0][ABSENT_W-1:0] reserve_absent_q;
+  logic [2:0]            reserve_seen;
+  logic [2:0]            reserve_lost;
 
   logic [11:0]           last_lane;
   logic                  last_valid;
@@ -355,8 +360,27 @@ module vcarb_sched
     end
   end
 
+  // Count the cycles since a slot last named the reserving port. A port that
+  // holds any slot is named at least once in every table period, so a whole
+  // period without it means that the table no longer gives it a slot.
+  for (genvar t = 0; t < 3; t++) begin : g_reserve
+    assign reserve_seen[t] = slot_valid && slot_port == reserve_port_q[t];
+    assign reserve_lost[t] = !reserve_seen[t] && reserve_absent_q[t] == ABSENT_W'(TABLE_CYCLES - 1);
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int t = 0; t < 3; t++) begin
+      if (!reserve_valid_q[t] || reserve_seen[t]) begin
+        reserve_absent_q[t] <= '0;
+      end else begin
+        reserve_absent_q[t] <= reserve_absent_q[t] + ABSENT_W'(1);
+      end
+    end
+  end
+
   // Reserve VC3 credit of a type for the named port that lacked it in its
-  // slot; drop the reservation once granted or once that candidate is gone.
+  // slot. Drop the reservation once granted, once that candidate is gone in
+  // a slot of its port, or once the port has had no slot for a table period.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       reserve_valid_q <= '0;
@@ -368,7 +392,9 @@ module vcarb_sched
             reserve_valid_q[t] <= 1'b1;
             reserve_port_q[t] <= slot_port;
           end
-        end else if (slot_valid && slot_port == reserve_port_q[t]) begin
+        end else if (reserve_lost[t]) begin
+          reserve_valid_q[t] <= 1'b0;
+        end else if (reserve_seen[t]) begin
           if ((iso_go && iso_pick[t]) || !cand_valid_q[slot_port][9 + t]) begin
             reserve_valid_q[t] <= 1'b0;
           end
