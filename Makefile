@@ -111,13 +111,13 @@ equiv-top: build/vcarb/equivalence/verdict.txt
 # Equivalence of each routed netlist with its RTL
 # The last netlist of the flow holds the scan chains, the clock trees and the repair buffers; it is proved in
 # functional mode.
-build/vcarb_port/layout_equivalence/verdict.txt: build/vcarb_port/route/route.odb build/vcarb_port/equivalence/verdict.txt
-	$(call prove_layout,vcarb_port,build/vcarb_port/synth/files.f,build/vcarb_port/route/route.odb,build/vcarb_port/synth/stages,build/vcarb_port/layout_equivalence,clk_core clk_port_in,)
+build/vcarb_port/layout_equivalence/verdict.txt: build/vcarb_port/eco/eco.odb build/vcarb_port/equivalence/verdict.txt
+	$(call prove_layout,vcarb_port,build/vcarb_port/synth/files.f,build/vcarb_port/eco/eco.odb,build/vcarb_port/synth/stages,build/vcarb_port/layout_equivalence,clk_core clk_port_in,)
 
 equiv-layout-port: build/vcarb_port/layout_equivalence/verdict.txt
 
-build/vcarb/layout_equivalence/verdict.txt: build/vcarb/route/route.odb build/vcarb/equivalence/verdict.txt
-	$(call prove_layout,vcarb,build/vcarb/synth/files.f,build/vcarb/route/route.odb,build/vcarb/synth/stages,build/vcarb/layout_equivalence,clk_core,vcarb_port)
+build/vcarb/layout_equivalence/verdict.txt: build/vcarb/eco/eco.odb build/vcarb/equivalence/verdict.txt
+	$(call prove_layout,vcarb,build/vcarb/synth/files.f,build/vcarb/eco/eco.odb,build/vcarb/synth/stages,build/vcarb/layout_equivalence,clk_core,vcarb_port)
 
 equiv-layout-top: build/vcarb/layout_equivalence/verdict.txt
 
@@ -147,21 +147,23 @@ $(eval $(call layout_stage,vcarb_port,port,scan,build/vcarb_port/floorplan/floor
 $(eval $(call layout_stage,vcarb_port,port,place,build/vcarb_port/scan/scan.odb,place-port))
 $(eval $(call layout_stage,vcarb_port,port,cts,build/vcarb_port/place/place.odb,cts-port))
 $(eval $(call layout_stage,vcarb_port,port,route,build/vcarb_port/cts/cts.odb,route-port))
+$(eval $(call layout_stage,vcarb_port,port,eco,build/vcarb_port/route/route.odb,eco-port))
 $(eval $(call layout_stage,vcarb,top,floorplan,build/vcarb/synth/vcarb.v $(PORT_VIEWS)/vcarb_port.lef,floorplan-top))
 $(eval $(call layout_stage,vcarb,top,scan,build/vcarb/floorplan/floorplan.odb,scan-top))
 $(eval $(call layout_stage,vcarb,top,place,build/vcarb/scan/scan.odb,place-top))
 $(eval $(call layout_stage,vcarb,top,cts,build/vcarb/place/place.odb,cts-top))
 $(eval $(call layout_stage,vcarb,top,route,build/vcarb/cts/cts.odb,route-top))
+$(eval $(call layout_stage,vcarb,top,eco,build/vcarb/route/route.odb,eco-top))
 
 # Routed results held to the open items
-# A router violation or a negative slack of the route stage fails unless the project's list of open items
-# (signoff/pending) names it.
+# A router violation or a negative slack of the routed layout, after the ECO stage, fails unless the project's
+# list of open items (signoff/pending) names it.
 OPEN_ITEMS = signoff/pending
-check-route-port: route-port
-	tclsh flow/check_route.tcl vcarb_port build/vcarb_port/route/summary.txt $(OPEN_ITEMS)
+check-route-port: eco-port
+	tclsh flow/check_route.tcl vcarb_port build/vcarb_port/eco/summary.txt $(OPEN_ITEMS)
 
-check-route-top: route-top
-	tclsh flow/check_route.tcl vcarb build/vcarb/route/summary.txt $(OPEN_ITEMS)
+check-route-top: eco-top
+	tclsh flow/check_route.tcl vcarb build/vcarb/eco/summary.txt $(OPEN_ITEMS)
 
 # GDS of each routed level
 # The partition's GDS is merged into the top's. The SRAMs have no drawn layout and stay black boxes.
@@ -172,22 +174,22 @@ GDS_ALLOW_EMPTY = fakeregfile.*
 # $(call merge_gds,LEVEL,EXTRA_LEFS,EXTRA_GDS)
 define merge_gds
 	mkdir -p build/$(1)/gds
-	klayout -zz -r flow/gds.py -rd def=build/$(1)/route/route.def -rd top=$(1) -rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	klayout -zz -r flow/gds.py -rd def=build/$(1)/eco/eco.def -rd top=$(1) -rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt \
 	  -rd 'lefs=$(CELL_LEFS) $(2)' -rd 'gds=$(CELL_GDS) $(3)' -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
 	  -rd out=build/$(1)/gds/$(1).gds 2>&1 | tee build/$(1)/gds/gds.log
 	test -s build/$(1)/gds/$(1).gds
 endef
 
-build/vcarb_port/stamps/gds.stamp: build/vcarb_port/route/route.odb FORCE
-	$(call stamp,build/vcarb_port/route/route.def flow/gds.py,$(GDS_ALLOW_EMPTY))
+build/vcarb_port/stamps/gds.stamp: build/vcarb_port/eco/eco.odb FORCE
+	$(call stamp,build/vcarb_port/eco/eco.def flow/gds.py,$(GDS_ALLOW_EMPTY))
 
 build/vcarb_port/gds/vcarb_port.gds: build/vcarb_port/stamps/gds.stamp
 	$(call merge_gds,vcarb_port,$(ASAP7_LEF_DIR)/fakeregfile_64x64.lef,)
 
 gds-port: build/vcarb_port/gds/vcarb_port.gds
 
-build/vcarb/stamps/gds.stamp: build/vcarb/route/route.odb build/vcarb_port/gds/vcarb_port.gds FORCE
-	$(call stamp,build/vcarb/route/route.def build/vcarb_port/gds/vcarb_port.gds flow/gds.py,$(GDS_ALLOW_EMPTY))
+build/vcarb/stamps/gds.stamp: build/vcarb/eco/eco.odb build/vcarb_port/gds/vcarb_port.gds FORCE
+	$(call stamp,build/vcarb/eco/eco.def build/vcarb_port/gds/vcarb_port.gds flow/gds.py,$(GDS_ALLOW_EMPTY))
 
 build/vcarb/gds/vcarb.gds: build/vcarb/stamps/gds.stamp
 	$(call merge_gds,vcarb,$(ASAP7_LEF_DIR)/fakeregfile_128x64.lef $(PORT_VIEWS)/vcarb_port.lef,build/vcarb_port/gds/vcarb_port.gds)
@@ -195,23 +197,23 @@ build/vcarb/gds/vcarb.gds: build/vcarb/stamps/gds.stamp
 gds-top: build/vcarb/gds/vcarb.gds
 
 # Pictures of the routed levels
-picture-port: route-port
+picture-port: eco-port
 	mkdir -p build/vcarb_port/picture
-	QT_QPA_PLATFORM=offscreen LEVEL=vcarb_port DEF=build/vcarb_port/route/route.def IMAGE=build/vcarb_port/picture/route.png \
+	QT_QPA_PLATFORM=offscreen LEVEL=vcarb_port DEF=build/vcarb_port/eco/eco.def IMAGE=build/vcarb_port/picture/route.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > build/vcarb_port/picture/picture.log 2>&1
 	test -s build/vcarb_port/picture/route.png
 
-picture-top: route-top
+picture-top: eco-top
 	mkdir -p build/vcarb/picture
-	QT_QPA_PLATFORM=offscreen LEVEL=vcarb DEF=build/vcarb/route/route.def IMAGE=build/vcarb/picture/route.png \
+	QT_QPA_PLATFORM=offscreen LEVEL=vcarb DEF=build/vcarb/eco/eco.def IMAGE=build/vcarb/picture/route.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > build/vcarb/picture/picture.log 2>&1
 	test -s build/vcarb/picture/route.png
 
 # Partition timing views
-# They are written from the routed partition and its extracted parasitics, one session a corner, because a
-# session with several corners gives every view the slow clock-to-output.
-build/vcarb_port/stamps/views.stamp: build/vcarb_port/route/route.odb FORCE
-	$(call stamp,build/vcarb_port/route/route.odb build/vcarb_port/route/route.spef flow/setup.tcl flow/settings_port.tcl \
+# They are written from the routed partition after its ECO stage and its extracted parasitics, one session a
+# corner, because a session with several corners gives every view the slow clock-to-output.
+build/vcarb_port/stamps/views.stamp: build/vcarb_port/eco/eco.odb FORCE
+	$(call stamp,build/vcarb_port/eco/eco.odb build/vcarb_port/eco/eco.spef flow/setup.tcl flow/settings_port.tcl \
 	  flow/views.tcl $(PORT_VIEW_SDC),$(LAYOUT_SETTINGS) $(VIEW_CORNERS))
 
 $(PORT_VIEWS)/vcarb_port.lef: build/vcarb_port/stamps/views.stamp
@@ -276,35 +278,40 @@ early-top: place-top
 # The whole runs judge the routed layouts and their GDS. make signoff builds both levels to GDS first, then
 # runs the command on each level and the project's own checks.
 signoff-port: gds-port views-port
-	signoff run signoff/vcarb_port.toml
+	signoff run signoff/vcarb_port.toml $(SIGNOFF_FLAGS)
 
 signoff-top: gds-top
-	signoff run signoff/vcarb.toml
+	signoff run signoff/vcarb.toml $(SIGNOFF_FLAGS)
 
+# SIGNOFF_FLAGS passes options to both runs, such as --record, or --release for a release.
 SIGNOFF_CHECKS = $(if $(wildcard scripts/checks.mk),checks)
+SIGNOFF_FLAGS ?=
+# Every part runs even when an earlier one fails, and the target fails at the end.
 signoff: gds-port views-port gds-top picture-port picture-top
-	signoff run signoff/vcarb_port.toml
-	signoff run signoff/vcarb.toml
-	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS))
+	status=0; \
+	signoff run signoff/vcarb_port.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/vcarb.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
 
 # Continuous integration
-# The flow runs at full size through detailed routing, level by level, with the routed netlists proved equal
-# to the RTL, then the project's checks and the command's quick checks on each level. The two levels' checks
-# run side by side, because the mutant and coverage runs take most of the time.
+# The flow runs at full size through detailed routing and the ECO stage, level by level, with the routed
+# netlists proved equal to the RTL, then the project's checks. The command's quick checks on each level need
+# only the RTL, the testbench and the synthesized netlists, so they start once synthesis is done and run
+# beside the flow. The makefile runs one target at a time, so the shell starts them.
 CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
-CI_SIGNOFF_CORES = 7
-ci: synth-port equiv-port place-port check-floorplan-port early-port route-port check-route-port equiv-layout-port \
-  views-port synth-top equiv-top place-top check-floorplan-top early-top route-top check-route-top equiv-layout-top
-	$(MAKE) checks
-	$(MAKE) -j2 ci-signoff-port ci-signoff-top
-
-ci-signoff-port:
-	signoff run signoff/vcarb_port.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_port.log 2>&1; \
-	  status=$$?; cat build/ci_signoff_port.log; exit $$status
-
-ci-signoff-top:
-	signoff run signoff/vcarb.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_top.log 2>&1; \
-	  status=$$?; cat build/ci_signoff_top.log; exit $$status
+CI_SIGNOFF_CORES = 4
+CI_FLOW = equiv-port place-port check-floorplan-port early-port eco-port check-route-port equiv-layout-port views-port \
+  equiv-top place-top check-floorplan-top early-top eco-top check-route-top equiv-layout-top checks
+ci: synth-port synth-top
+	signoff run signoff/vcarb_port.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_port.log 2>&1 & port_job=$$!; \
+	signoff run signoff/vcarb.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_top.log 2>&1 & top_job=$$!; \
+	flow_status=0; $(MAKE) $(CI_FLOW) || flow_status=$$?; \
+	port_status=0; wait $$port_job || port_status=$$?; \
+	top_status=0; wait $$top_job || top_status=$$?; \
+	cat build/ci_signoff_port.log build/ci_signoff_top.log; \
+	echo "ci: flow and project checks $$flow_status, sign-off vcarb_port $$port_status, sign-off vcarb $$top_status"; \
+	test $$flow_status -eq 0 && test $$port_status -eq 0 && test $$top_status -eq 0
 
 all: gds-port views-port gds-top
 
@@ -313,7 +320,9 @@ clean:
 
 .DEFAULT_GOAL := all
 .PHONY: synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
-  check-floorplan-top early-port early-top ci-signoff-port ci-signoff-top check-route-port check-route-top gds-port gds-top picture-port picture-top \
+  check-floorplan-top early-port early-top check-route-port check-route-top gds-port gds-top picture-port picture-top \
   signoff-port signoff-top signoff ci all clean
 
 include scripts/checks.mk
+include scripts/cell_kinds.mk
+include scripts/handoff.mk

@@ -20,11 +20,11 @@ switch -glob -- $role {
 }
 
 # Core clock
-# The source latency is the top's trunk from the clk_core pin to this partition's clk_core pin, as the flat
-# timing of the routed top measured it (128 to 152 ps at SS and 75 to 89 ps at FF over the four instances);
-# the typical value lies between them.
+# The source latency is the top's trunk from the clk_core pin to this partition's clk_core pin, the mean over
+# the four instances of the routed top (119 to 136 ps at SS and 58 to 75 ps at FF); the typical value lies
+# 0.4 of the way from the fast one to the slow one.
 set core_period 892.8
-set core_latency [dict get {slow 140 typical 105 fast 82} $role]
+set core_latency [dict get {slow 128 typical 91 fast 67} $role]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_latency -source $core_latency [get_clocks clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
@@ -32,10 +32,11 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
 # clk_port_in carries the divide-by-4 of this partition's own divider, returned through the top's clock mux. Its
-# source latency is the arrival at the pin that the flat timing of the routed top measured: the trunk, the
-# divider's clock-to-output, the mux and the top's buffer (276 to 322 ps at SS and 162 to 190 ps at FF).
+# source latency is the mean arrival at the pin over the four instances of the routed top: the trunk, the
+# divider's clock-to-output, the mux and the top's buffer (260 to 279 ps at SS and 141 to 159 ps at FF). Each
+# instance gets it 141 to 143 ps after its clk_core at SS, so the spread is common to both clocks.
 set port_period 3571.2
-set port_latency [dict get {slow 298 typical 230 fast 176} $role]
+set port_latency [dict get {slow 270 typical 199 fast 151} $role]
 create_clock -name clk_port -period $port_period [get_ports clk_port_in]
 set_clock_latency -source $port_latency [get_clocks clk_port]
 set_clock_uncertainty -setup 107 [get_clocks clk_port]

@@ -23,21 +23,29 @@ switch -glob -- $role {
 # Shift runs every flop from the clk_core pin at 10 ns. The source latency is the top's trunk to this
 # partition's clk_core pin, as in functional mode.
 set shift_period 10000
-set core_latency [dict get {slow 140 typical 105 fast 82} $role]
+set core_latency [dict get {slow 128 typical 91 fast 67} $role]
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_latency -source $core_latency [get_clocks clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
-# In shift the top's clock mux passes clk_core to clk_port_in straight from the core trunk in the spine, so
-# the port tree carries the core clock. Flat timing of the routed top measured 153 to 198 ps at the pin at SS
-# and 87 to 112 ps at FF.
-set port_latency [dict get {slow 175 typical 130 fast 100} $role]
+# In shift the top's clock mux passes clk_core to clk_port_in, so the port tree carries the core clock. The
+# top's tree takes the mux's core input late, because it balances the port registers against the core
+# registers through this partition's timing view, so the pin sees about its functional arrival: 254 to 282 ps
+# at SS and 135 to 150 ps at FF over the four instances of the routed top, whose mean is taken here.
+set port_latency [dict get {slow 269 typical 193 fast 142} $role]
 create_clock -name clk_port -period $shift_period [get_ports clk_port_in]
 set_clock_latency -source $port_latency [get_clocks clk_port]
 set_clock_uncertainty -setup 27 [get_clocks clk_port]
 set_clock_uncertainty -hold 10 [get_clocks clk_port]
+
+# Hold between the two clocks
+# Against its own clk_core, each instance gets clk_port_in 129 to 148 ps later in shift, 10 ps either side of
+# the mean, where the functional mode keeps all four within 2 ps. Paths between the clocks carry 12 ps more
+# hold uncertainty in this mode, so that the hold repair covers every instance.
+set_clock_uncertainty -hold 22 -from [get_clocks clk_port] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 22 -from [get_clocks clk_core] -to [get_clocks clk_port]
 
 # Forwarded link clock
 create_generated_clock -name clk_port_fwd -source [get_ports clk_port_in] -master_clock clk_port -divide_by 1 [get_ports clk_port_fwd]

@@ -25,6 +25,128 @@ estimate_parasitics -placement
 clock_tree_synthesis {*}[flow_clock_tree_options $clock_max_skew]
 report_cts -out_file $report_dir/cts.rpt
 
+# Order each scan chain by clock leaf
+# A scan link from one flop's QN to its neighbour's SI has about 20 ps of hold slack at FF, and the 5% derate
+# on the clock paths below the point where the two flops' clocks part takes most of it once they hang on
+# different leaves. Stitched by place alone, thousands of links crossed leaves and took a hold buffer each.
+# The flops of a chain stay in it, grouped by the clock above their leaf (through buffers and clock gates) in
+# the chain's own order, then by leaf, the leaves in strips along the rows, so that most links join flops of
+# one leaf. Each leaf's flops are walked from the nearest one on, so that the links stay short.
+set block [ord::get_db_block]
+set chain_file [open $build_dir/scan/chains.txt]
+set chains [dict create]
+foreach line [split [read $chain_file] \n] {
+  if {[llength $line] == 2} { dict lappend chains {*}$line }
+}
+close $chain_file
+set strip [ord::microns_to_dbu $scan_strip_height]
+set swept 0
+foreach {bit names} $chains {
+  set flops [lmap name $names {$block findInst $name}]
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+
+  # Key each flop by its clock root, leaf and place
+  set roots {}
+  set keys {}
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    set net $leaf
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+      } elseif {[regexp {^ICG} $master]} {
+        set net [[[$driver getInst] findITerm CLK] getNet]
+      } else {
+        break
+      }
+    }
+    set root [$net getName]
+    if {$root ni $roots} { lappend roots $root }
+    set leaf_driver [$leaf getFirstOutput]
+    if {$leaf_driver eq "NULL"} {
+      lassign [$inst getLocation] leaf_x leaf_y
+    } else {
+      lassign [[$leaf_driver getInst] getLocation] leaf_x leaf_y
+    }
+    set row [expr {int($leaf_y / $strip)}]
+    lassign [$inst getLocation] x y
+    lappend keys [list [lsearch $roots $root] $row [expr {$row % 2 ? -$leaf_x : $leaf_x}] [$leaf getName] $x $y $inst]
+  }
+  set clusters {}
+  foreach key [lsort -command {apply {{a b} {
+    foreach i {0 1 2} {
+      set d [expr {[lindex $a $i] - [lindex $b $i]}]
+      if {$d != 0} { return [expr {$d < 0 ? -1 : 1}] }
+    }
+    return [string compare [lindex $a 3] [lindex $b 3]]
+  }}} $keys] {
+    dict lappend clusters [lindex $key 3] [lrange $key 4 6]
+  }
+
+  # Walk each leaf's flops from the nearest one on
+  # The chain's last flop stays last, because its way out to scan_out may share buffers with its own loads.
+  set last [lindex $flops end]
+  lassign [[lindex $flops 0] getLocation] here_x here_y
+  set ordered {}
+  dict for {leaf members} $clusters {
+    set members [lsearch -all -inline -not -index 2 $members $last]
+    while {[llength $members] > 0} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach member $members {
+        lassign $member x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $members $best] here_x here_y inst
+      lappend ordered $inst
+      set members [lreplace $members $best $best]
+    }
+  }
+  lappend ordered $last
+
+  # Stitch again
+  set old_nets {}
+  foreach inst $flops {
+    set pin [$inst findITerm SI]
+    lappend old_nets [$pin getNet]
+    $pin disconnect
+  }
+  set previous $head
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # Remove buffers that no longer drive anything
+  set nets [lsort -unique $old_nets]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[$net isDoNotTouch] || [llength [$net getBTerms]] > 0} { continue }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} { continue }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { continue }
+    lappend nets [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr swept
+  }
+  puts "flow: chain $bit of [llength $ordered] flops ordered over [llength $roots] clock roots"
+}
+puts "flow: $swept buffers left without loads by the new chain order removed"
+
 # Clock the divider from the root
 # The divider's ring flops are taken off their leaf and hung on the clock port's own net, so that the divided
 # clock leaves early. Its path back through the top's clock mux into the port clock's own tree then ends near
@@ -96,7 +218,28 @@ keep_divided_clocks $divided_clock_ports
 set ::clock_tree_built 1
 reread_timing_scenes
 estimate_parasitics -placement
+align_port_references
 puts [format "flow: after the tree, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Delay the core registers' tree to the divided clock's registers
+# The divided clock passes the divider, the clock mux and its own tree, so without this its registers came
+# 100 to 140 ps after the core registers with which they exchange data, and each new tree moved the pair by
+# 10 to 30 ps. A chain of buffers ahead of the core tree's root, after the divider's tap, brings the core
+# registers to the divided registers' mean at SS, and the same cells follow it at FF.
+if {[info exists tree_delay_port]} {
+  delay_register_tree $tree_delay_port $tree_delay_target $tree_delay_cell $tree_delay_most func_SS
+  reread_timing_scenes
+  estimate_parasitics -placement
+  align_port_references
+  puts [format "flow: after the delay chain, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
+# Record the hold misses that the repair below pads
+foreach scene [get_scenes] {
+  report_checks -path_delay min -scenes [get_name $scene] -group_path_count 10 -format end \
+    > $report_dir/hold_ends_before_repair_[get_name $scene].rpt
+}
+report_checks -path_delay min -group_path_count 2 -fields {slew cap} -digits 1 > $report_dir/hold_paths_before_repair.rpt
 
 # Repair setup and hold in every scene, and legalize
 repair_timing -setup

@@ -43,6 +43,7 @@ if {[info exists route_notch_corner_adjustment]} {
 # Route globally
 global_route -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
+align_port_references
 puts [format "flow: global route, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # Repair on the global routes and legalize
@@ -63,6 +64,7 @@ if {[info exists scan_enable_port]} {
   }
   repair_design
   reread_timing_scenes
+  align_port_references
   puts [format "flow: scan enable tree repaired, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
@@ -106,6 +108,7 @@ write_spef $report_dir/route.spef
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $report_dir/route.spef
 }
+align_port_references
 report_scene_timing $report_dir
 report_clock_tree $report_dir
 report_wire_length -summary

@@ -47,9 +47,11 @@ set tap_distance 25
 
 # Power grid
 # M5 and M6 straps at 5.4 um carry the partition's share of the drop (1%). The M6 straps are the block's supply
-# pins, which the top reaches from M7 with via stacks.
+# pins, which the top reaches from M7 with via stacks. With M5 straps of 0.12 um the drop reached 1.004% at a
+# clock leaf buffer in the middle of the partition, once the core tree had its delay chain, so M5 takes the
+# next width that its rules allow. The M6 straps are the supply pins, which sign-off takes as ideal sources.
 set grid_top_layer M6
-set grid_m5_width 0.12
+set grid_m5_width 0.216
 set grid_m6_width 0.288
 set grid_pitch 5.4
 # Each SRAM takes its 2 mW and more through its M4 rails. With only the core straps above it, the drop at
@@ -79,11 +81,10 @@ set scan_exclude_patterns {*clkdiv* *div_sync_q* *div_pipe*}
 set scan_first_stage_patterns {*meta_n*}
 
 # Clock tree
-# Trees are built and timed with M5 wires. The skew bound leaves room within the 60 ps that a level may have,
-# and hold is repaired with a margin for the flat timing of the hierarchy. The divider's ring flops hang on
-# the clk_core pin's net through a buffer of their own, ahead of the tree: on a leaf the divided clock left
-# the partition 400 ps after clk_core arrived, and the port registers, behind the top's clock mux and their
-# own tree, came 420 ps after the core registers.
+# Trees are built and timed with M5 wires. The skew bound leaves room within the 60 ps that a level may have.
+# The divider's ring flops hang on the clk_core pin's net through a buffer of their own, ahead of the tree: on
+# a leaf the divided clock left the partition 400 ps after clk_core arrived, and the port registers, behind
+# the top's clock mux and their own tree, came 420 ps after the core registers.
 set signoff_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 40
@@ -93,9 +94,16 @@ set divided_clock_ports {clk_port_out}
 set fast_clock_cells {clk_core_root_buf* u_clkdiv.clkdiv_lead_q* u_clkdiv.clkdiv_lag_q*}
 set fast_clock_masters {DFFHQN DFFHQNx3_ASAP7_75t_SL INV INVx4_ASAP7_75t_SL BUF BUFx8_ASAP7_75t_SL}
 set fast_clock_roots {clk_port_in}
-# Hold is repaired on the global routes. Detailed routing then took up to 12 ps from the scan paths at FF,
-# so a 10 ps margin left 2 ps misses at sign-off.
-set hold_margin 20
+# The core registers' tree waits for the divided clock's registers behind a chain of buffers at its root.
+set tree_delay_port clk_core
+set tree_delay_target clk_port
+set tree_delay_cell BUFx2_ASAP7_75t_R
+set tree_delay_most 12
+# Hold is repaired after the tree and on the global routes with a small margin, and the ECO stage repairs it
+# again on the routed parasitics. A scan flop's own path to its neighbour's SI has about 20 ps of hold slack at
+# FF (clock-to-output less the hold time and the uncertainty), so a 20 ps margin padded nearly every link of
+# the chains: 3,469 buffers after the tree.
+set hold_margin 5
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit
@@ -105,3 +113,9 @@ set route_threads 8
 # The scan enable tree gets its own repair after the timing repairs, with its case analysis lifted.
 set scan_enable_port scan_en
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+# The routed layout is repaired once more on its own extraction. The hold margin covers flat timing of the
+# hierarchy, which read hold inside a partition up to 6 ps worse than the partition alone.
+set eco_setup_margin 5
+set eco_hold_margin 8

@@ -105,19 +105,27 @@ set scan_first_stage_patterns {*meta_n*}
 
 # Clock tree
 # Trees are built and timed with M5 wires, as in the partition. The skew bound leaves room within the 60 ps
-# that a level may have, and hold is repaired with a margin for the flat timing of the hierarchy. The
-# control clock's divider flop hangs on the clk_core pin's net ahead of the tree, as in the partition: on a
-# leaf the clk_ctl registers came 378 ps after the core registers, and 54 ps after them from the root.
+# that a level may have. The control clock's divider flop hangs on the clk_core pin's net ahead of the tree,
+# as in the partition: on a leaf the clk_ctl registers came 378 ps after the core registers, and 54 ps after
+# them from the root. The top's registers wait for the partitions' core registers, because the tree is built
+# to each partition's clock latency in its timing view.
 set signoff_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 40
 set divided_clock_ports {}
-set fast_clock_cells {u_port_clock_mux*.u_mux}
-set fast_clock_masters {AO22 AO22x2_ASAP7_75t_SL}
+# The control clock's divider flop and its root buffer take SLVT masters of higher drive, as in the partition.
+# Its mux and tree stay as built: the tree builder balances them against the core registers in shift, where
+# the mux passes clk_core from the tree, so only the divider's own way is shortened. In RVT the clk_ctl
+# registers came 62 ps after the core registers at SS, and with the mux and tree in SLVT as well 105 ps
+# before them.
+set fast_clock_cells {u_port_clock_mux*.u_mux u_clkdiv2.clk_div_q* clk_core_root_buf*}
+set fast_clock_masters {AO22 AO22x2_ASAP7_75t_SL DFFHQN DFFHQNx3_ASAP7_75t_SL BUF BUFx8_ASAP7_75t_SL}
 set fast_clock_roots {u_port_clock_mux0.u_mux/Y u_port_clock_mux1.u_mux/Y u_port_clock_mux2.u_mux/Y u_port_clock_mux3.u_mux/Y}
 set root_clock_buffer BUFx4_ASAP7_75t_R
 set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
-set hold_margin 10
+# Hold is repaired after the tree and on the global routes with a small margin, and again by the ECO stage on
+# the routed parasitics.
+set hold_margin 5
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit
@@ -134,3 +142,8 @@ set route_threads 6
 set route_notch_corner_box {-15 -20 20 0}
 set route_notch_corner_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+# The routed layout is repaired once more on its own extraction.
+set eco_setup_margin 5
+set eco_hold_margin 5

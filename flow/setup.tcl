@@ -28,6 +28,18 @@ proc flow_leave_crosstalk {} {}
 proc flow_clock_tree_options {skew} { return {} }
 proc flow_extraction_options {} { return {} }
 proc flow_wiring_faults {} { return "" }
+
+# Repair setup and hold on the routed parasitics, then route the changed nets again
+proc flow_routed_repair {setup_margin hold_margin extract_options} {
+  extract_parasitics {*}$extract_options
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -or_seed 1
+}
+
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -156,6 +168,95 @@ proc reread_timing_scenes {} {
       read_constraints ${mode}_$corner $sdc $corner
     }
   }
+  set ::port_references [dict create]
+}
+
+# Early and late rising arrival at a pin in a scene
+proc rise_arrivals {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "flow: no rising arrival of $clock at $pin in $scene"
+  }
+  return [list $early $late]
+}
+
+# Time the ports against their reference registers as sign-off does
+# A port's budget counts from the clock's arrival at a reference register, the one nearest the mean arrival.
+# Sign-off reads each corner alone and takes the register nearest that corner's mean, where the constraints
+# read in a session of all scenes take one register for every corner, 12 ps off the mean at SS in one run.
+# The router's timer also takes the register's early arrival for an output's setup and its late one for hold,
+# and sign-off's timer the late one and the early one, so the flow read every output 44 ps worse than
+# sign-off at SS. Each port delay with a reference register is set again in each scene, against the register
+# nearest that scene's mean, and an output's less that register's spread of arrivals for setup and more for
+# hold. The delays as read are kept, so that each call starts from them. Call it once parasitics are read.
+proc align_port_references {} {
+  set changed 0
+  foreach scene [get_scenes] {
+    set mode [get_name $scene]
+    set_mode $mode
+    if {![dict exists $::port_references $mode]} {
+      set file [file join [stage_dir [flow_env STAGE]] constraints_$mode.sdc]
+      write_sdc $file
+      set channel [open $file]
+      set delays {}
+      foreach line [split [read $channel] \n] {
+        if {![string match {set_*put_delay *-reference_pin*} $line]} { continue }
+        if {![regexp {^set_(in|out)put_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+            $line -> kind value clock side pin port]} {
+          error "flow: port delay not understood in $file: $line"
+        }
+        if {[dict exists $delays $port $side]} {
+          error "flow: $port has more than one $side delay with a reference pin in $mode"
+        }
+        dict set delays $port $side [list $kind $value $clock]
+      }
+      close $channel
+      file delete $file
+      dict set ::port_references $mode $delays
+    }
+
+    # Find each clock's register nearest the mean, and its spread of arrivals
+    set references [dict create]
+    dict for {port sides} [dict get $::port_references $mode] {
+      dict for {side entry} $sides {
+        set clock [lindex $entry 2]
+        if {[dict exists $references $clock]} { continue }
+        set times {}
+        foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+          set cell [get_cells -of_objects $pin]
+          if {[get_property $cell is_macro] || [root_clocked $cell]} { continue }
+          set time [rise_arrival $pin [get_clocks $clock] $mode]
+          if {$time ne ""} { lappend times [list [get_full_name $pin] $time] }
+        }
+        if {[llength $times] == 0} {
+          error "flow: no register of $clock has an arrival in $mode"
+        }
+        set mean [expr {[tcl::mathop::+ {*}[lmap item $times {lindex $item 1}]] / [llength $times]}]
+        set ranked [lsort -real -index 0 [lsort -index 1 [lmap item $times {
+          list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]
+        }]]]
+        set pin [lindex $ranked 0 1]
+        lassign [rise_arrivals $pin $clock $mode] early late
+        dict set references $clock [list $pin [expr {$late - $early}]]
+      }
+    }
+
+    # Set every delay again against its clock's register
+    dict for {port sides} [dict get $::port_references $mode] {
+      dict for {side entry} $sides {
+        lassign $entry kind value clock
+        lassign [dict get $references $clock] pin spread
+        if {$kind eq "out"} {
+          set value [expr {$side eq "max" ? $value - $spread : $value + $spread}]
+        }
+        set_${kind}put_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
+        incr changed
+      }
+    }
+  }
+  puts "flow: $changed port delays set against the register nearest each scene's mean, as sign-off reads them"
 }
 
 proc read_constraints {mode sdc corner} {
@@ -289,6 +390,73 @@ proc divided_clock_cells {ports} {
     }
   }
   return $names
+}
+
+# Mean rising arrival at a clock's registers in a scene
+# SRAMs, partitions and the divider flops on the root are left out.
+proc register_mean_arrival {clock scene} {
+  set_scene $scene
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [root_clocked $cell]} { continue }
+    set time [rise_arrival $pin [get_clocks $clock] $scene]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {[llength $times] == 0} {
+    error "flow: no register of $clock has an arrival in $scene"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Delay a clock's register tree to the mean arrival of another clock's registers
+# Buffers go one at a time between the clock port and the tree's root, beside the port, after the taps of the
+# divider flops, which stay on the port's net. Each stage's delay is read at the tree's root pin, and the chain
+# stops within half a stage of the target. The buffers are kept from repairs.
+proc delay_register_tree {port target_clock cell most scene} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set root_pins {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ${port}_root_buf* [$inst getName]]} { continue }
+    lappend root_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+  if {[llength $root_pins] != 1} {
+    error "flow: $port drives [llength $root_pins] tree roots, not one"
+  }
+  set tree_pin [get_full_name [lindex $root_pins 0]]
+  set target [register_mean_arrival $target_clock $scene]
+  set start [register_mean_arrival $port $scene]
+  set need [expr {$target - $start}]
+  set before [rise_arrival $tree_pin [get_clocks $port] $scene]
+  puts [format "flow: %s registers at %.1f ps, %s registers at %.1f ps in %s" $port $start $target_clock $target $scene]
+
+  set box [$bterm getBBox]
+  set x [expr {[$box xMin] - [ord::microns_to_dbu 6.0]}]
+  set y [$box yMin]
+  set added 0.0
+  set stages 0
+  set chain {}
+  while {$stages < $most} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $root_pins -buffer_name ${port}_delay_buf \
+      -net_name ${port}_delay]
+    set inst [$block findInst [get_full_name $buffer]]
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setLocation $x $y
+    lappend chain $inst
+    set root_pins [list [get_pins [get_full_name $buffer]/A]]
+    incr stages
+    estimate_parasitics -placement
+    set last $added
+    set added [expr {[rise_arrival $tree_pin [get_clocks $port] $scene] - $before}]
+    if {$added >= $need - ($added - $last) / 2} { break }
+  }
+  foreach inst $chain {
+    $inst setDoNotTouch 1
+  }
+  puts [format "flow: %d delay stages on %s add %.1f ps of the %.1f ps needed in %s" $stages $port $added $need $scene]
 }
 
 # Report timing of every scene

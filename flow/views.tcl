@@ -2,15 +2,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Read the routed partition with its extracted parasitics
+# Read the routed partition with its extracted parasitics, after the ECO stage
 # The views' constraints carry no source latency and no driving cell, so the top adds its own. Each corner is
 # written in a session of its own, because a session with several corners mixes their clock-to-output delays
 # into every view.
-open_stage route route
+open_stage eco eco
 read_sdc [flow_env VIEW_SDC]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-read_spef $build_dir/route/route.spef
+read_spef $build_dir/eco/eco.spef
 set view_dir [stage_dir views]
 
 # Write the timing model of this corner

@@ -5,7 +5,7 @@
 # fails. Simulations and router sessions take at most CHECK_THREADS threads.
 CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
-LAYOUT_STAGES ?= place cts route
+LAYOUT_STAGES ?= place cts route eco
 CHECK_LAYOUT ?= yes
 PORT_SYNTH_NETLIST = build/vcarb_port/synth/vcarb_port.v
 TOP_SYNTH_NETLIST = build/vcarb/synth/vcarb.v
@@ -133,10 +133,10 @@ check-utilization:
 # The clock tree and flat timing checks link the top's routed netlist with the partition's, read each
 # level's parasitics (the partition's for every instance) and time both modes of the top's constraints at
 # the sign-off corners. A miss fails unless the open items list its key.
-FLAT_TOP_NETLIST ?= build/vcarb/route/route.v
-FLAT_TOP_SPEF ?= build/vcarb/route/route.spef
-FLAT_PORT_NETLIST ?= build/vcarb_port/route/route.v
-FLAT_PORT_SPEF ?= build/vcarb_port/route/route.spef
+FLAT_TOP_NETLIST ?= build/vcarb/eco/eco.v
+FLAT_TOP_SPEF ?= build/vcarb/eco/eco.spef
+FLAT_PORT_NETLIST ?= build/vcarb_port/eco/eco.v
+FLAT_PORT_SPEF ?= build/vcarb_port/eco/eco.spef
 FLAT_FUNC_SDC ?= constraints/vcarb_func.sdc
 FLAT_SHIFT_SDC ?= constraints/vcarb_shift.sdc
 FLAT_CORNERS ?= SS FF
@@ -181,7 +181,7 @@ check-clock-tree:
 # Setup and hold of every scene, and every path between clk_core and the divided clocks, are held to zero
 # slack and printed beside the top's own timing on the partition's views and sign-off's last report.
 FLAT_TIMING_DIR = $(CHECKS_DIR)/flat_timing
-FLAT_VIEW_SUMMARY ?= build/vcarb/route/summary.txt
+FLAT_VIEW_SUMMARY ?= build/vcarb/eco/summary.txt
 FLAT_SIGNOFF_REPORT ?= build/signoff/vcarb/report.json
 
 check-flat-timing: THREADS = $(CHECK_THREADS)

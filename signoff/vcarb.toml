@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/vcarb/synth/vcarb.v"
-def = "build/vcarb/route/route.def"
+def = "build/vcarb/eco/eco.def"
 gds = "build/vcarb/gds/vcarb.gds"
 
 [[mode]]

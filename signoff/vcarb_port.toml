@@ -9,7 +9,7 @@ related_clocks = [["clk_core", "clk_port"]]
 
 [files]
 synth = "build/vcarb_port/synth/vcarb_port.v"
-def = "build/vcarb_port/route/route.def"
+def = "build/vcarb_port/eco/eco.def"
 gds = "build/vcarb_port/gds/vcarb_port.gds"
 
 [[mode]]

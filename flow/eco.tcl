@@ -1,0 +1,61 @@
+# Timing repair on the routed layout
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the routed layout at both sign-off corners, in both modes
+set ::clock_tree_built 1
+open_stage_corners route route $signoff_corners
+define_timing_scenes $signoff_corners
+reread_timing_scenes
+set_dont_use $dont_use_cells
+flow_leave_crosstalk
+set_routing_layers -signal $signal_layers
+set_thread_count $route_threads
+keep_divided_clocks $divided_clock_ports
+set report_dir [stage_dir eco]
+
+# Time the routed parasitics
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $build_dir/route/route.spef
+}
+align_port_references
+report_scene_timing [stage_dir eco/before]
+puts [format "flow: routed, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Repair on the routed parasitics and route the changed nets
+# Hold was repaired on global routes, and detailed routing takes a few ps of it from the short scan links.
+# The fillers come out first, so that new buffers find room beside the cells they serve.
+remove_fillers
+flow_routed_repair $eco_setup_margin $eco_hold_margin \
+  [list -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]]
+set router_violations [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+
+# Fill the rows
+filler_placement $filler_cells
+global_connect
+check_placement
+
+write_stage eco eco
+write_verilog $report_dir/eco.v
+
+# Extract and time each scene from the written parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]
+write_spef $report_dir/eco.spef
+foreach scene [get_scenes] {
+  read_spef -corner [get_name $scene] $report_dir/eco.spef
+}
+align_port_references
+report_scene_timing $report_dir
+report_clock_tree $report_dir
+report_wire_length -summary
+
+# Record the results
+set summary [open $report_dir/summary.txt a]
+puts $summary "router_violations $router_violations"
+puts $summary "antenna_violations $antenna_violations"
+set wiring_faults [flow_wiring_faults]
+if {$wiring_faults ne ""} {
+  puts $summary "wiring_faults $wiring_faults"
+}
+close $summary
