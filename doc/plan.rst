@@ -29,24 +29,26 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells, synthesized / placed (run r04)
      - Macros
    * - Port partition
      - ``vcarb_port``
      - ``u_port0`` to ``u_port3``
-     - 60,000
+     - 19,485 / 25,356
      - 3 x ``fakeregfile_64x64`` (header store)
    * - Top
      - ``vcarb``
      - one
-     - 28,000
+     - 16,397 / 33,405
      - 16 x ``fakeregfile_128x64`` (payload buffer)
 
 The four partitions are one hardened block. A partition learns its port
 number from the tie-off input ``port_id``, never from a parameter, so the top
 places the same block four times. You set the sizing parameter ``WINDOW_DEPTH``,
 the ordering-window entries per VC, in the package ``vcarb_pkg``. 16 is
-planned and 10 to 16 are accepted.
+planned and 10 to 16 are accepted. The cell counts are those of run r04 at
+depth 16, and *Cell count* explains why they are about half the
+specification's estimate.
 
 The SRAMs are the platform's two-clock register files. The project models each
 from its LEF pins (``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in``,
@@ -584,7 +586,9 @@ signals on M1-M7. M8 and M9 carry the top's power grid.
 Sizes and margins
 -----------------
 
-The cell area is taken as a = 0.12 um\ :sup:`2` on average: one cell in six a
+The first outline was drawn before any synthesis, from the specification's
+estimate of 60,000 cells a partition and 28,000 at the top. The cell area is
+taken as a = 0.12 um\ :sup:`2` on average: one cell in six a
 scan flop (``SDFHx1``, 1.35 x 0.27 um) and the rest about 0.07 um\ :sup:`2`
 (``NAND2xp5`` to ``AOI22xp5``). Areas at the starting utilization u = 0.56:
 
@@ -594,7 +598,7 @@ scan flop (``SDFHx1``, 1.35 x 0.27 um) and the rest about 0.07 um\ :sup:`2`
    * - Quantity
      - Formula
      - First estimate
-     - Measured
+     - Measured (run r04)
    * - Partition macros
      - 3 x 8.36 x 28.0 um
      - 702 um\ :sup:`2`
@@ -602,7 +606,7 @@ scan flop (``SDFHx1``, 1.35 x 0.27 um) and the rest about 0.07 um\ :sup:`2`
    * - Partition area
      - (60,000 a + 702) / u
      - 14,100 um\ :sup:`2`
-     - see the run records
+     - 6,984 um\ :sup:`2` outline, 4,079 um\ :sup:`2` of placed standard cells
    * - Top macros
      - 16 x 8.36 x 33.6 um
      - 4,494 um\ :sup:`2`
@@ -610,7 +614,7 @@ scan flop (``SDFHx1``, 1.35 x 0.27 um) and the rest about 0.07 um\ :sup:`2`
    * - Top area
      - (28,000 a + 4,494) / u
      - 14,030 um\ :sup:`2`
-     - see the run records
+     - 4,550 um\ :sup:`2` of placed standard cells
 
 The partitions set the box. Each is w = 0.55 W - 30 - 2 um wide (spine and
 west gap) and h = (H - 3 x 10) / 4 um high (three channels), with H = W / 1.5.
@@ -638,6 +642,67 @@ At first synthesis the areas are measured and the outline is redrawn from
 them. At RTL freeze the outline is fixed and the bounding box becomes the
 block's die-area goal. Project scripts measure utilization over the L, skew
 and insertion delay.
+
+Cell count
+----------
+
+With ``WINDOW_DEPTH`` at 16, run r04 synthesized 19,485 standard cells in a
+partition and 16,397 at the top, and placed 25,356 and 33,405. These are the
+block's planned sizes. The four partitions and the top place about 135,000
+cells, which is about half the specification's estimate of 270,000 placed. The
+28 SRAMs are as the specification counts them.
+
+The difference lies in the partitions, which place 101,424 cells together
+against an estimated 240,000, for two reasons. The pass matrix
+compares a new entry with the entries of its VC once, when the entry is
+inserted, and keeps the result as one bit per pair of entries (480 bits in a
+partition, beside the window's 480 age bits). Each cycle the eligible vector
+is reduced from those bits, so the requester and transaction IDs of every pair
+are not compared again every cycle. The window cannot grow to make up the
+difference, because 16 entries per VC is the bound of ``WINDOW_DEPTH``. The
+design is not padded to the estimate and keeps its whole function, and the
+outline was drawn from the measured areas.
+
+The layout adds cells to both levels. ``make cell-kinds`` sorts every routed
+cell of a level by kind and checks each synthesized one against the
+synthesized netlist. On the routed layouts of run r04 it gives the following
+counts of standard cells, without taps, end caps and fillers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Partition
+     - Top
+   * - Synthesized standard cells
+     - 19,485
+     - 16,397
+   * - Removed by the layout
+     - -98
+     - -350
+   * - Clock tree buffers
+     - 508
+     - 356
+   * - Hold repair buffers
+     - 2,406
+     - 4,313
+   * - Timing and design repair
+     - 1,775
+     - 9,727
+   * - Port and pin buffers
+     - 1,023
+     - 1,931
+   * - Tie cells
+     - 257
+     - 1,031
+   * - Placed standard cells
+     - 25,356
+     - 33,405
+
+At the top the layout adds more cells than synthesis made, most of them by
+timing and design repair (7,680 buffers from rebuffering, 851 for slew, 717
+for wire length and 479 remapped gates), so the top places more than the
+specification's 28,000 although it synthesizes about 60% of it.
 
 Frozen outline
 --------------

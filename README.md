@@ -39,8 +39,17 @@ sign-off figures from `signoff run` on each level, the rest from `make checks`.
 | Partition utilization at the floorplan | 56% | 56.3% | | yes |
 | Mutants caught, all / control (sign-off) | 85% / 70% | 93.3% / 90.0% | 86.7% / 95.0% | yes |
 | Coverage, lines / branches (sign-off) | 90% | 98.8% / 99.4% | 99.4% / 98.9% | yes |
-| Cells placed (planned 60,000 / 28,000) | | 25,356 | 33,405 | |
+| Cells synthesized / placed, `WINDOW_DEPTH` 16 (the specification estimates 60,000 / 28,000 placed) | | 19,485 / 25,356 | 16,397 / 33,405 | |
 | Die (frozen outline) | | 148.662 x 46.980 um | 333.936 x 223.020 um | |
+
+The block is about half the size that the specification estimates. The four
+partitions and the top place about 135,000 cells in run r04, against the
+specification's 270,000. The pass matrix keeps one bit per pair of entries,
+computed when an entry is inserted, instead of comparing every pair again in
+each cycle, and the window cannot grow past 16 entries per VC, the bound of
+`WINDOW_DEPTH`. The design is neither padded nor cut to reach the estimate.
+The counts by kind are in *Liskeard-VCARB implementation plan*, section
+*Cell count*.
 
 ## Open items
 
@@ -59,9 +68,7 @@ Every miss stands in `signoff/pending` with its figure:
 - The route stage's own extraction reads the partition's `pw_data[235]`
   0.3 ps short of setup; sign-off reads +26.6 ps.
 
-Weaknesses known and not yet handled: the partition holds 25,356 cells against
-the 60,000 planned (the pass matrix keeps pair bits computed at insert, and
-`WINDOW_DEPTH` is at its bound of 16); the SRAM views are typical only, so
+Weaknesses known and not yet handled: the SRAM views are typical only, so
 their paths and power are estimates; a VC3 credit reservation ends only in a
 slot of its port (see *Liskeard-VCARB interface*, section *Hardware updates*);
 the crossing entries for the port resets and scan inputs at the top are of the
