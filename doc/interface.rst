@@ -648,7 +648,8 @@ Where requests meet
    * - VC3 egress credit of one type
      - The named port's candidate still short of credit at the end of its
        slot, and other ports' VC3 candidates of that type
-     - The credit is reserved until the named candidate is granted.
+     - The credit is reserved until the named candidate is granted, is gone in
+       a slot of its port, or the port has had no slot for a table period.
    * - Partition entry
      - ``gnt_`` and ``prel_`` of one partition in one cycle
      - Both act. They never name the same slot.

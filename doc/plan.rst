@@ -502,7 +502,9 @@ VC3 credit reservation
    When the named port's VC3 candidate of a type is still waiting at the end
    of its slot for lack of header or data credit, that type's VC3 credit is
    reserved for it. No other VC3 candidate of that type is granted until it has
-   been granted in a later slot of its port.
+   been granted in a later slot of its port, until that candidate is gone in a
+   slot of its port, or until a whole table period passes in which no slot
+   names the port (the table no longer gives it a slot).
 
 Configuration changes (time table, weights and bounds) take effect at a slot
 boundary, so grants inside one slot use one consistent set.
