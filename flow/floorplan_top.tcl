@@ -306,14 +306,15 @@ buffer_ports
 # Setup repair at placement takes buffer chains out, and in one run it took the buffers of ten egress inputs
 # with them, which sign-off fails. The clock pins' buffers are left to the tree builder, and the scan pins'
 # to the scan stage, which rewires them. Pins under case analysis (test_mode) get no buffer, and the cells
-# behind them are left alone.
+# behind them are left alone. buffer_ports picks HB1xp67 here, ahead of the stages' dont-use list: matched as
+# BUF only, four buffers were kept and placement took twelve of the egress inputs' buffers away.
 set kept 0
 foreach port [concat [all_inputs] [all_outputs]] {
   if {[string match clk_* [get_full_name $port]] || [string match scan_* [get_full_name $port]]} { continue }
   set net [[$block findBTerm [get_full_name $port]] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+    if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { continue }
     $inst setDoNotTouch 1
     incr kept
   }
