@@ -173,7 +173,7 @@ in the run records. Severity is serious unless marked minor.
        which it owns its slot, and the VC3 writes of ports 0 and 2 leave
        within one period after the rewrite (8,031 core cycles). On the
        scheduler without the release they still wait when the period ends.
-       Passes on the working tree.
+       Passes at 32c3695 (run r05).
    * - S7
      - At a core edge that is also a clk_port edge, the divider flop and
        every core register take their new values together, and clk_port
@@ -192,9 +192,9 @@ in the run records. Severity is serious unless marked minor.
      - The divider assertions in every run (they fail at each divided edge
        on the previous dividers). With the transfer register's type bit
        flipping at every core edge, every run now fails on the link model's
-       credit checks, in the simulator and in Verilator. Passes on the
-       working tree. Sign-off's mutant run simulates a netlist written from
+       credit checks, in the simulator and in Verilator. Passes at 32c3695
+       (run r05). Sign-off's mutant run simulates a netlist written from
        the RTL, where the clock copy is an ordinary flop again, so that
-       change still survives there (the top's run on the working tree, 26 of
-       30 caught). Netlist simulations keep the old order, so no check in
+       change still survives there (the top's run at 32c3695, 26 of 30
+       caught). Netlist simulations keep the old order, so no check in
        the testbench may depend on it.

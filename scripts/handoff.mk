@@ -17,8 +17,9 @@ HANDOFF_LEVELS = vcarb_port vcarb
 # Setup guard of the top's view
 # Every setup arc of the top's view is raised by this many ps. The reader's clock driver sees the clk_core
 # pin's whole capacitance, where flat timing sees part of it behind the wire's resistance, so the view read
-# the clk_core inputs up to 1.7 ps better than flat timing at SS and FF (make handoff-readback).
-HANDOFF_SETUP_GUARD ?= 2
+# the clk_core inputs up to 1.7 ps better than flat timing at SS and FF on the databases of run r04, and
+# 2.8 ps better on those of run r05 (make handoff-readback).
+HANDOFF_SETUP_GUARD ?= 3
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_PROGRESS = grep --line-buffered -E '^(handoff|liberty_finish|lef_outline):|^\[ERROR|^Error'
 
