@@ -103,7 +103,7 @@ define_pdn_grid -name sram_grid -macro -cells $sram_master -halo 0 -voltage_doma
 set sram_box [[$block findInst [get_full_name [lindex $srams 0]]] getBBox]
 set strap_phase [expr {$core_margin_x + $grid_m5_offset - [ord::dbu_to_microns [$sram_box xMin]]}]
 set sram_m5_offset [expr {fmod(fmod($strap_phase, $sram_m5_pitch) + $sram_m5_pitch, $sram_m5_pitch)}]
-add_pdn_stripe -grid sram_grid -layer M5 -width $grid_m5_width -spacing 0.072 -pitch $sram_m5_pitch -offset $sram_m5_offset
+add_pdn_stripe -grid sram_grid -layer M5 -width $sram_m5_width -spacing 0.072 -pitch $sram_m5_pitch -offset $sram_m5_offset
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
 pdngen

@@ -58,6 +58,9 @@ set grid_pitch 5.4
 # the SRAMs was 1.18% on VDD and 1.03% on VSS, against 0.66% at worst among the cells, so each SRAM gets
 # four M5 straps a net of its own.
 set sram_m5_pitch 2.16
+# Their vias to the SRAMs' M4 rails at the core straps' 0.216 um width left M4 shapes of an even multiple of the
+# minimum width (rule M4.W.3, 91 markers over the SRAMs in the top's GDS), so these straps keep 0.12 um.
+set sram_m5_width 0.12
 
 # Routing
 # Signals route on M2-M6, and M1 is left to the cells' pins.
