@@ -46,11 +46,30 @@ for cell in layout.each_cell():
     cell.ghost_cell = True
 
 # Read the cells' layouts
+# The readers name a DEF's vias by their layers and cuts alone, so a partition's GDS can hold a via of the
+# same name as the level's own but another enclosure. Such a via is renamed in a copy of that GDS before the
+# merge, which would otherwise draw the partition with the level's via.
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in settings["gds"].split():
-    layout.read(path, merge)
-    print(f"gds: merged {path}")
+    part = pya.Layout()
+    part.read(path)
+    renamed = 0
+    for cell in part.each_cell():
+        if not cell.name.startswith("VIA") or not layout.has_cell(cell.name):
+            continue
+        own = layout.cell(cell.name)
+        if own.dbbox() != cell.dbbox():
+            cell.name = f"{cell.name}_{part.top_cell().name}"
+            renamed += 1
+    if renamed:
+        copy = settings["out"] + ".part.gds"
+        part.write(copy)
+        layout.read(copy, merge)
+        print(f"gds: merged {path}, {renamed} vias renamed apart from the level's own")
+    else:
+        layout.read(path, merge)
+        print(f"gds: merged {path}")
 
 # Keep the design's own tree
 out = pya.Layout()
