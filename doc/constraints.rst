@@ -252,6 +252,6 @@ partition. ``vcarb_view.sdc`` writes the top's Liberty with ``test_mode`` at 0,
 ``scan_en`` free, the reset pins without hold and the derates of the
 functional constraints. The derates go into the view's setup and hold arcs.
 Without them the view read the clk_core and clk_ctl inputs 10 to 39 ps better
-than flat timing did (run r05, ``make handoff-readback``). How you read the
+than flat timing did (databases of run r04, ``make handoff-readback``). How you read the
 top's view, with the multicycle paths that its clocks need, is in
 *Liskeard-VCARB integration notes*, section *Timing views*.
