@@ -9,3 +9,5 @@ r03,02bbaed,vcarb_port,route,clk_core,31.8,0.0,-38.9,0,0,19443,4119.9,71.9,r03_f
 r03,02bbaed,vcarb,route,clk_core,-0.4,-0.4,10.0,0,3223,16069,4449.7,,r03_first_route_and_signoff.rst
 r04,97671a7,vcarb_port,route,clk_core,26.6,0.0,-5.9,0,0,25356,4079.0,56.3,r04_clock_balance_and_clean_top.rst
 r04,97671a7,vcarb,route,clk_core,85.6,0.0,9.7,0,0,33405,,,r04_clock_balance_and_clean_top.rst
+r05,32c446f,vcarb_port,route,clk_core,12.5,0.0,7.5,0,0,23739,3927.2,,r05_clock_target_eco_and_boundary.rst
+r05,32c446f,vcarb,route,clk_core,87.1,0.0,9.7,0,0,31267,4366.2,,r05_clock_target_eco_and_boundary.rst
