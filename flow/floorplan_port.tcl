@@ -107,6 +107,7 @@ add_pdn_stripe -grid sram_grid -layer M5 -width $sram_m5_width -spacing 0.072 -p
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
 pdngen
+shorten_macro_via_pads $srams M4 $sram_via_pad_height
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [stage_dir floorplan]/grid_$net.rpt
 }

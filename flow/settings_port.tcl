@@ -58,9 +58,14 @@ set grid_pitch 5.4
 # the SRAMs was 1.18% on VDD and 1.03% on VSS, against 0.66% at worst among the cells, so each SRAM gets
 # four M5 straps a net of its own.
 set sram_m5_pitch 2.16
-# Their vias to the SRAMs' M4 rails at the core straps' 0.216 um width left M4 shapes of an even multiple of the
-# minimum width (rule M4.W.3, 91 markers over the SRAMs in the top's GDS), so these straps keep 0.12 um.
+# They keep 0.12 um, the width of the SRAM grid since run r04.
 set sram_m5_width 0.12
+# A via from these straps to an SRAM's M4 supply pin takes the pin's full height, 0.096 um, as its M4 pad. The
+# kit's SRAM layout is an empty stub, so in the GDS the pad stands alone, and an M4 shape whose height is a
+# multiple of the 48 nm minimum breaks rule M4.W.3: 3,552 such edges over the twelve SRAMs of the top's GDS
+# of run r05, of which sign-off's sampled windows found 52. The pads are cut to 0.072 um, inside the pin and
+# on the 24 nm grid, which still encloses both cuts by 12 nm or more.
+set sram_via_pad_height 0.072
 
 # Routing
 # Signals route on M2-M6, and M1 is left to the cells' pins.

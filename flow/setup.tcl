@@ -259,6 +259,57 @@ proc align_port_references {} {
   puts "flow: $changed port delays set against the register nearest each scene's mean, as sign-off reads them"
 }
 
+# Cut the pads of the grid's vias onto macro pins
+# Each via of the power nets whose bottom layer is LAYER, whose pad there is a multiple of 48 nm high and whose
+# origin lies inside one of the MACROS, is replaced by a copy of its via with that pad HEIGHT um high from its
+# lower edge. The caller chooses a height that stays inside the pins and on the layer's grid.
+proc shorten_macro_via_pads {macros layer height} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set unit [ord::microns_to_dbu 0.048]
+  set new_height [ord::microns_to_dbu $height]
+  set boxes [lmap macro $macros {[$block findInst [get_full_name $macro]] getBBox}]
+  set replacements {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} { continue }
+        set via [$sbox getBlockVia]
+        if {[[$via getBottomLayer] getName] ne $layer} { continue }
+        set pad ""
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $tech_layer} { set pad $box }
+        }
+        if {$pad eq "" || [$pad getDY] % $unit != 0} { continue }
+        lassign [$sbox getViaXY] x y
+        set inside 0
+        foreach box $boxes {
+          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
+        }
+        if {$inside} { lappend replacements [list $sbox $swire $via $x $y [$sbox getWireShapeType]] }
+      }
+    }
+  }
+  set made [dict create]
+  foreach item $replacements {
+    lassign $item sbox swire via x y shape
+    set name [$via getName]
+    if {![dict exists $made $name]} {
+      set short [odb::dbVia_create $block ${name}_pad[expr {$new_height}]]
+      foreach box [$via getBoxes] {
+        set y1 [$box yMin]
+        set y2 [expr {[$box getTechLayer] eq $tech_layer ? $y1 + $new_height : [$box yMax]}]
+        odb::dbBox_create $short [$box getTechLayer] [$box xMin] $y1 [$box xMax] $y2
+      }
+      dict set made $name $short
+    }
+    odb::dbSBox_create $swire [dict get $made $name] $x $y $shape
+    odb::dbSBox_destroy $sbox
+  }
+  puts "flow: [llength $replacements] $layer via pads over macros cut to $height um"
+}
+
 proc read_constraints {mode sdc corner} {
   set saved $::env(CORNER)
   set ::env(CORNER) $corner
