@@ -249,14 +249,15 @@ proc align_port_references {} {
         lassign $entry kind value clock
         lassign [dict get $references $clock] pin spread
         if {$kind eq "out"} {
-          set value [expr {$side eq "max" ? $value - $spread : $value + $spread}]
+          set value [expr {$side eq "max" ? $value - $spread : $value + $spread - $::output_hold_guard}]
         }
         set_${kind}put_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
         incr changed
       }
     }
   }
-  puts "flow: $changed port delays set against the register nearest each scene's mean, as sign-off reads them"
+  puts "flow: $changed port delays set against the register nearest each scene's mean, as sign-off reads them,\
+    outputs' hold $::output_hold_guard ps harder"
 }
 
 # Cut the pads of the grid's vias onto macro pins
