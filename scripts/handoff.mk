@@ -20,6 +20,12 @@ HANDOFF_LEVELS = vcarb_port vcarb
 # the clk_core inputs up to 1.7 ps better than flat timing at SS and FF on the databases of run r04, and
 # 2.8 ps better on those of run r05 (make handoff-readback).
 HANDOFF_SETUP_GUARD ?= 3
+# The guard's value is kept in a file that is written again only when the value changes, so that the top's
+# views are rebuilt for a new guard and not otherwise.
+HANDOFF_GUARD_FILE = $(HANDOFF_DIR)/vcarb/setup_guard.txt
+$(HANDOFF_GUARD_FILE): FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(HANDOFF_SETUP_GUARD)' | cmp -s - $@ || echo '$(HANDOFF_SETUP_GUARD)' > $@
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_PROGRESS = grep --line-buffered -E '^(handoff|liberty_finish|lef_outline):|^\[ERROR|^Error'
 
@@ -80,7 +86,7 @@ $(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_BUILD)/$(1)/eco/eco.spef
 endef
 
 $(eval $(call handoff_views,vcarb_port,$(PORT_VIEW_SDC),))
-$(eval $(call handoff_views,vcarb,constraints/vcarb_view.sdc,$(HANDOFF_DIR)/vcarb_port/vcarb_port.lef))
+$(eval $(call handoff_views,vcarb,constraints/vcarb_view.sdc,$(HANDOFF_DIR)/vcarb_port/vcarb_port.lef $(HANDOFF_GUARD_FILE)))
 
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).lef $(HANDOFF_DIR)/$(level)/$(level).gds \
   $(HANDOFF_DIR)/$(level)/$(level).spef)
