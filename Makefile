@@ -46,7 +46,7 @@ TOP_RTL = $(if $(wildcard designs/vcarb.json),$(call design_files,designs/vcarb.
   rtl/vcarb_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/port/*.sv) $(wildcard rtl/top/*.sv))
 # The partition's views, listed by the shell, because make's own cache of folders misses views written earlier
 # in the same run.
-PORT_VIEW_FILES = $(shell ls $(PORT_VIEWS)/*.lib $(PORT_VIEWS)/*.lef 2>/dev/null)
+PORT_VIEW_FILES = $(shell ls $(PORT_VIEWS)/*.lib $(PORT_VIEWS)/*.lef $(PORT_VIEWS)/*.txt 2>/dev/null)
 
 # Content stamps
 # A stage depends on a stamp that holds the hash of its inputs' contents and names, and of its settings. The

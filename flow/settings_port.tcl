@@ -112,9 +112,6 @@ set tree_delay_most 12
 # FF (clock-to-output less the hold time and the uncertainty), so a 20 ps margin padded nearly every link of
 # the chains: 3,469 buffers after the tree.
 set hold_margin 5
-# The outputs' hold is timed as sign-off reads it: in flat timing of the hierarchy the partition's outputs are
-# paths inside the top, timed in full.
-set output_hold_guard 0
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit

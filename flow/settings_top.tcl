@@ -126,11 +126,6 @@ set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
 # Hold is repaired after the tree and on the global routes with a small margin, and again by the ECO stage on
 # the routed parasitics.
 set hold_margin 5
-# The outputs' hold is timed 12 ps harder than sign-off reads the top alone. Flat timing of the hierarchy
-# counts an output's budget from the clk_core register nearest the mean over the partitions' registers too.
-# In run r05 hold at scan_out[8] read +10.0 ps on the top alone and -1.6 ps flat at FF (-0.9 ps in scan shift),
-# 11.6 ps apart.
-set output_hold_guard 12
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit

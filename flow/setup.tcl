@@ -239,25 +239,84 @@ proc align_port_references {} {
         }]]]
         set pin [lindex $ranked 0 1]
         lassign [rise_arrivals $pin $clock $mode] early late
-        dict set references $clock [list $pin [expr {$late - $early}]]
+        set shift [hierarchy_reference_shift $clock $mode $times [expr {($early + $late) / 2}]]
+        dict set references $clock [list $pin [expr {$late - $early}] $shift]
       }
     }
 
     # Set every delay again against its clock's register
+    # Where flat timing's reference register comes later, an output's hold and an input's setup lose the
+    # difference; where it comes earlier, an output's setup and an input's hold lose it. Only the loss is taken.
+    # At the top an output's hold also gets no credit for the clock path that the launching register shares with
+    # the reference register, which this timer gives and sign-off does not: the reference's whole spread of
+    # arrivals, which bounds that credit, comes off the output's minimum delay. In run r06 the flow read
+    # scan_out[8] 14 ps better than sign-off for that reason alone.
     dict for {port sides} [dict get $::port_references $mode] {
       dict for {side entry} $sides {
         lassign $entry kind value clock
-        lassign [dict get $references $clock] pin spread
+        lassign [dict get $references $clock] pin spread shift
+        set later [expr {max($shift, 0.0)}]
+        set earlier [expr {min($shift, 0.0)}]
+        set hold_credit [expr {$::level eq "vcarb" ? -$spread : $spread}]
         if {$kind eq "out"} {
-          set value [expr {$side eq "max" ? $value - $spread : $value + $spread - $::output_hold_guard}]
+          set value [expr {$side eq "max" ? $value - $spread - $earlier : $value + $hold_credit - $later}]
+        } else {
+          set value [expr {$side eq "max" ? $value + $later : $value + $earlier}]
         }
         set_${kind}put_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
         incr changed
       }
     }
   }
-  puts "flow: $changed port delays set against the register nearest each scene's mean, as sign-off reads them,\
-    outputs' hold $::output_hold_guard ps harder"
+  puts "flow: $changed port delays set against the register nearest each scene's mean, as sign-off reads them"
+}
+
+# Where flat timing of the hierarchy puts a clock's reference register
+# Flat timing takes a port's reference register near the mean arrival over the partitions' registers too. At
+# the top the partitions are timing views, so their registers are counted from the file that the partition's
+# views stage writes for each corner: for each clock, the number of its registers and their mean arrival from
+# the partition's clock pin, which is added to the arrival at each partition's pin. Returns the flat mean less
+# REFERENCE, the arrival at the top's own reference register, in ps: 0 in the partition, or for a clock that
+# no partition's registers share.
+proc hierarchy_reference_shift {clock scene times reference} {
+  if {$::level ne "vcarb"} { return 0.0 }
+  set corner [lindex [split $scene _] end]
+  set file [file join [file normalize [flow_env PORT_VIEWS build/vcarb_port/views]] vcarb_port_registers_$corner.txt]
+  if {![file exists $file]} {
+    error "flow: $file is missing; the partition's views stage writes it"
+  }
+  set channel [open $file]
+  set entries {}
+  foreach line [split [read $channel] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} { continue }
+    if {[llength $line] != 4 || ![string is integer [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+      close $channel
+      error "flow: line not understood in $file: $line"
+    }
+    lappend entries $line
+  }
+  close $channel
+  if {[llength $entries] == 0} {
+    error "flow: $file lists no clock"
+  }
+  # A partition's registers count where the top's clock reaches their clock pin in this scene: clk_core's
+  # pin in the functional mode, and both pins in scan shift.
+  set sum [tcl::mathop::+ {*}[lmap item $times {lindex $item 1}]]
+  set total [llength $times]
+  foreach partition [get_cells -quiet -filter "ref_name == $::port_master"] {
+    foreach entry $entries {
+      lassign $entry - count mean clock_pin
+      set arrival [rise_arrival [get_pins [get_full_name $partition]/$clock_pin] [get_clocks $clock] $scene]
+      if {$arrival eq ""} { continue }
+      set sum [expr {$sum + $count * ($arrival + $mean)}]
+      incr total $count
+    }
+  }
+  if {$total == [llength $times]} { return 0.0 }
+  set shift [expr {$sum / $total - $reference}]
+  puts [format "flow: %s in %s: flat timing's reference is estimated %.1f ps after the top's, over %d registers" \
+    $clock $scene $shift $total]
+  return $shift
 }
 
 # Cut the pads of the grid's vias onto macro pins
