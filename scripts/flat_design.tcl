@@ -144,3 +144,79 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::flat_query_$command ::$command
 }
 puts "flat: constraints read, [expr {[clock seconds] - $flat_start}] s"
+
+# Take each scene's reference registers as sign-off does
+# Sign-off reads one corner a session, and the constraints' helper takes the register nearest that corner's
+# mean arrival as a port's reference. In this session of several scenes the helper takes one register for the
+# slow and the fast corner together, the one whose larger distance from the two means is least, so that at FF
+# the reference is not the register nearest the FF mean. Each port delay with a reference register is set again
+# in its scene against the register nearest that scene's own mean, with the helper's choice of registers: clock
+# pins of rising-edge registers, without macros and cells that drive a clock (dividers and clock gates), each
+# taken midway between its early and late arrival.
+proc flat_rising_arrival {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc flat_scene_reference {clock scene} {
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} { continue }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} { continue }
+    set time [flat_rising_arrival $pin $clock $scene]
+    if {$time ne ""} { lappend times [list [get_full_name $pin] $time] }
+  }
+  if {[llength $times] == 0} {
+    error "flat: no register of $clock has an arrival in $scene"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $times {lindex $item 1}]] / [llength $times]}]
+  set ranked [lsort -real -index 0 [lsort -index 1 [lmap item $times {
+    list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]
+  }]]]
+  return [list [lindex $ranked 0 1] $mean [llength $times]]
+}
+
+set reference_moves 0
+foreach scene $flat_scenes {
+  set_mode $scene
+  set file [file normalize /tmp/flat_references_[pid]_$scene.sdc]
+  write_sdc $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $file
+  set references [dict create]
+  foreach line $lines {
+    if {![string match {set_*put_delay *-reference_pin*} $line]} { continue }
+    if {![regexp {^set_(in|out)put_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+        $line -> kind value clock side old port]} {
+      error "flat: port delay not understood in $scene: $line"
+    }
+    if {![dict exists $references $clock]} {
+      lassign [flat_scene_reference $clock $scene] pin mean count
+      dict set references $clock $pin
+      puts [format "flat: %s %s reference %s, nearest the mean of %d registers (%.1f ps); the constraints took %s" \
+        $scene $clock $pin $count $mean $old]
+    }
+    set pin [dict get $references $clock]
+    if {$pin ne $old} { incr reference_moves }
+    set_${kind}put_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
+  }
+  # Each delay must have replaced the one that it was set again for, and left no second delay behind
+  write_sdc $file
+  set channel [open $file]
+  set after [llength [lsearch -all [split [read $channel] \n] {set_*put_delay *-reference_pin*}]]
+  close $channel
+  file delete $file
+  set before [llength [lsearch -all $lines {set_*put_delay *-reference_pin*}]]
+  if {$after != $before} {
+    error "flat: $scene held $before port delays with a reference register before they were set again and $after after"
+  }
+}
+puts "flat: $reference_moves port delays set again against the register nearest their scene's mean"
