@@ -126,11 +126,6 @@ set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
 # Hold is repaired after the tree and on the global routes with a small margin, and again by the ECO stage on
 # the routed parasitics.
 set hold_margin 5
-# Flat timing of the hierarchy takes a port's reference register near the mean over the partitions' registers
-# too, and the flow times the outputs' hold against it as well (align_port_references). Its estimate of that
-# register's arrival read 4.1 ps early at FF on the databases of 1b1948b, because the partition's own session
-# drives its clock pin with an ideal edge; this margin covers it.
-set flat_reference_margin 5
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit

@@ -239,44 +239,33 @@ proc align_port_references {} {
         }]]]
         set pin [lindex $ranked 0 1]
         lassign [rise_arrivals $pin $clock $mode] early late
-        lassign [hierarchy_reference_shift $clock $mode $times $early $late] shift flat_pin flat_offset
-        dict set references $clock [list $pin [expr {$late - $early}] $shift $flat_pin $flat_offset]
+        set shift [hierarchy_reference_shift $clock $mode $times [expr {($early + $late) / 2}]]
+        dict set references $clock [list $pin [expr {$late - $early}] $shift]
       }
     }
 
     # Set every delay again against its clock's register
-    # Where flat timing's reference register comes later, an input's setup loses the difference; where it comes
-    # earlier, an output's setup and an input's hold lose it.
+    # Where flat timing's reference register comes later, an output's hold and an input's setup lose the
+    # difference; where it comes earlier, an output's setup and an input's hold lose it. Only the loss is taken.
+    # At the top an output's hold also gets no credit for the clock path that the launching register shares with
+    # the reference register, which this timer gives and sign-off does not: the reference's whole spread of
+    # arrivals, which bounds that credit, comes off the output's minimum delay. In run r06 the flow read
+    # scan_out[8] 14 ps better than sign-off for that reason alone.
     dict for {port sides} [dict get $::port_references $mode] {
       dict for {side entry} $sides {
         lassign $entry kind value clock
         lassign [dict get $references $clock] pin spread shift
         set later [expr {max($shift, 0.0)}]
         set earlier [expr {min($shift, 0.0)}]
+        set hold_credit [expr {$::level eq "vcarb" ? -$spread : $spread}]
         if {$kind eq "out"} {
-          set value [expr {$side eq "max" ? $value - $spread - $earlier : $value + $spread}]
+          set value [expr {$side eq "max" ? $value - $spread - $earlier : $value + $hold_credit - $later}]
         } else {
           set value [expr {$side eq "max" ? $value + $later : $value + $earlier}]
         }
         set_${kind}put_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
         incr changed
       }
-    }
-
-    # Time each output's hold against flat timing's reference too
-    # Where flat timing's reference register lies in a partition, an output's hold is also timed against that
-    # partition's clock pin, with the estimated late arrival inside the partition taken off the minimum delay.
-    # The clock path that the launching register shares with that pin is the one that flat timing credits,
-    # where the top's own reference register shares more: on the databases of 1b1948b the flow read
-    # scan_out[8] 14 ps better than sign-off against it, and 44 ps better than flat timing.
-    dict for {port sides} [dict get $::port_references $mode] {
-      if {![dict exists $sides min]} { continue }
-      lassign [dict get $sides min] kind value clock
-      lassign [dict get $references $clock] pin spread shift flat_pin flat_offset
-      if {$kind ne "out" || $flat_pin eq ""} { continue }
-      set_output_delay [expr {$value - $flat_offset}] -clock [get_clocks $clock] -min -add_delay \
-        -reference_pin [get_pins $flat_pin] [get_ports $port]
-      incr changed
     }
   }
   puts "flow: $changed port delays set against the register nearest each scene's mean, as sign-off reads them"
@@ -286,16 +275,11 @@ proc align_port_references {} {
 # Flat timing takes a port's reference register near the mean arrival over the partitions' registers too. At
 # the top the partitions are timing views, so their registers are counted from the file that the partition's
 # views stage writes for each corner: for each clock, the number of its registers and their mean arrival from
-# the partition's clock pin, which is added to the arrival at each partition's pin. EARLY and LATE are the
-# arrivals at the top's own reference register. Returns the flat mean less the midpoint of those, in ps; the
-# clock pin of the partition whose registers' mean lies nearest the flat mean; and the late arrival inside that
-# partition, estimated as its mean scaled by the top reference's ratio of late to midpoint arrival (the file's
-# arrivals carry no derate), plus flat_reference_margin. In the partition, or for a clock that reaches no
-# partition's registers: {0 {} 0}.
-proc hierarchy_reference_shift {clock scene times early late} {
-  if {$::level ne "vcarb"} { return {0.0 {} 0.0} }
-  set reference [expr {($early + $late) / 2}]
-  set late_ratio [expr {$late / $reference}]
+# the partition's clock pin, which is added to the arrival at each partition's pin. Returns the flat mean less
+# REFERENCE, the arrival at the top's own reference register, in ps: 0 in the partition, or for a clock that
+# no partition's registers share.
+proc hierarchy_reference_shift {clock scene times reference} {
+  if {$::level ne "vcarb"} { return 0.0 }
   set corner [lindex [split $scene _] end]
   set file [file join [file normalize [flow_env PORT_VIEWS build/vcarb_port/views]] vcarb_port_registers_$corner.txt]
   if {![file exists $file]} {
@@ -319,28 +303,20 @@ proc hierarchy_reference_shift {clock scene times early late} {
   # pin in the functional mode, and both pins in scan shift.
   set sum [tcl::mathop::+ {*}[lmap item $times {lindex $item 1}]]
   set total [llength $times]
-  set groups {}
   foreach partition [get_cells -quiet -filter "ref_name == $::port_master"] {
     foreach entry $entries {
       lassign $entry - count mean clock_pin
-      set pin [get_full_name $partition]/$clock_pin
-      set arrival [rise_arrival [get_pins $pin] [get_clocks $clock] $scene]
+      set arrival [rise_arrival [get_pins [get_full_name $partition]/$clock_pin] [get_clocks $clock] $scene]
       if {$arrival eq ""} { continue }
       set sum [expr {$sum + $count * ($arrival + $mean)}]
       incr total $count
-      lappend groups [list $pin [expr {$arrival + $mean}] [expr {$mean * $late_ratio + $::flat_reference_margin}]]
     }
   }
-  if {[llength $groups] == 0} { return {0.0 {} 0.0} }
-  set flat_mean [expr {$sum / $total}]
-  set nearest [lindex [lsort -real -index 0 [lmap group $groups {
-    list [expr {abs([lindex $group 1] - $flat_mean)}] {*}$group
-  }]] 0]
-  lassign $nearest - flat_pin - flat_offset
-  set shift [expr {$flat_mean - $reference}]
-  puts [format "flow: %s in %s: flat timing's mean is estimated %.1f ps after the top's reference, over %d registers;\
-    outputs' hold also against %s" $clock $scene $shift $total $flat_pin]
-  return [list $shift $flat_pin $flat_offset]
+  if {$total == [llength $times]} { return 0.0 }
+  set shift [expr {$sum / $total - $reference}]
+  puts [format "flow: %s in %s: flat timing's reference is estimated %.1f ps after the top's, over %d registers" \
+    $clock $scene $shift $total]
+  return $shift
 }
 
 # Cut the pads of the grid's vias onto macro pins
