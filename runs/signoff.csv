@@ -8,19 +8,19 @@ vcarb,bench_ordering_overtakes,297
 vcarb,bench_stuck_completion_holdoff_cycles,0
 vcarb,bench_workload_start_ns,314
 vcarb,bench_workload_stop_ns,1405
-vcarb,cell_area_um2,4366.2
+vcarb,cell_area_um2,4463.03
 vcarb,core_area_um2,73276
 vcarb,die_area_um2,74474.4
 vcarb,excepted_endpoints,48
 vcarb,exceptions,14
-vcarb,hold_slack_ns,0.00967
+vcarb,hold_slack_ns,0.006842
 vcarb,max_delays_ns,6.2496
 vcarb,period_ns,0.8928
-vcarb,power_mw,232.538
-vcarb,setup_slack_ns,0.087123
+vcarb,power_mw,232.758
+vcarb,setup_slack_ns,0.044377
 vcarb,synth_cells,15983
 vcarb,timed_endpoints,30006
-vcarb,wire_length_um,567392
+vcarb,wire_length_um,564445
 vcarb_port,bench_cycles,1673
 vcarb_port,bench_egress_beats_min32,28
 vcarb_port,bench_iso_reserved_write_wait,351
