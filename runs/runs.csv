@@ -11,3 +11,5 @@ r04,97671a7,vcarb_port,route,clk_core,26.6,0.0,-5.9,0,0,25356,4079.0,56.3,r04_cl
 r04,97671a7,vcarb,route,clk_core,85.6,0.0,9.7,0,0,33405,,,r04_clock_balance_and_clean_top.rst
 r05,32c446f,vcarb_port,route,clk_core,12.5,0.0,7.5,0,0,23739,3927.2,,r05_clock_target_eco_and_boundary.rst
 r05,32c446f,vcarb,route,clk_core,87.1,0.0,9.7,0,0,31267,4366.2,,r05_clock_target_eco_and_boundary.rst
+r06,6f0bd9a,vcarb_port,route,clk_core,12.5,0.0,7.5,0,0,23739,3927.2,,r06_via_pads_and_flat_reference.rst
+r06,6f0bd9a,vcarb,route,clk_core,44.4,0.0,6.8,0,0,32495,4463.0,,r06_via_pads_and_flat_reference.rst
