@@ -286,13 +286,16 @@ signoff-top: gds-top
 # SIGNOFF_FLAGS passes options to both runs, such as --record, or --release for a release.
 SIGNOFF_CHECKS = $(if $(wildcard scripts/checks.mk),checks)
 SIGNOFF_FLAGS ?=
-# Every part runs even when an earlier one fails, and the target fails at the end.
+# Every part runs even when an earlier one fails, and the target fails at the end. Each part is a recipe line of
+# its own, with the failures kept in a file, because make -n runs every line that calls make: the line of the
+# project's checks would otherwise have run the sign-off command too.
+SIGNOFF_STATUS = build/signoff_status.txt
 signoff: gds-port views-port gds-top picture-port picture-top
-	status=0; \
-	signoff run signoff/vcarb_port.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/vcarb.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) || status=1;) \
-	exit $$status
+	@mkdir -p $(dir $(SIGNOFF_STATUS)) && echo 0 > $(SIGNOFF_STATUS)
+	signoff run signoff/vcarb_port.toml $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
+	signoff run signoff/vcarb.toml $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) || echo 1 > $(SIGNOFF_STATUS))
+	@exit $$(cat $(SIGNOFF_STATUS))
 
 # Continuous integration
 # The flow runs at full size through detailed routing and the ECO stage, level by level, with the routed

@@ -199,6 +199,8 @@ check-flat-timing:
 CHECKS = check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization \
   check-clock-tree check-flat-timing
 
+# make -n runs this recipe, because it calls make, and the checks then only list their commands.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 checks:
 	@failed=""; \
 	for check in $(CHECKS); do \
@@ -206,7 +208,7 @@ checks:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
-	echo "PASS checks: $(CHECKS)"
+	echo "$(if $(DRY_RUN),checks: commands listed only (make -n),PASS checks: $(CHECKS))"
 
 # Self-test of the checks on bad inputs
 # Each case runs a check on a bad input from tests/cases and passes only when that check fails with its own
