@@ -47,10 +47,13 @@ align_port_references
 puts [format "flow: global route, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # Repair on the global routes and legalize
+# Hold is repaired here only where the level's settings ask for it (route_hold_repair).
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Repair the scan enable tree
 # Case analysis holds the enable in every mode, so the timer gives its nets no real slew and the repairs

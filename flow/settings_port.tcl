@@ -110,8 +110,9 @@ set tree_delay_most 12
 # Hold is repaired after the tree and on the global routes with a small margin, and the ECO stage repairs it
 # again on the routed parasitics. A scan flop's own path to its neighbour's SI has about 20 ps of hold slack at
 # FF (clock-to-output less the hold time and the uncertainty), so a 20 ps margin padded nearly every link of
-# the chains: 3,469 buffers after the tree.
+# the chains: 3,469 buffers after the tree. The partition repairs hold on the global routes too.
 set hold_margin 5
+set route_hold_repair 1
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit

@@ -123,9 +123,15 @@ set fast_clock_masters {AO22 AO22x2_ASAP7_75t_SL DFFHQN DFFHQNx3_ASAP7_75t_SL BU
 set fast_clock_roots {u_port_clock_mux0.u_mux/Y u_port_clock_mux1.u_mux/Y u_port_clock_mux2.u_mux/Y u_port_clock_mux3.u_mux/Y}
 set root_clock_buffer BUFx4_ASAP7_75t_R
 set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
-# Hold is repaired after the tree and on the global routes with a small margin, and again by the ECO stage on
-# the routed parasitics.
+# Hold is repaired after the tree with a small margin, and again by the ECO stage on the routed parasitics, but
+# not on the global routes: there the top's clock nets read 10 to 20 ps slower at FF than the same tree after
+# the tree stage and after extraction, and hold 30 to 50 ps worse on paths between registers. In release 1.0
+# that repair added 2,645 of the top's 4,711 hold cells; on its databases the ends they padded met hold by 56 to
+# 90 ps after extraction (u_regs.bound_core_q, u_egress.hdr_q, u_sched.cand_slot_q), and four of them
+# lay on the worst setup path (u_egress.read_entry_q[1] to u_egress.hdr_q[118], 126 ps at SS). Without it, the
+# routed layout of release 1.0 met hold with 323 cells from the ECO stage.
 set hold_margin 5
+set route_hold_repair 0
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit
