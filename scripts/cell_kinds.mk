@@ -22,4 +22,26 @@ cell-kinds:
 	$(call cell_kinds,vcarb_port,$(PORT_CELL_KINDS_DEF),$(PORT_CELL_KINDS_NETLIST))
 	$(call cell_kinds,vcarb,$(TOP_CELL_KINDS_DEF),$(TOP_CELL_KINDS_NETLIST))
 
-.PHONY: cell-kinds
+# Timing and design repair by net class and stage
+# The router lists each repair cell of a level's last database with the driver and loads of its chain of
+# buffers, and the table counts them by the class of net and by the first stage whose DEF holds them. Each
+# level's table goes to CELL_KINDS_DIR/LEVEL/repair_classes.txt, with a CSV copy beside it.
+REPAIR_STAGES ?= place cts route eco
+# $(call repair_classes,LEVEL)
+define repair_classes
+	@mkdir -p $(CELL_KINDS_DIR)/$(1)
+	@rm -f $(CELL_KINDS_DIR)/$(1)/repair_nets.tsv $(CELL_KINDS_DIR)/$(1)/repair_classes.txt
+	@LAYOUT_DB=build/$(1)/eco/eco.odb REPAIR_NETS_OUT=$(CELL_KINDS_DIR)/$(1)/repair_nets.tsv \
+	  $(call place_and_route,scripts/repair_nets.tcl,$(CELL_KINDS_DIR)/$(1)/repair_nets.log) > /dev/null \
+	  || { echo "FAIL repair-classes: the router session stopped, see $(CELL_KINDS_DIR)/$(1)/repair_nets.log"; exit 1; }
+	@python3 scripts/repair_classes.py --level $(1) --nets $(CELL_KINDS_DIR)/$(1)/repair_nets.tsv \
+	  $(foreach stage,$(REPAIR_STAGES),--stage $(stage)=build/$(1)/$(stage)/$(stage).def) \
+	  --output $(CELL_KINDS_DIR)/$(1)/repair_classes.txt --csv $(CELL_KINDS_DIR)/$(1)/repair_classes.csv
+endef
+
+repair-classes: THREADS = 4
+repair-classes:
+	$(call repair_classes,vcarb_port)
+	$(call repair_classes,vcarb)
+
+.PHONY: cell-kinds repair-classes
