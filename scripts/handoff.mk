@@ -20,12 +20,17 @@ HANDOFF_LEVELS = vcarb_port vcarb
 # the clk_core inputs up to 1.7 ps better than flat timing at SS and FF on the databases of run r04, and
 # 2.8 ps better on those of run r05 (make handoff-readback).
 HANDOFF_SETUP_GUARD ?= 3
-# The guard's value is kept in a file that is written again only when the value changes, so that the top's
+# Hold guard of the top's view
+# Every hold arc is raised by this many ps, for the same reason: the view read the egress inputs' hold 0.1 ps
+# better than flat timing at SS (make handoff-readback on a trial build of run r07).
+HANDOFF_HOLD_GUARD ?= 2
+# The guards' values are kept in a file that is written again only when a value changes, so that the top's
 # views are rebuilt for a new guard and not otherwise.
-HANDOFF_GUARD_FILE = $(HANDOFF_DIR)/vcarb/setup_guard.txt
+HANDOFF_GUARD_FILE = $(HANDOFF_DIR)/vcarb/guards.txt
 $(HANDOFF_GUARD_FILE): FORCE
 	@mkdir -p $(dir $@)
-	@echo '$(HANDOFF_SETUP_GUARD)' | cmp -s - $@ || echo '$(HANDOFF_SETUP_GUARD)' > $@
+	@echo 'setup $(HANDOFF_SETUP_GUARD) hold $(HANDOFF_HOLD_GUARD)' | cmp -s - $@ \
+	  || echo 'setup $(HANDOFF_SETUP_GUARD) hold $(HANDOFF_HOLD_GUARD)' > $@
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_PROGRESS = grep --line-buffered -E '^(handoff|liberty_finish|lef_outline):|^\[ERROR|^Error'
 
@@ -59,7 +64,7 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_BUILD)/$(1)/eco/eco.odb $(HANDOFF_BUILD)
 	  fi; \
 	  $(if $(filter vcarb,$(1)),python3 scripts/liberty_finish.py $(HANDOFF_DIR)/$(1)/$(1)_$$$$corner.lib \
 	    $(HANDOFF_DIR)/$(1)/work/$(1)_forwarded_$$$$corner.lib clk_port0 clk_port1 clk_port2 clk_port3 \
-	    --setup-guard $(HANDOFF_SETUP_GUARD) || exit 1;) \
+	    --setup-guard $(HANDOFF_SETUP_GUARD) --hold-guard $(HANDOFF_HOLD_GUARD) || exit 1;) \
 	  for mode in $(HANDOFF_MODES); do \
 	    if ! LEVEL=$(1) STAGE=handoff BUILD_DIR=$(HANDOFF_BUILD)/$(1) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) CORNER=$$$$corner \
 	      HANDOFF_MODE=$$$$mode MODE_SDC=constraints/$(1)_$$$$mode.sdc PORT_VIEWS=$(HANDOFF_DIR)/vcarb_port THREADS=$(HANDOFF_THREADS) \

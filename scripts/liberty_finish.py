@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Last touches of the top's timing model: forwarded clock arcs and a setup guard."""
+"""Last touches of the top's timing model: forwarded clock arcs and setup and hold guards."""
 
 import argparse
 import re
@@ -42,8 +42,8 @@ def timing_groups(pin_text):
         position = end
 
 
-def add_setup_guard(model, guard):
-    """The model with guard added to each value of every setup arc, and the count of those arcs."""
+def add_guard(model, guard, kind):
+    """The model with guard added to each value of every arc of the kind (setup_ or hold_), and their count."""
     pieces = []
     position = 0
     count = 0
@@ -52,7 +52,7 @@ def add_setup_guard(model, guard):
             continue
         end = block_end(model, match.start())
         group = model[match.start():end]
-        if re.search(r"timing_type\s*:\s*setup_", group):
+        if re.search(r"timing_type\s*:\s*" + kind, group):
             group = re.sub(r'values\(([^)]*)\)', lambda values: "values(" + re.sub(
                 r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) + guard:.2f}".rstrip("0").rstrip("."),
                 values.group(1)) + ")", group)
@@ -70,6 +70,7 @@ def main():
     parser.add_argument("forwarded", help="timing model written without the port clocks")
     parser.add_argument("pins", nargs="+", help="output pins that carry a forwarded clock")
     parser.add_argument("--setup-guard", type=float, default=0.0, help="ps added to every setup arc")
+    parser.add_argument("--hold-guard", type=float, default=0.0, help="ps added to every hold arc")
     args = parser.parse_args()
 
     with open(args.model) as handle:
@@ -118,12 +119,14 @@ def main():
         related = sorted(set(re.findall(r'related_pin\s*:\s*"([^"]+)"', "".join(groups))))
         print(f"liberty_finish: {pin}, {len(groups)} arcs from {', '.join(related)}")
 
-    # Raise every setup arc by the guard
-    if args.setup_guard:
-        model, count = add_setup_guard(model, args.setup_guard)
+    # Raise every setup and hold arc by its guard
+    for kind, guard in (("setup", args.setup_guard), ("hold", args.hold_guard)):
+        if not guard:
+            continue
+        model, count = add_guard(model, guard, kind + "_")
         if count == 0:
-            sys.exit(f"liberty_finish: FAIL, {args.model} has no setup arc")
-        print(f"liberty_finish: {count} setup arcs raised by {args.setup_guard} ps")
+            sys.exit(f"liberty_finish: FAIL, {args.model} has no {kind} arc")
+        print(f"liberty_finish: {count} {kind} arcs raised by {guard} ps")
 
     with open(args.model, "w") as handle:
         handle.write(model)
