@@ -213,6 +213,11 @@ foreach port $divided_clock_ports {
 
 keep_divided_clocks $divided_clock_ports
 
+# Clock each SRAM's write side from above its input registers' leaves
+if {[llength $macro_launch_pins] > 0} {
+  puts "flow: [hang_macros_with_launchers {*}$macro_launch_pins] macro clock buffers moved above their input registers' leaves"
+}
+
 # Read the constraints again on the built tree
 # Port budgets count from the mean register arrival once the tree stands, so the delays are set again.
 set ::clock_tree_built 1
@@ -242,8 +247,10 @@ foreach scene [get_scenes] {
 report_checks -path_delay min -group_path_count 2 -fields {slew cap} -digits 1 > $report_dir/hold_paths_before_repair.rpt
 
 # Repair setup and hold in every scene, and legalize
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup {*}[setup_margin_options]
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

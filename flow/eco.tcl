@@ -26,8 +26,10 @@ puts [format "flow: routed, setup %.1f ps, hold %.1f ps" [worst_slack -max] [wor
 # Hold was repaired on global routes, and detailed routing takes a few ps of it from the short scan links.
 # The fillers come out first, so that new buffers find room beside the cells they serve.
 remove_fillers
-flow_routed_repair $eco_setup_margin $eco_hold_margin \
-  [list -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]]
+with_hold_cells {
+  flow_routed_repair $eco_setup_margin $eco_hold_margin \
+    [list -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]]
+}
 set router_violations [detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 

@@ -15,11 +15,20 @@ if {$buffer_block_ports} {
 }
 
 # Place for timing
-global_placement -timing_driven -skip_initial_place -density $place_density
+# Where the level's settings say so, the placer's own timing repairs are not kept in the netlist (see
+# place_keeps_repairs), and the output ports' buffers go to their pins before the repairs.
+global_placement -timing_driven -skip_initial_place -density $place_density \
+  {*}[expr {$place_keeps_repairs ? {} : {-keep_resize_below_overflow 0}}]
+if {$output_buffers_at_pins} {
+  puts "flow: [place_output_buffers_at_pins] output port buffers put at their pins"
+}
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
 repair_design
+if {$share_macro_ties} {
+  puts "flow: [share_macro_ties] tie cells of macro pins shared"
+}
 
 # Legalize
 detailed_placement

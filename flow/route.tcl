@@ -47,12 +47,17 @@ align_port_references
 puts [format "flow: global route, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # Repair on the global routes and legalize
-# Hold is repaired here only where the level's settings ask for it (route_hold_repair).
+# Setup and hold are repaired here only where the level's settings ask for it (route_setup_repair and
+# route_hold_repair).
 global_route -start_incremental
 repair_design
-repair_timing -setup
+if {$route_setup_repair} {
+  repair_timing -setup {*}[setup_margin_options]
+}
 if {$route_hold_repair} {
-  repair_timing -hold -hold_margin $hold_margin
+  with_hold_cells {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 }
 
 # Repair the scan enable tree

@@ -77,6 +77,11 @@ set max_signal_layer M6
 set place_density 0.70
 set buffer_block_ports 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_SL}
+# The partition keeps the placer's timing repairs, and its port buffers and ties stay where the repairs put
+# them.
+set place_keeps_repairs 1
+set output_buffers_at_pins 0
+set share_macro_ties 0
 
 # Scan
 # Two chains, on scan_in[1:0]. The divider and the div_sync pipeline stay off the chains, because shifted data
@@ -111,8 +116,13 @@ set tree_delay_most 12
 # again on the routed parasitics. A scan flop's own path to its neighbour's SI has about 20 ps of hold slack at
 # FF (clock-to-output less the hold time and the uncertainty), so a 20 ps margin padded nearly every link of
 # the chains: 3,469 buffers after the tree. The partition repairs hold on the global routes too.
+set macro_launch_pins {}
 set hold_margin 5
 set route_hold_repair 1
+set route_setup_repair 1
+# Hold is repaired with the platform's buffers, and setup with no margin beyond the repair's own.
+set hold_buffer_cells {}
+set setup_margin 0
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit

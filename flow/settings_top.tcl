@@ -94,6 +94,18 @@ set max_signal_layer M7
 set place_density 0.60
 set buffer_block_ports 0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_SL}
+# The placer's timing-driven passes keep their buffers and sizes in the netlist unless told otherwise. In
+# release 1.0 they put 12,681 rebuffer cells into the top, of which 7,163 stayed to the end (1,588 before the
+# payload SRAMs, 1,740 on the partitions' payload writes, 843 from the ranks to the egress; make
+# repair-classes), on paths with hundreds of ps of setup to spare. Not kept, the repairs after placement
+# added 3,737 in all (run r07, trial b).
+set place_keeps_repairs 0
+# Placement pulled an output port's buffer (HB1xp67, kept from repairs) 100 um from its pin toward the logic
+# that drives it, and the buffer broke the slew and capacitance limits on eg_port[1] (run r07, trial f). The
+# output buffers go to their pins after global placement.
+set output_buffers_at_pins 1
+# The SRAMs' write masks are tied: one tie cell a SRAM and level in place of one a pin (1,031 cells).
+set share_macro_ties 1
 
 # Scan
 # Four chains of the top's own flops, on scan_in[11:8]. Chains 0 to 7 run through the partitions.
@@ -123,6 +135,11 @@ set fast_clock_masters {AO22 AO22x2_ASAP7_75t_SL DFFHQN DFFHQNx3_ASAP7_75t_SL BU
 set fast_clock_roots {u_port_clock_mux0.u_mux/Y u_port_clock_mux1.u_mux/Y u_port_clock_mux2.u_mux/Y u_port_clock_mux3.u_mux/Y}
 set root_clock_buffer BUFx4_ASAP7_75t_R
 set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
+# Each SRAM's write clock is taken from above its input registers' clock gate (hang_macros_with_launchers):
+# master, clock pin, data pins and the depth of gates searched behind them. The SRAMs' write pins then took
+# 764 hold cells after the tree where they had taken 1,000 to 2,000 (run r07, trials j and k); the setup into
+# them keeps over 300 ps.
+set macro_launch_pins {fakeregfile_128x64 wclk wdata_in* 3}
 # Hold is repaired after the tree with a small margin, and again by the ECO stage on the routed parasitics, but
 # not on the global routes: there the top's clock nets read 10 to 20 ps slower at FF than the same tree after
 # the tree stage and after extraction, and hold 30 to 50 ps worse on paths between registers. In release 1.0
@@ -132,6 +149,26 @@ set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
 # routed layout of release 1.0 met hold with 323 cells from the ECO stage.
 set hold_margin 5
 set route_hold_repair 0
+# Nor is setup repaired on the global routes: that repair pads hold as well, whatever hold margin it is
+# given, and with the global routes' slow clocks it put 1,524 hold cells there (run r07, trial g), two of them on
+# the worst setup path at u_sched.last_q[6], whose hold read over 60 ps short there and +41 ps at FF after
+# extraction (64 ps at SS; trials n and o). The ECO stage repairs setup on the extraction.
+set route_setup_repair 0
+# The top's timing view cannot credit the clock path that a link output's register inside a partition shares
+# with the forwarded clock clk_portN, and read the link outputs' hold 35.5 ps worse than flat timing at FF
+# (-5.9 against +29.6 ps, make handoff-readback on run r07's trial m). Those outputs' hold is timed with this
+# much taken off their minimum delay, so that the view reads them above zero.
+set output_hold_guards {clk_port0_out rx0_* clk_port1_out rx1_* clk_port2_out rx2_* clk_port3_out rx3_*}
+set output_hold_guard 15
+# Hold cells: the HB delay cells, which the platform bars with its *xp* cells, give two to three times a
+# BUFx2's delay (34 against 13 ps at FF) in 1.4 times its area. With them the hold repair after the tree put
+# 1,386 cells where BUFx2 and BUFx4 took 2,611 (run r07, trials d and g).
+set hold_buffer_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+# Setup is repaired to this margin after the tree and in the ECO stage, so that sign-off reads at least 80 ps
+# at SS: with no margin it read 25.0 ps, and with 60 ps 92.6 ps for 16 um2 of cells (run r07, trials d and f),
+# but 71.2 ps once the hold repair after the tree had put cells on the scheduler's worst paths (trial m); the
+# flow read 62.4 ps with 60 and 92.8 ps with 90 (trials p and q).
+set setup_margin 90
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit
@@ -151,5 +188,5 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 
 # ECO
 # The routed layout is repaired once more on its own extraction.
-set eco_setup_margin 5
+set eco_setup_margin $setup_margin
 set eco_hold_margin 5

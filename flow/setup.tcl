@@ -247,24 +247,82 @@ proc align_port_references {} {
     # Set every delay again against its clock's register
     # Where flat timing's reference register comes later, an output's hold and an input's setup lose the
     # difference; where it comes earlier, an output's setup and an input's hold lose it. Only the loss is taken.
-    # At the top an output's hold also gets no credit for the clock path that the launching register shares with
-    # the reference register, which this timer gives and sign-off does not: the reference's whole spread of
-    # arrivals, which bounds that credit, comes off the output's minimum delay. In run r06 the flow read
-    # scan_out[8] 14 ps better than sign-off for that reason alone.
+    # At the top an output's hold gets neither that spread nor the credit for the clock path that the
+    # launching register shares with the reference register, which this timer gives (below).
     dict for {port sides} [dict get $::port_references $mode] {
       dict for {side entry} $sides {
         lassign $entry kind value clock
         lassign [dict get $references $clock] pin spread shift
         set later [expr {max($shift, 0.0)}]
         set earlier [expr {min($shift, 0.0)}]
-        set hold_credit [expr {$::level eq "vcarb" ? -$spread : $spread}]
+        set hold_credit [expr {$::level eq "vcarb" ? 0.0 : $spread}]
         if {$kind eq "out"} {
           set value [expr {$side eq "max" ? $value - $spread - $earlier : $value + $hold_credit - $later}]
         } else {
           set value [expr {$side eq "max" ? $value + $later : $value + $earlier}]
         }
         set_${kind}put_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
+        if {$::level eq "vcarb" && $kind eq "out" && $side eq "min"} {
+          dict set output_holds $mode $port [list $value $clock $pin]
+        }
         incr changed
+      }
+    }
+  }
+
+  # Take the shared clock path's credit off the top's outputs' hold
+  # Flat timing counts a top output's hold from a reference register inside a partition, whose clock leaves the
+  # top's tree at its root, so the launching register shares almost no clock path with it. This timer credits
+  # the hold with the path that the launching register shares with the top's own reference register (7.9 ps at
+  # FF on irq, scan_out[8] and eg_data[5] in run r07), and read irq 9.6 ps better than flat timing. Each output's
+  # hold is timed once without that credit, and the difference comes off its minimum delay. Release 1.0 took
+  # the reference's whole spread of arrivals off instead (30 ps at FF), a bound that cost 1,142 hold cells before
+  # the egress and AXI4-Lite outputs.
+  if {[info exists output_holds]} {
+    set credits [dict create]
+    foreach crpr {1 0} {
+      set ::sta_crpr_enabled $crpr
+      dict for {mode ports} $output_holds {
+        dict for {port entry} $ports {
+          set path [find_timing_paths -path_delay min -scenes $mode -to [get_ports $port]]
+          if {[llength $path] == 0} { continue }
+          dict lappend credits [list $mode $port] [get_property $path slack]
+        }
+      }
+    }
+    set ::sta_crpr_enabled 1
+    set largest 0.0
+    dict for {mode ports} $output_holds {
+      set_mode $mode
+      dict for {port entry} $ports {
+        if {![dict exists $credits [list $mode $port]]} { continue }
+        lassign [dict get $credits [list $mode $port]] with without
+        set credit [expr {$with - $without}]
+        if {$credit <= 0.0} { continue }
+        lassign $entry value clock pin
+        set_output_delay [expr {$value - $credit}] -clock [get_clocks $clock] -min -reference_pin [get_pins $pin] \
+          [get_ports $port]
+        set largest [expr {max($largest, $credit)}]
+      }
+    }
+    puts [format "flow: outputs' hold timed without shared clock path, credits up to %.1f ps taken off" $largest]
+  }
+
+  # Keep the margin that the top's timing view needs on outputs of a forwarded clock
+  # Each entry of output_hold_guards names a clock and a port pattern: the outputs of the pattern that the
+  # constraints time against that clock are timed with the guard taken off their minimum delay (0 ps in the
+  # constraints), in every scene whose constraints have that clock.
+  if {[info exists ::output_hold_guards]} {
+    foreach scene [get_scenes] {
+      set mode [get_name $scene]
+      set_mode $mode
+      foreach {clock pattern} $::output_hold_guards {
+        if {[llength [get_clocks -quiet $clock]] == 0} { continue }
+        set ports [get_ports -quiet $pattern -filter "direction == output"]
+        if {[llength $ports] == 0} {
+          error "flow: no output port matches $pattern"
+        }
+        set_output_delay [expr {-$::output_hold_guard}] -clock [get_clocks $clock] -min $ports
       }
     }
   }
@@ -568,6 +626,222 @@ proc delay_register_tree {port target_clock cell most scene} {
     $inst setDoNotTouch 1
   }
   puts [format "flow: %d delay stages on %s add %.1f ps of the %.1f ps needed in %s" $stages $port $added $need $scene]
+}
+
+# Options of a setup repair for the level's margin
+proc setup_margin_options {} {
+  return [expr {$::setup_margin != 0 ? [list -setup_margin $::setup_margin] : {}}]
+}
+
+# Run a repair with the level's hold cells free
+# The platform bars the HB*xp67 delay cells with all its *xp* cells. For the hold repairs named in the level's
+# settings (hold_buffer_cells) they are free, and barred again afterwards.
+proc with_hold_cells {script} {
+  if {[llength $::hold_buffer_cells] > 0} {
+    unset_dont_use [get_lib_cells $::hold_buffer_cells]
+  }
+  set code [catch {uplevel 1 $script} result options]
+  if {[llength $::hold_buffer_cells] > 0} {
+    set_dont_use $::dont_use_cells
+  }
+  return -options $options $result
+}
+
+# Share the tie cells of each macro's pins
+# The repairs give every tied pin a tie cell of its own, which at the top put 1,031 cells before the SRAMs'
+# write masks (16 SRAMs of 64 pins, 5 fF each). A tie output never switches, and neither Liberty nor the
+# constraints limit its load or fanout, so each macro keeps one tie cell for each of its tie levels: the one
+# nearest the middle of the pins it ties, which takes the other cells' pins. Its net is kept from the repairs,
+# which otherwise give every pin its own tie cell again. Returns the number of tie cells removed.
+proc share_macro_ties {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} { continue }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { continue }
+      set tie [$driver getInst]
+      if {![regexp {^TIE(HI|LO)} [[$tie getMaster] getName] -> level]} { continue }
+      dict lappend groups [list [$inst getName] $level] $iterm
+    }
+  }
+  set removed 0
+  dict for {key iterms} $groups {
+    # The tie cells of this group, and the middle of its pins
+    set ties {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      set tie [[[$iterm getNet] getFirstOutput] getInst]
+      if {$tie ni $ties} { lappend ties $tie }
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $ties] < 2} { continue }
+    set mid_x [expr {$sum_x / [llength $iterms]}]
+    set mid_y [expr {$sum_y / [llength $iterms]}]
+    set keep ""
+    set best inf
+    foreach tie $ties {
+      lassign [$tie getLocation] x y
+      set distance [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set keep $tie
+      }
+    }
+    set keep_net [[lindex [lmap iterm [$keep getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    foreach tie $ties {
+      if {$tie eq $keep} { continue }
+      set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      # Only a tie cell whose every load belongs to this group goes
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength [lsearch -all -inline -not -exact [lmap l $loads {expr {$l in $iterms}}] 1]] > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $keep_net
+      }
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    $keep_net setDoNotTouch 1
+  }
+  return $removed
+}
+
+# Put each output port's buffer at its port
+# Placement pulls an output's port buffer toward the logic that drives it, and the buffer, a small cell kept from
+# repairs, then drives the whole way to the pin: in one build an egress output's buffer stood 100 um from its
+# pin and broke the slew and capacitance limits. Each buffer that drives an output port alone moves to the
+# core's edge beside its pin, for detailed placement to legalize, and the repairs buffer the way to it.
+# Returns the number of buffers moved.
+proc place_output_buffers_at_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set inst [$driver getInst]
+    if {![string match output* [$inst getName]] || [llength [$net getITerms]] != 1} { continue }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  return $moved
+}
+
+# Clock each SRAM's write side from above its input registers' leaves
+# The tree builder gives each SRAM clock pin a leaf buffer of its own and balances it against all the
+# registers, but an SRAM's own input registers sit behind their clock gate on leaves of their own and arrived up
+# to 33 ps earlier than its write clock at FF, so its 50 ps of hold took hold cells on nearly every data,
+# address and enable pin. For each SRAM's PIN, the registers behind its DATA pins (through up to DEPTH gates)
+# are found, and the clock net that drives most of them is followed up through its leaf buffer and clock gate
+# to the first net that reaches the clock port through buffers alone. The SRAM pin's own leaf buffer then takes
+# its input from that net, so that the SRAM's clock passes one buffer where its registers' clock passes the gate
+# and a buffer, and the two move together. Returns the number of buffers moved.
+proc hang_macros_with_launchers {masters pin data depth} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $masters} { lappend macros $inst }
+  }
+  set moved 0
+  foreach inst $macros {
+    # Registers behind the data pins, counted by their clock net
+    set counts [dict create]
+    foreach iterm [$inst getITerms] {
+      if {![string match $data [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+      set frontier [list [$iterm getNet]]
+      for {set level 0} {$level <= $depth && [llength $frontier] > 0} {incr level} {
+        set next {}
+        foreach net $frontier {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} { continue }
+          set source [$driver getInst]
+          if {[[$source getMaster] isSequential]} {
+            set clock_pin [$source findITerm CLK]
+            if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} { dict incr counts [$clock_pin getNet] }
+            continue
+          }
+          foreach input [$source getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+          }
+        }
+        set frontier $next
+      }
+    }
+    set launch ""
+    set most 0
+    dict for {net count} $counts {
+      if {$count > $most} {
+        set most $count
+        set launch $net
+      }
+    }
+    if {$launch eq ""} { continue }
+
+    # Up through the leaf buffer and the clock gate to a net that reaches the port through buffers alone
+    set here $launch
+    set target ""
+    set passed 0
+    while {[llength [$here getBTerms]] == 0} {
+      set driver [$here getFirstOutput]
+      if {$driver eq "NULL"} { break }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set input [$cell findITerm A]
+      } elseif {[regexp {^ICG} $master]} {
+        set input [$cell findITerm CLK]
+      } else {
+        break
+      }
+      set here [$input getNet]
+      incr passed
+      # A plain net: every driver above it is a buffer
+      set above $here
+      set plain 1
+      while {[llength [$above getBTerms]] == 0} {
+        set up [$above getFirstOutput]
+        if {$up eq "NULL" || ![regexp {^BUF} [[[$up getInst] getMaster] getName]]} { set plain 0; break }
+        set above [[[$up getInst] findITerm A] getNet]
+      }
+      if {$plain} {
+        set target $here
+        break
+      }
+    }
+    if {$target eq ""} { continue }
+
+    # The SRAM pin's own leaf buffer takes its input from there
+    set net [[$inst findITerm $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set buffer [$driver getInst]
+    if {![string match clkbuf_* [$buffer getName]] || ![regexp {^BUF} [[$buffer getMaster] getName]]} { continue }
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1} { continue }
+    set input [$buffer findITerm A]
+    if {[$input getNet] eq $target} { continue }
+    $input disconnect
+    $input connect $target
+    incr moved
+  }
+  return $moved
 }
 
 # Report timing of every scene
