@@ -154,13 +154,16 @@ for {set index 0} {$index < [llength $columns]} {incr index} {
 
 # Close the notch to rows
 # Rows that reach into the notch, or into the margin of its wiring obstruction, are cut back to the west of
-# it, so that no tap or cell lands there and no rail runs under the obstruction.
+# it, so that no tap or cell lands there and no rail runs under the obstruction. So is the row below them: the
+# grid's straps stop short of the obstruction, so the rail on that row's top edge got no via east of the
+# notch's corner and was fed from its west end alone, over 150 um; with active registers on that row the drop
+# there reached 30 mV (4.3% of VDD, against the top's 2.0%) in one build of run r07.
 set row_limit_x [ord::microns_to_dbu [expr {$notch_x - $notch_wire_margin}]]
 set row_limit_y [ord::microns_to_dbu [expr {$notch_y - $notch_wire_margin}]]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
   set site [$row getSite]
-  if {$y + [$site getHeight] <= $row_limit_y} { continue }
+  if {$y + 2 * [$site getHeight] <= $row_limit_y} { continue }
   set count [expr {($row_limit_x - $x) / [$site getWidth]}]
   set name [$row getName]
   set orient [$row getOrient]
