@@ -226,6 +226,17 @@ estimate_parasitics -placement
 align_port_references
 puts [format "flow: after the tree, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
+# Bring the partitions' port clocks to their budget in scan shift
+if {[llength $shift_port_clock_budget] > 0} {
+  set stages [lag_shift_port_clocks {*}$shift_port_clock_budget]
+  if {$stages > 0} {
+    reread_timing_scenes
+    estimate_parasitics -placement
+    align_port_references
+    puts [format "flow: after the shift port clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  }
+}
+
 # Delay the core registers' tree to the divided clock's registers
 # The divided clock passes the divider, the clock mux and its own tree, so without this its registers came
 # 100 to 140 ps after the core registers with which they exchange data, and each new tree moved the pair by

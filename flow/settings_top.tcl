@@ -135,6 +135,13 @@ set fast_clock_masters {AO22 AO22x2_ASAP7_75t_SL DFFHQN DFFHQNx3_ASAP7_75t_SL BU
 set fast_clock_roots {u_port_clock_mux0.u_mux/Y u_port_clock_mux1.u_mux/Y u_port_clock_mux2.u_mux/Y u_port_clock_mux3.u_mux/Y}
 set root_clock_buffer BUFx4_ASAP7_75t_R
 set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
+# In scan shift the partition's constraints put clk_port_in 75 ps after clk_core at its pins at FF (source
+# latencies of 142 and 67 ps), but the top's clock mux passed clk_core to clk_port_in from wherever the tree
+# builder tapped it: 36 to 68 ps after clk_core in two builds of run r07, and flat timing read the hold from
+# u_rx.pw_vc[0] to land_vc_q[0] inside u_port1 at -8.4 ps in scan shift at FF (trial r). Buffers before each mux's
+# clk_core input bring the gap to the budget (lag_shift_port_clocks): master, core pin, port pin, mux, its
+# clk_core pin, budget in ps, buffer, most stages and the scene.
+set shift_port_clock_budget {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux A1 75 BUFx2_ASAP7_75t_R 6 shift_FF}
 # Each SRAM's write clock is taken from above its input registers' clock gate (hang_macros_with_launchers):
 # master, clock pin, data pins and the depth of gates searched behind them. The SRAMs' write pins then took
 # 764 hold cells after the tree where they had taken 1,000 to 2,000 (run r07, trials j and k); the setup into

@@ -844,6 +844,69 @@ proc hang_macros_with_launchers {masters pin data depth} {
   return $moved
 }
 
+# The one clock that reaches a pin in a scene
+proc pin_clock {pin scene} {
+  set found {}
+  foreach clock [all_clocks] {
+    if {[rise_arrival $pin $clock $scene] ne ""} { lappend found $clock }
+  }
+  if {[llength $found] != 1} {
+    error "flow: [get_full_name $pin] is reached by [llength $found] clocks in $scene"
+  }
+  return [lindex $found 0]
+}
+
+# Bring each partition's port clock to the partition's budget in scan shift
+# In scan shift the top's clock mux beside each partition passes clk_core to the partition's PORT pin, and the
+# partition's shift constraints put that pin a fixed time after its CORE pin (the difference of their source
+# latencies). For each instance of MASTER (u_portN), the gap between the two pins' arrivals (midway between
+# early and late) is read in SCENE; while it is more than half a stage short of BUDGET ps, buffers of the master
+# CELL go one at a time before the mux input PIN of MUX (a format taking N) that passes clk_core, up to MOST.
+# The buffers are kept from repairs; in the functional mode the mux passes the other input. Returns the number
+# of buffers inserted.
+proc lag_shift_port_clocks {master core port mux pin budget cell most scene} {
+  set block [ord::get_db_block]
+  set_mode $scene
+  set added 0
+  foreach partition [get_cells -quiet -filter "ref_name == $master" *] {
+    set name [get_full_name $partition]
+    if {![regexp {([0-9]+)$} $name -> number]} {
+      error "flow: $name has no number for its clock mux"
+    }
+    set core_pin [get_pins $name/$core]
+    set port_pin [get_pins $name/$port]
+    set clock [pin_clock $core_pin $scene]
+    set gap [expr {[rise_arrival $port_pin $clock $scene] - [rise_arrival $core_pin $clock $scene]}]
+    set start $gap
+    set mux_name [format $mux $number]
+    set mux_inst [$block findInst $mux_name]
+    set kept [$mux_inst isDoNotTouch]
+    $mux_inst setDoNotTouch 0
+    set load_pins [list [get_pins $mux_name/$pin]]
+    set chain {}
+    set last $gap
+    while {[llength $chain] < $most} {
+      set step [expr {[llength $chain] == 0 ? 0.0 : $gap - $last}]
+      if {$gap >= $budget - $step / 2} { break }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name clk_core_shift${number}_delay_buf \
+        -net_name clk_core_shift${number}_delay]
+      lappend chain [$block findInst [get_full_name $buffer]]
+      set load_pins [list [get_pins [get_full_name $buffer]/A]]
+      estimate_parasitics -placement
+      set last $gap
+      set gap [expr {[rise_arrival $port_pin $clock $scene] - [rise_arrival $core_pin $clock $scene]}]
+    }
+    foreach inst $chain {
+      $inst setDoNotTouch 1
+    }
+    $mux_inst setDoNotTouch $kept
+    incr added [llength $chain]
+    puts [format "flow: %s: %s %.1f ps after %s in %s, budget %.1f ps; %d stages bring it to %.1f ps" \
+      $name $port $start $core $scene $budget [llength $chain] $gap]
+  }
+  return $added
+}
+
 # Report timing of every scene
 # The summary has one line a figure, in ps: worst and total negative slack for setup and hold in each scene.
 proc report_scene_timing {dir} {
