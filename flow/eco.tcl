@@ -18,6 +18,17 @@ set report_dir [stage_dir eco]
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $build_dir/route/route.spef
 }
+
+# Keep the hold margin between clocks that flat timing of the hierarchy needs
+# Each entry of eco_hold_uncertainties names a launching clock, a capturing clock, a corner and a hold
+# uncertainty in ps, which the ECO stage's repair times that pair with in that corner's scenes.
+foreach {from to corner uncertainty} $eco_hold_uncertainties {
+  foreach scene [get_scenes] {
+    if {![string match *_$corner [get_name $scene]]} { continue }
+    set_mode [get_name $scene]
+    set_clock_uncertainty -hold $uncertainty -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
 align_port_references
 report_scene_timing [stage_dir eco/before]
 puts [format "flow: routed, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]

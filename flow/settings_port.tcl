@@ -139,3 +139,10 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # hierarchy, which read hold inside a partition up to 6 ps worse than the partition alone.
 set eco_setup_margin 5
 set eco_hold_margin 8
+# clk_port at the partition's pin is its own divided clk_core, returned through the top's clock mux, which
+# takes about 15 ps at FF where the partition's constraints allow 4: flat timing read the scan link from
+# u_window.g_vc[2].g_slot[12].key_q[10] to u_rx.data_q[65], clk_core to clk_port, at -0.3 to +3.5 ps of hold
+# at FF in one build of run r07 (trial s) and +2.2 to +3.7 ps in others, 13 to 17 ps worse than the partition
+# alone. The ECO stage repairs hold on that pair with 15 ps more uncertainty at FF (run r07, trial x3: 11
+# more hold cells).
+set eco_hold_uncertainties {clk_core clk_port FF 25}

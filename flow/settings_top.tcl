@@ -196,4 +196,5 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # ECO
 # The routed layout is repaired once more on its own extraction.
 set eco_setup_margin $setup_margin
+set eco_hold_uncertainties {}
 set eco_hold_margin 5
