@@ -114,6 +114,8 @@ set scan_first_bit 8
 set scan_strip_height 10.0
 set scan_exclude_patterns {*clkdiv* *div_sync_q* *div_pipe*}
 set scan_first_stage_patterns {*meta_n*}
+# The top's own scan outputs get a port buffer of this master once the chains are stitched (flow/scan_top.tcl).
+set scan_out_buffer HB1xp67_ASAP7_75t_SL
 
 # Clock tree
 # Trees are built and timed with M5 wires, as in the partition. The skew bound leaves room within the 60 ps
