@@ -41,6 +41,50 @@ with_hold_cells {
   flow_routed_repair $eco_setup_margin $eco_hold_margin \
     [list -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]]
 }
+
+# Buffer the top's own scan outputs
+# The scan stage moves each chain's scan_out port from its tie to the chain's last flop and takes the
+# floorplan's port buffer away with the tie. Sign-off wants a buffer between each switching port and the logic
+# behind it; until run r07 the repairs had put one on those nets by chance, and the build at c69a500 left
+# scan_out[8] on its flop's QN, which failed sign-off's electrical check. Given at the scan stage, four such
+# buffers moved the whole placement, and the top's repairs took 1,400 more cells (e6deaf8). So each of the
+# top's own scan outputs gets its port buffer here, beside its pin, and only the changed nets are routed again.
+if {$scan_out_buffer ne ""} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan_out_buffer]
+  set core [$block getCoreArea]
+  global_route -start_incremental
+  set added 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bit [expr {$scan_first_bit + $chain}]
+    set bterm [$block findBTerm "scan_out\[$bit\]"]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      error "flow: scan_out\[$bit\] has no driver"
+    }
+    set buffer [odb::dbInst_create $block $master output${bit}99999]
+    set port_net [odb::dbNet_create $block scan_out_${bit}_port]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $net
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr added
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -or_seed 1
+  puts "flow: $added scan outputs buffered"
+}
 set router_violations [detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 

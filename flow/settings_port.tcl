@@ -117,6 +117,7 @@ set tree_delay_most 12
 # FF (clock-to-output less the hold time and the uncertainty), so a 20 ps margin padded nearly every link of
 # the chains: 3,469 buffers after the tree. The partition repairs hold on the global routes too.
 set macro_launch_pins {}
+set scan_out_buffer {}
 set shift_port_clock_budget {}
 set hold_margin 5
 set route_hold_repair 1

@@ -114,7 +114,7 @@ set scan_first_bit 8
 set scan_strip_height 10.0
 set scan_exclude_patterns {*clkdiv* *div_sync_q* *div_pipe*}
 set scan_first_stage_patterns {*meta_n*}
-# The top's own scan outputs get a port buffer of this master once the chains are stitched (flow/scan_top.tcl).
+# The top's own scan outputs get a port buffer of this master in the ECO stage.
 set scan_out_buffer HB1xp67_ASAP7_75t_SL
 
 # Clock tree
