@@ -18,8 +18,9 @@ HANDOFF_LEVELS = vcarb_port vcarb
 # Every setup arc of the top's view is raised by this many ps. The reader's clock driver sees the clk_core
 # pin's whole capacitance, where flat timing sees part of it behind the wire's resistance, so the view read
 # the clk_core inputs up to 1.7 ps better than flat timing at SS and FF on the databases of run r04, and
-# 2.8 ps better on those of run r05 (make handoff-readback).
-HANDOFF_SETUP_GUARD ?= 3
+# 2.8 ps better on those of run r05, and with a 3 ps guard the south inputs' setup 0.1 ps better at SS on those
+# of run r07 (make handoff-readback).
+HANDOFF_SETUP_GUARD ?= 4
 # Hold guard of the top's view
 # Every hold arc is raised by this many ps, for the same reason: the view read the egress inputs' hold 0.1 ps
 # better than flat timing at SS (make handoff-readback on a trial build of run r07).
