@@ -7,10 +7,13 @@ every fault that a failing case showed was fixed in the plan. Rows R1 to R10
 are the findings on the first plan. Rows S1 to S5 are the cases of a second
 reading of the plan, on resets, restart after a reset, divider phase,
 isochronous credit and deadlines. Rows S6 and S7 are cases found in
-verification after the RTL freeze, each fixed in the RTL. Each row names the
-testbench run, model, script or sign-off run that covers it, and says whether
-it has passed and at which commit. A row marked "not yet run" has no result
-in the run records. Severity is serious unless marked minor.
+verification after the RTL freeze, each fixed in the RTL. Rows T1 to T7 are
+the findings of a reading of release 1.0's run records, scripts and reports,
+each handled in the flow or the documents of release 1.1 (run r07), and row
+T8 a case found while building it. Each row
+names the testbench run, model, script or sign-off run that covers it, and
+says whether it has passed and at which commit. Severity is serious unless
+marked minor.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +40,12 @@ in the run records. Severity is serious unless marked minor.
      - serious
      - Age kept exact as relative ages renumbered as entries leave, or an age
        matrix. No free-running stamp.
-     - Murphi window model (not yet run), ``+test=stamp`` (passes at
-       6516520).
+     - Murphi message model (``messages_posted``, ``messages_completion``,
+       ``messages_mixed``: relative stamps closed up as entries leave, no
+       grant past an older entry), run by ``make model`` in run r07 on the
+       models of f40970c (unchanged since): passes; each wrong variant of
+       ``make -C models/murphi faults`` fails (``fault_wrapping_stamps``
+       among them). ``+test=stamp`` passes at 6516520.
    * - R3
      - A stuck read or completion fragments a contiguous ring so a 256-byte
        write cannot be placed. Four 228-byte writes and one 4-byte write fit
@@ -46,8 +53,9 @@ in the run records. Severity is serious unless marked minor.
      - serious
      - Pools per VC and type in whole blocks or slots. Header credits at most
        the blocks, data credits at most 2B - H for beat pools.
-     - ``+test=credits`` (passes at 6516520), Murphi message model
-       (deadlock, not yet run).
+     - ``+test=credits`` (passes at 6516520), Murphi message model with
+       its deadlock check (``messages_mixed``, deadlock across types), run
+       by ``make model`` in run r07: passes.
    * - R4
      - A port reset alone restores link credit while the core still holds the
        port's writes. A core reset alone clears the pools and never returns
@@ -83,8 +91,8 @@ in the run records. Severity is serious unless marked minor.
      - serious
      - Two partition constraint sets: latency for flow and sign-off, none for
        the views.
-     - Flat-timing script at SS and FF against the top's sign-off timing:
-       Not yet run.
+     - check-flat-timing at SS and FF against the top's sign-off timing:
+       passes in the release runs of run r06 (3927144) and run r07.
    * - R8
      - With the bypass mux in the partition, one view a corner loses either
        the shift clock path and scan checks or the func latency.
@@ -92,16 +100,19 @@ in the run records. Severity is serious unless marked minor.
      - The mux moves to the top beside each partition. The partition keeps
        the divider and plain clock pins and returns clk_port on
        ``clk_port_fwd``.
-     - Top sign-off in both modes, flat-timing script in shift, scan shift
-       simulation through every chain. Not yet run.
+     - Top sign-off in both modes (SIGNOFF PASS in the release runs of runs
+       r06 and r07), check-flat-timing in shift, check-scan-shift through
+       every chain: pass in the release runs of run r06 (3927144) and run
+       r07.
    * - R9
      - A 1 shifted into one partition's div_sync stage, or the raw
        ``test_mode`` arriving late, realigns one divider alone after shift.
      - serious
      - Dividers and the div_sync pipeline off the chains and held in test. A
        registered ``test_mode`` travels with div_sync over equal depth.
-     - Divider-phase script with ones and X in every chain, ``+test=phase``:
-       Not yet run.
+     - check-divider-phase with ones and X in every chain, on the RTL and
+       the routed netlists, and ``+test=phase``: pass in the release runs of
+       run r06 (3927144) and run r07.
    * - R10
      - The 16-bit time wraps every 58.5 us, so an entry held longer is counted
        twice, or an old one reads young and is never counted.
@@ -120,7 +131,9 @@ in the run records. Severity is serious unless marked minor.
      - Every reset synchronized in its own domain and used synchronously,
        bypassed in test. Minimum lengths per reset.
      - ``+test=resets`` (alone, together, minimum length, random start
-       state) passes at 6516520; four-state reset script not yet run.
+       state) passes at 6516520; the four-state reset check
+       (check-reset-x) passes in the release runs of run r06 (3927144) and
+       run r07.
    * - S2
      - ``rst_core_n`` alone is pulsed while a link has sent a header and
        three of eight data beats. The link, not reset, sends the other five,
@@ -139,8 +152,9 @@ in the run records. Severity is serious unless marked minor.
      - serious
      - Every divided clock rises at core edge E0+4, the fabric's parity, over
        equal pipeline depth.
-     - Divider-phase script (not yet run), ``+test=phase`` with the AXI
-       driver on its own model of the fabric's divider (passes at 6516520).
+     - check-divider-phase (passes in the release runs of run r06 at 3927144
+       and run r07), ``+test=phase`` with the AXI driver on its own model of
+       the fabric's divider (passes at 6516520).
    * - S4
      - A named port's VC3 candidate lacks credit in its slot, and other
        ports' VC3 candidates of the same type take the returned credit in
@@ -198,3 +212,100 @@ in the run records. Severity is serious unless marked minor.
        change still survives there (the top's run at 32c3695, 26 of 30
        caught). Netlist simulations keep the old order, so no check in
        the testbench may depend on it.
+   * - T1
+     - The top's flow took the reference register's whole spread of
+       arrivals off every output's minimum delay (30 ps at FF), which cost
+       1,142 hold cells before the egress and AXI4-Lite outputs, and the
+       top's setup fell from +87.1 to +44.4 ps inside the egress.
+     - serious
+     - The setup loss was four hold cells (126 ps at SS) on
+       ``u_egress.hdr_q[118]``'s input, put there by the hold repairs after
+       the tree and on the global routes, whose clocks read hold 30 to
+       100 ps short; the top repairs neither setup nor hold on the global
+       routes now. The bound stood for the credit that the flow's timer gives
+       an output's hold for the clock path its register shares with the top's
+       reference register, which flat timing, whose reference lies in a
+       partition, nearly lacks: that credit is now measured per output and
+       taken off, and the spread is not. The top's registers were not moved
+       to the hierarchy's mean on purpose: a delay chain would scale like the
+       top's tree and not like the partitions' at both corners. In the
+       release build they come after flat timing's reference by the flow's
+       estimate (27 ps at SS, 5.5 ps at FF), which the flow allows for on
+       the ports' budgets.
+     - check-flat-timing (the top's outputs' hold in flat timing at SS and
+       FF) and sign-off's output hold, release run of run r07.
+   * - T2
+     - Most of the top's hold cells padded the payload SRAMs' inputs, whose
+       write clock came up to 33 ps after the registers that feed them.
+     - serious
+     - Each SRAM's write clock buffer takes its input from above its input
+       registers' clock gate, and the hold repairs use the HB delay cells.
+       Three ways to clock the SRAMs earlier from the built tree disturbed
+       it (registers' skew 70 to 150 ps, or the whole tree 36 ps later) and
+       were not kept (run r07). The header SRAMs in the partition took 17
+       hold cells in release 1.0, so the partition was left as it was.
+     - Hold cell counts by sink and sign-off's hold and clock checks,
+       check-clock-tree, release run of run r07.
+   * - T3
+     - 7,163 rebuffer cells at the top were not explained.
+     - serious
+     - ``make repair-classes`` counts each level's repair cells by net
+       class and stage: 7,464 of 8,523 came from placement, where the
+       placer's timing-driven passes kept their buffers (1,588 before the
+       payload SRAMs, 1,740 on the partitions' payload writes). The top's
+       placement keeps none of them now. The long buses were not given
+       upper layers.
+     - ``make repair-classes`` on the release build of run r07.
+   * - T4
+     - The top's view reads the link outputs' hold at -6.6 ps at FF where
+       flat timing reads +28.5 ps, because a view cannot credit the shared
+       clock path.
+     - serious
+     - The top's flow times those outputs' hold with a 15 ps guard, and the
+       view's hold arcs take a 2 ps guard beside the setup guard.
+     - ``make handoff-readback`` on the databases of run r07.
+   * - T5
+     - Flat hold at FF had 3.1 ps on a scan link inside ``u_port1``
+       (``u_window.g_vc[2].g_slot[12].key_q[10]`` to ``u_rx.data_q[65]``,
+       clk_core to clk_port), which the partition alone reads 13 to 17 ps
+       better.
+     - serious
+     - clk_port at the partition's pin is the partition's own divided
+       clk_core, returned through the top's clock mux: that path takes about
+       15 ps at FF where the partition's constraints allow about 4, so the
+       pair's gap is wider in flat timing than alone, and one build of run
+       r07 read the link at -0.3 ps. The partition's ECO stage now repairs
+       hold on that pair with 15 ps more uncertainty at FF. The partition's
+       constraints were not changed: with the same uncertainty there, every
+       stage of its flow repaired it, for 242 more hold cells and 4.8 ps of
+       setup (run r07, trial x1); a delay before the partitions' clk_core
+       pins at the top has no effect, as clk_port moves with it (trial x2).
+       The partition's sign-off still reads the pair as its constraints
+       give it.
+     - check-flat-timing at FF, release run of run r07.
+   * - T6
+     - Rows R2, R3, R7, R8, R9, S1 and S3 still said "not yet run" after
+       the models and checks had passed.
+     - minor
+     - Each names its run now.
+     - This table.
+   * - T7
+     - 1,031 tie cells at the top: one per tied SRAM write-mask pin.
+     - minor
+     - One tie cell per SRAM and tie level; the repairs keep those nets
+       whole.
+     - Cell counts, ``make cell-kinds``; sign-off's electrical check
+       (Liberty sets no load limit on a tie output), release run of run
+       r07.
+   * - T8
+     - In scan shift the top's clock mux passes clk_core to each
+       partition's clk_port_in from wherever the tree builder tapped it, 32
+       to 68 ps after the partition's clk_core pin at FF in three builds,
+       where the partition's shift constraints assume 75 ps. Flat timing read
+       hold inside ``u_port1`` (``u_rx.pw_vc[0]`` to ``land_vc_q[0]``) at
+       -8.4 ps in scan shift at FF in one of them. Found in run r07.
+     - serious
+     - The top's flow puts buffers before each mux's clk_core input until
+       the gap reaches the budget; the functional mode does not pass them.
+     - check-flat-timing in scan shift at SS and FF, release run of run
+       r07.

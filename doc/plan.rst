@@ -706,6 +706,14 @@ timing and design repair (7,680 buffers from rebuffering, 851 for slew, 717
 for wire length and 479 remapped gates), so the top places more than the
 specification's 28,000 although it synthesizes about 60% of it.
 
+Release 1.1 (run r07) took most of those cells out at their causes: the
+top's placement keeps none of the placer's own timing repairs, neither setup
+nor hold is repaired on the global routes, hold is repaired with delay cells,
+and the SRAMs' write clocks and tie cells were reworked. The top then places
+24,241 standard cells (1,295 hold repair, 4,558 timing and design repair, 23
+tie cells), below the specification's 28,000; the partition places 23,750,
+11 hold cells more than in release 1.0.
+
 Frozen outline
 --------------
 

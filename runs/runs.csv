@@ -13,3 +13,5 @@ r05,32c446f,vcarb_port,route,clk_core,12.5,0.0,7.5,0,0,23739,3927.2,,r05_clock_t
 r05,32c446f,vcarb,route,clk_core,87.1,0.0,9.7,0,0,31267,4366.2,,r05_clock_target_eco_and_boundary.rst
 r06,6f0bd9a,vcarb_port,route,clk_core,12.5,0.0,7.5,0,0,23739,3927.2,,r06_via_pads_and_flat_reference.rst
 r06,6f0bd9a,vcarb,route,clk_core,44.4,0.0,6.8,0,0,32495,4463.0,,r06_via_pads_and_flat_reference.rst
+r07,7f09b39,vcarb_port,route,clk_core,12.5,0.0,8.2,0,0,23750,3928.0,,r07_cell_and_hold_recovery.rst
+r07,7f09b39,vcarb,route,clk_core,94.3,0.0,5.9,0,0,24241,3884.4,,r07_cell_and_hold_recovery.rst
