@@ -337,9 +337,25 @@ Repair cells by net class and stage (``make repair-classes``), release build::
   Total                                                             3,524      864      157       13    4,558
   A stage's column counts the cells that first appear in its DEF and are still in the last database.
 
-Summary and worst lines of sign-off::
+Summary lines of the recorded runs at 7f09b39 (sign-off and the project's
+checks)::
 
-SIGNOFF_LINES
+  SIGNOFF PASS vcarb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS vcarb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS checks: check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization check-clock-tree check-flat-timing
+
+Release runs at 9222943 (``release`` true in both reports; the record check
+compares with the figures recorded at 7f09b39)::
+
+  SIGNOFF PASS vcarb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vcarb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Worst paths of the top at sign-off (release run)::
+
+  vcarb setup/func/SS +0.0943 ns, eg_credit_valid to u_egress.return_data_q[9]$_DFFE_PP_/D
+  vcarb setup/func/SS +0.0988 ns, u_sched.last_q[25]$_DFF_P_ to u_sched.spend_dcred_q[18]$_DFF_P_/D
+  vcarb hold/func/FF  +0.0059 ns, u_egress.g_entry[7].entry_hdr_q[54]$_DFF_P_ to u_sched.credit_ok_q[22]$_DFF_P_/D
+  vcarb drop/VDD 1.70 %, VSS 1.62 % (at most 2)
 
 Flat timing (check-flat-timing, release run)::
 
