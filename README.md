@@ -23,7 +23,8 @@ SIGNOFF PASS for `vcarb_port` and for `vcarb` at that commit, on the layout
 built at 7f09b39 (the flow's files are the same at both commits), and every
 project check passed in the same run. Release 1.1 took most of the cells out
 that the closure of release 1.0 had added for reasons other than the
-function (run r07, `runs/r07_cell_and_hold_recovery.rst`).
+function (run r07, `runs/r07_cell_and_hold_recovery.rst`). Later commits
+change only documents and run records.
 
 **Release 1.0** is commit 3927144 (tag `release-1.0`), signed off in the same
 way on the layout built at 6f0bd9a (run r06); it stays buildable from its
