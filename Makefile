@@ -9,6 +9,20 @@ SHELL := /bin/bash
 # Synthesis, equivalence and layout each take the machine's eight threads by themselves.
 .NOTPARALLEL:
 
+# Speed grade
+# GRADE=1120 (clk_core at 892.8 ps, the default) or GRADE=1250 (800 ps). The constraints and the layout
+# settings take the periods and what follows from them from GRADE in the environment. Each grade builds into
+# its own folder and has its own sign-off configurations.
+GRADE ?= 1120
+ifeq ($(filter $(GRADE),1120 1250),)
+$(error GRADE must be 1120 or 1250, not $(GRADE))
+endif
+GRADE_SUFFIX = $(if $(filter 1120,$(GRADE)),,_$(GRADE))
+BUILD = build$(if $(GRADE_SUFFIX),/$(GRADE))
+PORT_SIGNOFF = signoff/vcarb_port$(GRADE_SUFFIX).toml
+TOP_SIGNOFF = signoff/vcarb$(GRADE_SUFFIX).toml
+export GRADE
+
 include tools/tools.mk
 
 # Layout stage environment
@@ -16,8 +30,9 @@ include tools/tools.mk
 # repository's root, with these variables in its environment:
 #   LEVEL       vcarb_port or vcarb
 #   STAGE       floorplan, scan, place, cts, route or views
-#   BUILD_DIR   build/LEVEL; the stage writes build/LEVEL/STAGE/STAGE.odb and .def, and its log there
-#   NETLIST     the synthesized netlist, build/LEVEL/synth/LEVEL.v
+#   GRADE       the speed grade, 1120 or 1250
+#   BUILD_DIR   BUILD/LEVEL; the stage writes BUILD/LEVEL/STAGE/STAGE.odb and .def, and its log there
+#   NETLIST     the synthesized netlist, BUILD/LEVEL/synth/LEVEL.v
 #   SDC         the level's functional constraints, used by the flow and sign-off
 #   SHIFT_SDC   the level's scan shift constraints, timed beside SDC from the clock tree on
 #   VIEW_SDC    the partition's constraints for its timing views
@@ -26,7 +41,7 @@ include tools/tools.mk
 #   PORT_VIEWS  the partition's LEF and Liberty views, read at the top
 CORNER ?= SS
 THREADS ?= 8
-PORT_VIEWS = build/vcarb_port/views
+PORT_VIEWS = $(BUILD)/vcarb_port/views
 VIEW_CORNERS ?= SS TT FF
 export CORNER THREADS PORT_VIEWS
 
@@ -63,15 +78,15 @@ FORCE:
 .PHONY: FORCE
 
 # Partition synthesis
-build/vcarb_port/stamps/synth.stamp: FORCE
+$(BUILD)/vcarb_port/stamps/synth.stamp: FORCE
 	$(call stamp,$(PORT_RTL) $(PORT_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
 
-build/vcarb_port/synth/vcarb_port.v: build/vcarb_port/stamps/synth.stamp
+$(BUILD)/vcarb_port/synth/vcarb_port.v: $(BUILD)/vcarb_port/stamps/synth.stamp
 	mkdir -p $(dir $@)
-	printf '%s\n' $(PORT_RTL) > build/vcarb_port/synth/files.f
-	$(call synthesize,vcarb_port,build/vcarb_port/synth/files.f,$(PORT_SDC),build/vcarb_port/synth,,)
+	printf '%s\n' $(PORT_RTL) > $(BUILD)/vcarb_port/synth/files.f
+	$(call synthesize,vcarb_port,$(BUILD)/vcarb_port/synth/files.f,$(PORT_SDC),$(BUILD)/vcarb_port/synth,,)
 
-synth-port: build/vcarb_port/synth/vcarb_port.v
+synth-port: $(BUILD)/vcarb_port/synth/vcarb_port.v
 
 # Top synthesis
 # The partition is a black box, timed by its view at the synthesis corner, so the partition's layout comes
@@ -79,91 +94,91 @@ synth-port: build/vcarb_port/synth/vcarb_port.v
 TOP_SYNTH_VIEW ?= yes
 PORT_LIB = $(if $(filter yes,$(TOP_SYNTH_VIEW)),$(PORT_VIEWS)/vcarb_port_$(SYNTH_CORNER).lib)
 
-build/vcarb/stamps/synth.stamp: $(if $(PORT_LIB),$(PORT_VIEWS)/vcarb_port.lef) FORCE
+$(BUILD)/vcarb/stamps/synth.stamp: $(if $(PORT_LIB),$(PORT_VIEWS)/vcarb_port.lef) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(PORT_LIB) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
 
-build/vcarb/synth/vcarb.v: build/vcarb/stamps/synth.stamp
+$(BUILD)/vcarb/synth/vcarb.v: $(BUILD)/vcarb/stamps/synth.stamp
 	mkdir -p $(dir $@)
-	printf '%s\n' $(TOP_RTL) > build/vcarb/synth/files.f
-	$(call synthesize,vcarb,build/vcarb/synth/files.f,$(TOP_SDC),build/vcarb/synth,vcarb_port,$(PORT_LIB))
+	printf '%s\n' $(TOP_RTL) > $(BUILD)/vcarb/synth/files.f
+	$(call synthesize,vcarb,$(BUILD)/vcarb/synth/files.f,$(TOP_SDC),$(BUILD)/vcarb/synth,vcarb_port,$(PORT_LIB))
 
-synth-top: build/vcarb/synth/vcarb.v
+synth-top: $(BUILD)/vcarb/synth/vcarb.v
 
 # Equivalence of each netlist with its RTL
 # Every clock input is listed: clk_core and clk_port_in in the partition, clk_core at the top, whose divided
 # clocks come from its own registers.
-build/vcarb_port/stamps/equivalence.stamp: build/vcarb_port/synth/vcarb_port.v FORCE
-	$(call stamp,build/vcarb_port/synth/vcarb_port.v $(PORT_RTL) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS))
+$(BUILD)/vcarb_port/stamps/equivalence.stamp: $(BUILD)/vcarb_port/synth/vcarb_port.v FORCE
+	$(call stamp,$(BUILD)/vcarb_port/synth/vcarb_port.v $(PORT_RTL) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS))
 
-build/vcarb_port/equivalence/verdict.txt: build/vcarb_port/stamps/equivalence.stamp
-	$(call prove,vcarb_port,build/vcarb_port/synth/files.f,build/vcarb_port/synth/vcarb_port.v,build/vcarb_port/synth/stages,build/vcarb_port/equivalence,clk_core clk_port_in,)
+$(BUILD)/vcarb_port/equivalence/verdict.txt: $(BUILD)/vcarb_port/stamps/equivalence.stamp
+	$(call prove,vcarb_port,$(BUILD)/vcarb_port/synth/files.f,$(BUILD)/vcarb_port/synth/vcarb_port.v,$(BUILD)/vcarb_port/synth/stages,$(BUILD)/vcarb_port/equivalence,clk_core clk_port_in,)
 
-equiv-port: build/vcarb_port/equivalence/verdict.txt
+equiv-port: $(BUILD)/vcarb_port/equivalence/verdict.txt
 
-build/vcarb/stamps/equivalence.stamp: build/vcarb/synth/vcarb.v FORCE
-	$(call stamp,build/vcarb/synth/vcarb.v $(TOP_RTL) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS))
+$(BUILD)/vcarb/stamps/equivalence.stamp: $(BUILD)/vcarb/synth/vcarb.v FORCE
+	$(call stamp,$(BUILD)/vcarb/synth/vcarb.v $(TOP_RTL) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_SETTINGS))
 
-build/vcarb/equivalence/verdict.txt: build/vcarb/stamps/equivalence.stamp
-	$(call prove,vcarb,build/vcarb/synth/files.f,build/vcarb/synth/vcarb.v,build/vcarb/synth/stages,build/vcarb/equivalence,clk_core,vcarb_port)
+$(BUILD)/vcarb/equivalence/verdict.txt: $(BUILD)/vcarb/stamps/equivalence.stamp
+	$(call prove,vcarb,$(BUILD)/vcarb/synth/files.f,$(BUILD)/vcarb/synth/vcarb.v,$(BUILD)/vcarb/synth/stages,$(BUILD)/vcarb/equivalence,clk_core,vcarb_port)
 
-equiv-top: build/vcarb/equivalence/verdict.txt
+equiv-top: $(BUILD)/vcarb/equivalence/verdict.txt
 
 # Equivalence of each routed netlist with its RTL
 # The last netlist of the flow holds the scan chains, the clock trees and the repair buffers; it is proved in
 # functional mode.
-build/vcarb_port/layout_equivalence/verdict.txt: build/vcarb_port/eco/eco.odb build/vcarb_port/equivalence/verdict.txt
-	$(call prove_layout,vcarb_port,build/vcarb_port/synth/files.f,build/vcarb_port/eco/eco.odb,build/vcarb_port/synth/stages,build/vcarb_port/layout_equivalence,clk_core clk_port_in,)
+$(BUILD)/vcarb_port/layout_equivalence/verdict.txt: $(BUILD)/vcarb_port/eco/eco.odb $(BUILD)/vcarb_port/equivalence/verdict.txt
+	$(call prove_layout,vcarb_port,$(BUILD)/vcarb_port/synth/files.f,$(BUILD)/vcarb_port/eco/eco.odb,$(BUILD)/vcarb_port/synth/stages,$(BUILD)/vcarb_port/layout_equivalence,clk_core clk_port_in,)
 
-equiv-layout-port: build/vcarb_port/layout_equivalence/verdict.txt
+equiv-layout-port: $(BUILD)/vcarb_port/layout_equivalence/verdict.txt
 
-build/vcarb/layout_equivalence/verdict.txt: build/vcarb/eco/eco.odb build/vcarb/equivalence/verdict.txt
-	$(call prove_layout,vcarb,build/vcarb/synth/files.f,build/vcarb/eco/eco.odb,build/vcarb/synth/stages,build/vcarb/layout_equivalence,clk_core,vcarb_port)
+$(BUILD)/vcarb/layout_equivalence/verdict.txt: $(BUILD)/vcarb/eco/eco.odb $(BUILD)/vcarb/equivalence/verdict.txt
+	$(call prove_layout,vcarb,$(BUILD)/vcarb/synth/files.f,$(BUILD)/vcarb/eco/eco.odb,$(BUILD)/vcarb/synth/stages,$(BUILD)/vcarb/layout_equivalence,clk_core,vcarb_port)
 
-equiv-layout-top: build/vcarb/layout_equivalence/verdict.txt
+equiv-layout-top: $(BUILD)/vcarb/layout_equivalence/verdict.txt
 
 # Layout stages
 # $(call layout_stage,LEVEL,SIDE,STAGE,INPUTS,TARGET)
 # SIDE is port or top. INPUTS are the files the stage reads besides its scripts and constraints; TARGET is the
 # phony name, such as place-port.
 define layout_stage
-build/$(1)/stamps/$(3).stamp: $(4) FORCE
+$(BUILD)/$(1)/stamps/$(3).stamp: $(4) FORCE
 	$$(call stamp,$(4) $$(LAYOUT_HOOKS) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl) \
 	  $$(if $$(filter vcarb,$(1)),$$(TOP_SDC) $$(TOP_SHIFT_SDC) $$(PORT_VIEW_FILES),$$(PORT_SDC) $$(PORT_SHIFT_SDC)),\
 	  $$(LAYOUT_SETTINGS) $$(CORNER))
 
-build/$(1)/$(3)/$(3).odb: build/$(1)/stamps/$(3).stamp
-	mkdir -p build/$(1)/$(3)
-	LEVEL=$(1) STAGE=$(3) BUILD_DIR=build/$(1) NETLIST=build/$(1)/synth/$(1).v \
+$(BUILD)/$(1)/$(3)/$(3).odb: $(BUILD)/$(1)/stamps/$(3).stamp
+	mkdir -p $(BUILD)/$(1)/$(3)
+	LEVEL=$(1) STAGE=$(3) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  SDC=$$(if $$(filter vcarb,$(1)),$$(TOP_SDC),$$(PORT_SDC)) \
 	  SHIFT_SDC=$$(if $$(filter vcarb,$(1)),$$(TOP_SHIFT_SDC),$$(PORT_SHIFT_SDC)) \
-	  $$(call place_and_route,$$(firstword $$(wildcard flow/$(3)_$(2).tcl flow/$(3).tcl) flow/$(3)_$(2).tcl),build/$(1)/$(3)/$(3).log)
+	  $$(call place_and_route,$$(firstword $$(wildcard flow/$(3)_$(2).tcl flow/$(3).tcl) flow/$(3)_$(2).tcl),$(BUILD)/$(1)/$(3)/$(3).log)
 
-$(5): build/$(1)/$(3)/$(3).odb
+$(5): $(BUILD)/$(1)/$(3)/$(3).odb
 .PHONY: $(5)
 endef
 
-$(eval $(call layout_stage,vcarb_port,port,floorplan,build/vcarb_port/synth/vcarb_port.v,floorplan-port))
-$(eval $(call layout_stage,vcarb_port,port,scan,build/vcarb_port/floorplan/floorplan.odb,scan-port))
-$(eval $(call layout_stage,vcarb_port,port,place,build/vcarb_port/scan/scan.odb,place-port))
-$(eval $(call layout_stage,vcarb_port,port,cts,build/vcarb_port/place/place.odb,cts-port))
-$(eval $(call layout_stage,vcarb_port,port,route,build/vcarb_port/cts/cts.odb,route-port))
-$(eval $(call layout_stage,vcarb_port,port,eco,build/vcarb_port/route/route.odb,eco-port))
-$(eval $(call layout_stage,vcarb,top,floorplan,build/vcarb/synth/vcarb.v $(PORT_VIEWS)/vcarb_port.lef,floorplan-top))
-$(eval $(call layout_stage,vcarb,top,scan,build/vcarb/floorplan/floorplan.odb,scan-top))
-$(eval $(call layout_stage,vcarb,top,place,build/vcarb/scan/scan.odb,place-top))
-$(eval $(call layout_stage,vcarb,top,cts,build/vcarb/place/place.odb,cts-top))
-$(eval $(call layout_stage,vcarb,top,route,build/vcarb/cts/cts.odb,route-top))
-$(eval $(call layout_stage,vcarb,top,eco,build/vcarb/route/route.odb,eco-top))
+$(eval $(call layout_stage,vcarb_port,port,floorplan,$(BUILD)/vcarb_port/synth/vcarb_port.v,floorplan-port))
+$(eval $(call layout_stage,vcarb_port,port,scan,$(BUILD)/vcarb_port/floorplan/floorplan.odb,scan-port))
+$(eval $(call layout_stage,vcarb_port,port,place,$(BUILD)/vcarb_port/scan/scan.odb,place-port))
+$(eval $(call layout_stage,vcarb_port,port,cts,$(BUILD)/vcarb_port/place/place.odb,cts-port))
+$(eval $(call layout_stage,vcarb_port,port,route,$(BUILD)/vcarb_port/cts/cts.odb,route-port))
+$(eval $(call layout_stage,vcarb_port,port,eco,$(BUILD)/vcarb_port/route/route.odb,eco-port))
+$(eval $(call layout_stage,vcarb,top,floorplan,$(BUILD)/vcarb/synth/vcarb.v $(PORT_VIEWS)/vcarb_port.lef,floorplan-top))
+$(eval $(call layout_stage,vcarb,top,scan,$(BUILD)/vcarb/floorplan/floorplan.odb,scan-top))
+$(eval $(call layout_stage,vcarb,top,place,$(BUILD)/vcarb/scan/scan.odb,place-top))
+$(eval $(call layout_stage,vcarb,top,cts,$(BUILD)/vcarb/place/place.odb,cts-top))
+$(eval $(call layout_stage,vcarb,top,route,$(BUILD)/vcarb/cts/cts.odb,route-top))
+$(eval $(call layout_stage,vcarb,top,eco,$(BUILD)/vcarb/route/route.odb,eco-top))
 
 # Routed results held to the open items
 # A router violation or a negative slack of the routed layout, after the ECO stage, fails unless the project's
 # list of open items (signoff/pending) names it.
 OPEN_ITEMS = signoff/pending
 check-route-port: eco-port
-	tclsh flow/check_route.tcl vcarb_port build/vcarb_port/eco/summary.txt $(OPEN_ITEMS)
+	tclsh flow/check_route.tcl vcarb_port $(BUILD)/vcarb_port/eco/summary.txt $(OPEN_ITEMS)
 
 check-route-top: eco-top
-	tclsh flow/check_route.tcl vcarb build/vcarb/eco/summary.txt $(OPEN_ITEMS)
+	tclsh flow/check_route.tcl vcarb $(BUILD)/vcarb/eco/summary.txt $(OPEN_ITEMS)
 
 # GDS of each routed level
 # The partition's GDS is merged into the top's. The SRAMs have no drawn layout and stay black boxes.
@@ -173,57 +188,65 @@ CELL_GDS = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 GDS_ALLOW_EMPTY = fakeregfile.*
 # $(call merge_gds,LEVEL,EXTRA_LEFS,EXTRA_GDS)
 define merge_gds
-	mkdir -p build/$(1)/gds
-	klayout -zz -r flow/gds.py -rd def=build/$(1)/eco/eco.def -rd top=$(1) -rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	mkdir -p $(BUILD)/$(1)/gds
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/eco/eco.def -rd top=$(1) -rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt \
 	  -rd 'lefs=$(CELL_LEFS) $(2)' -rd 'gds=$(CELL_GDS) $(3)' -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
-	  -rd out=build/$(1)/gds/$(1).gds 2>&1 | tee build/$(1)/gds/gds.log
-	test -s build/$(1)/gds/$(1).gds
+	  -rd out=$(BUILD)/$(1)/gds/$(1).gds 2>&1 | tee $(BUILD)/$(1)/gds/gds.log
+	test -s $(BUILD)/$(1)/gds/$(1).gds
 endef
 
-build/vcarb_port/stamps/gds.stamp: build/vcarb_port/eco/eco.odb FORCE
-	$(call stamp,build/vcarb_port/eco/eco.def flow/gds.py,$(GDS_ALLOW_EMPTY))
+$(BUILD)/vcarb_port/stamps/gds.stamp: $(BUILD)/vcarb_port/eco/eco.odb FORCE
+	$(call stamp,$(BUILD)/vcarb_port/eco/eco.def flow/gds.py,$(GDS_ALLOW_EMPTY))
 
-build/vcarb_port/gds/vcarb_port.gds: build/vcarb_port/stamps/gds.stamp
+$(BUILD)/vcarb_port/gds/vcarb_port.gds: $(BUILD)/vcarb_port/stamps/gds.stamp
 	$(call merge_gds,vcarb_port,$(ASAP7_LEF_DIR)/fakeregfile_64x64.lef,)
 
-gds-port: build/vcarb_port/gds/vcarb_port.gds
+gds-port: $(BUILD)/vcarb_port/gds/vcarb_port.gds
 
-build/vcarb/stamps/gds.stamp: build/vcarb/eco/eco.odb build/vcarb_port/gds/vcarb_port.gds FORCE
-	$(call stamp,build/vcarb/eco/eco.def build/vcarb_port/gds/vcarb_port.gds flow/gds.py,$(GDS_ALLOW_EMPTY))
+$(BUILD)/vcarb/stamps/gds.stamp: $(BUILD)/vcarb/eco/eco.odb $(BUILD)/vcarb_port/gds/vcarb_port.gds FORCE
+	$(call stamp,$(BUILD)/vcarb/eco/eco.def $(BUILD)/vcarb_port/gds/vcarb_port.gds flow/gds.py,$(GDS_ALLOW_EMPTY))
 
-build/vcarb/gds/vcarb.gds: build/vcarb/stamps/gds.stamp
-	$(call merge_gds,vcarb,$(ASAP7_LEF_DIR)/fakeregfile_128x64.lef $(PORT_VIEWS)/vcarb_port.lef,build/vcarb_port/gds/vcarb_port.gds)
+$(BUILD)/vcarb/gds/vcarb.gds: $(BUILD)/vcarb/stamps/gds.stamp
+	$(call merge_gds,vcarb,$(ASAP7_LEF_DIR)/fakeregfile_128x64.lef $(PORT_VIEWS)/vcarb_port.lef,$(BUILD)/vcarb_port/gds/vcarb_port.gds)
 
-gds-top: build/vcarb/gds/vcarb.gds
+gds-top: $(BUILD)/vcarb/gds/vcarb.gds
 
 # Pictures of the routed levels
 picture-port: eco-port
-	mkdir -p build/vcarb_port/picture
-	QT_QPA_PLATFORM=offscreen LEVEL=vcarb_port DEF=build/vcarb_port/eco/eco.def IMAGE=build/vcarb_port/picture/route.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > build/vcarb_port/picture/picture.log 2>&1
-	test -s build/vcarb_port/picture/route.png
+	mkdir -p $(BUILD)/vcarb_port/picture
+	QT_QPA_PLATFORM=offscreen LEVEL=vcarb_port DEF=$(BUILD)/vcarb_port/eco/eco.def IMAGE=$(BUILD)/vcarb_port/picture/route.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/vcarb_port/picture/picture.log 2>&1
+	test -s $(BUILD)/vcarb_port/picture/route.png
 
 picture-top: eco-top
-	mkdir -p build/vcarb/picture
-	QT_QPA_PLATFORM=offscreen LEVEL=vcarb DEF=build/vcarb/eco/eco.def IMAGE=build/vcarb/picture/route.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > build/vcarb/picture/picture.log 2>&1
-	test -s build/vcarb/picture/route.png
+	mkdir -p $(BUILD)/vcarb/picture
+	QT_QPA_PLATFORM=offscreen LEVEL=vcarb DEF=$(BUILD)/vcarb/eco/eco.def IMAGE=$(BUILD)/vcarb/picture/route.png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/vcarb/picture/picture.log 2>&1
+	test -s $(BUILD)/vcarb/picture/route.png
 
 # Partition timing views
 # They are written from the routed partition after its ECO stage and its extracted parasitics, one session a
 # corner, because a session with several corners gives every view the slow clock-to-output.
-build/vcarb_port/stamps/views.stamp: build/vcarb_port/eco/eco.odb FORCE
-	$(call stamp,build/vcarb_port/eco/eco.odb build/vcarb_port/eco/eco.spef flow/setup.tcl flow/settings_port.tcl \
+$(BUILD)/vcarb_port/stamps/views.stamp: $(BUILD)/vcarb_port/eco/eco.odb FORCE
+	$(call stamp,$(BUILD)/vcarb_port/eco/eco.odb $(BUILD)/vcarb_port/eco/eco.spef flow/setup.tcl flow/settings_port.tcl \
 	  flow/views.tcl $(PORT_VIEW_SDC),$(LAYOUT_SETTINGS) $(VIEW_CORNERS))
 
-$(PORT_VIEWS)/vcarb_port.lef: build/vcarb_port/stamps/views.stamp
-	mkdir -p build/vcarb_port/views
+$(PORT_VIEWS)/vcarb_port.lef: $(BUILD)/vcarb_port/stamps/views.stamp
+	mkdir -p $(BUILD)/vcarb_port/views
 	for corner in $(VIEW_CORNERS); do \
-	  LEVEL=vcarb_port STAGE=views BUILD_DIR=build/vcarb_port VIEW_SDC=$(PORT_VIEW_SDC) CORNER=$$corner \
-	    $(call place_and_route,flow/views.tcl,build/vcarb_port/views/views_$$corner.log); \
+	  LEVEL=vcarb_port STAGE=views BUILD_DIR=$(BUILD)/vcarb_port VIEW_SDC=$(PORT_VIEW_SDC) CORNER=$$corner \
+	    $(call place_and_route,flow/views.tcl,$(BUILD)/vcarb_port/views/views_$$corner.log); \
 	done
 
 views-port: $(PORT_VIEWS)/vcarb_port.lef
+
+# Design descriptions of the 1.25 GHz grade
+# They differ from the default grade's only in the clock periods, and are written from them.
+GRADE_DESIGNS = vcarb_port vcarb
+grade-designs:
+	for design in $(GRADE_DESIGNS); do \
+	  python3 scripts/grade_design.py --grade 1250 --design designs/$$design.json --output designs/$${design}_1250.json; \
+	done
 
 # Protocol models
 model:
@@ -258,30 +281,30 @@ bench:
 
 # Floorplan and scan targets of the placed levels
 check-floorplan-port: place-port
-	python3 scripts/check_floorplan.py --level vcarb_port --def build/vcarb_port/place/place.def \
-	  --floorplan build/vcarb_port/floorplan/floorplan.def --settings flow/settings_port.tcl
+	python3 scripts/check_floorplan.py --level vcarb_port --def $(BUILD)/vcarb_port/place/place.def \
+	  --floorplan $(BUILD)/vcarb_port/floorplan/floorplan.def --settings flow/settings_port.tcl
 
 check-floorplan-top: place-top
-	python3 scripts/check_floorplan.py --level vcarb --def build/vcarb/place/place.def \
-	  --floorplan build/vcarb/floorplan/floorplan.def --settings flow/settings_top.tcl \
-	  --port-lef build/vcarb_port/views/vcarb_port.lef
+	python3 scripts/check_floorplan.py --level vcarb --def $(BUILD)/vcarb/place/place.def \
+	  --floorplan $(BUILD)/vcarb/floorplan/floorplan.def --settings flow/settings_top.tcl \
+	  --port-lef $(BUILD)/vcarb_port/views/vcarb_port.lef
 
 # Sign-off
 # The command judges each level's last build; the partition comes first, because the top reads its views.
 # The early runs hold each level's constraints to its limits on the placed layout.
 early-port: place-port
-	signoff run signoff/vcarb_port.toml --early build/vcarb_port/place/place.def
+	signoff run $(PORT_SIGNOFF) --early $(BUILD)/vcarb_port/place/place.def
 
 early-top: place-top
-	signoff run signoff/vcarb.toml --early build/vcarb/place/place.def
+	signoff run $(TOP_SIGNOFF) --early $(BUILD)/vcarb/place/place.def
 
 # The whole runs judge the routed layouts and their GDS. make signoff builds both levels to GDS first, then
 # runs the command on each level and the project's own checks.
 signoff-port: gds-port views-port
-	signoff run signoff/vcarb_port.toml $(SIGNOFF_FLAGS)
+	signoff run $(PORT_SIGNOFF) $(SIGNOFF_FLAGS)
 
 signoff-top: gds-top
-	signoff run signoff/vcarb.toml $(SIGNOFF_FLAGS)
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # SIGNOFF_FLAGS passes options to both runs, such as --record, or --release for a release.
 SIGNOFF_CHECKS = $(if $(wildcard scripts/checks.mk),checks)
@@ -289,42 +312,66 @@ SIGNOFF_FLAGS ?=
 # Every part runs even when an earlier one fails, and the target fails at the end. Each part is a recipe line of
 # its own, with the failures kept in a file, because make -n runs every line that calls make: the line of the
 # project's checks would otherwise have run the sign-off command too.
-SIGNOFF_STATUS = build/signoff_status.txt
+SIGNOFF_STATUS = $(BUILD)/signoff_status.txt
 signoff: gds-port views-port gds-top picture-port picture-top
 	@mkdir -p $(dir $(SIGNOFF_STATUS)) && echo 0 > $(SIGNOFF_STATUS)
-	signoff run signoff/vcarb_port.toml $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
-	signoff run signoff/vcarb.toml $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
+	signoff run $(PORT_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) || echo 1 > $(SIGNOFF_STATUS))
 	@exit $$(cat $(SIGNOFF_STATUS))
 
 # Continuous integration
-# The flow runs at full size through detailed routing and the ECO stage, level by level, with the routed
-# netlists proved equal to the RTL, then the project's checks. The command's quick checks on each level need
-# only the RTL, the testbench and the synthesized netlists, so they start once synthesis is done and run
-# beside the flow. The makefile runs one target at a time, so the shell starts them.
-CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
-CI_SIGNOFF_CORES = 4
+# Both grades run side by side, each at CI_THREADS threads: the flow at full size through detailed routing and
+# the ECO stage, level by level, with the routed netlists proved equal to the RTL and each level's early
+# sign-off on its placement, then the project's checks. The command's quick checks on each level need only the
+# RTL, the testbench and the synthesized netlists, so they start once synthesis is done and run beside the
+# flow. The mutants and coverage run at the default grade only, because both grades simulate the same RTL and
+# testbench and differ only in the clock period. Each grade's output goes to its own log, printed at the end.
+CI_GRADES = 1120 1250
+CI_THREADS = 7
+CI_SIGNOFF_CHECKS = lock,design,bench$(if $(GRADE_SUFFIX),,$(comma)mutants$(comma)coverage)
+CI_SIGNOFF_CORES = 3
 CI_FLOW = equiv-port place-port check-floorplan-port early-port eco-port check-route-port equiv-layout-port views-port \
   equiv-top place-top check-floorplan-top early-top eco-top check-route-top equiv-layout-top checks
-ci: synth-port synth-top
-	signoff run signoff/vcarb_port.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_port.log 2>&1 & port_job=$$!; \
-	signoff run signoff/vcarb.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > build/ci_signoff_top.log 2>&1 & top_job=$$!; \
+comma = ,
+# Under make -n the recipe lines that call make run, so the sign-off command is only echoed then.
+CI_SIGNOFF = $(if $(DRY_RUN),echo signoff,signoff)
+
+ci:
+	@mkdir -p build
+	@for grade in $(CI_GRADES); do \
+	  echo "ci: grade $$grade, log in build/ci_$$grade.log"; \
+	  $(MAKE) --no-print-directory ci-grade GRADE=$$grade THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) \
+	    > build/ci_$$grade.log 2>&1 & echo $$! > build/ci_$$grade.pid; \
+	done; \
+	failed=""; \
+	for grade in $(CI_GRADES); do \
+	  wait $$(cat build/ci_$$grade.pid) || failed="$$failed $$grade"; \
+	done; \
+	for grade in $(CI_GRADES); do echo "ci: ===== grade $$grade ====="; cat build/ci_$$grade.log; done; \
+	if [ -n "$$failed" ]; then echo "FAIL ci: grades$$failed"; exit 1; fi; \
+	echo "PASS ci: grades $(CI_GRADES)"
+
+ci-grade: synth-port synth-top
+	mkdir -p $(BUILD); \
+	$(CI_SIGNOFF) run $(PORT_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > $(BUILD)/ci_signoff_port.log 2>&1 & port_job=$$!; \
+	$(CI_SIGNOFF) run $(TOP_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > $(BUILD)/ci_signoff_top.log 2>&1 & top_job=$$!; \
 	flow_status=0; $(MAKE) $(CI_FLOW) || flow_status=$$?; \
 	port_status=0; wait $$port_job || port_status=$$?; \
 	top_status=0; wait $$top_job || top_status=$$?; \
-	cat build/ci_signoff_port.log build/ci_signoff_top.log; \
-	echo "ci: flow and project checks $$flow_status, sign-off vcarb_port $$port_status, sign-off vcarb $$top_status"; \
+	cat $(BUILD)/ci_signoff_port.log $(BUILD)/ci_signoff_top.log; \
+	echo "ci: grade $(GRADE): flow and project checks $$flow_status, sign-off vcarb_port$(GRADE_SUFFIX) $$port_status, sign-off vcarb$(GRADE_SUFFIX) $$top_status"; \
 	test $$flow_status -eq 0 && test $$port_status -eq 0 && test $$top_status -eq 0
 
 all: gds-port views-port gds-top
 
 clean:
-	rm -rf build/vcarb_port build/vcarb $(BENCH_DIR)
+	rm -rf $(BUILD)/vcarb_port $(BUILD)/vcarb $(BENCH_DIR)
 
 .DEFAULT_GOAL := all
-.PHONY: synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
+.PHONY: grade-designs synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
   check-floorplan-top early-port early-top check-route-port check-route-top gds-port gds-top picture-port picture-top \
-  signoff-port signoff-top signoff ci all clean
+  signoff-port signoff-top signoff ci ci-grade all clean
 
 include scripts/checks.mk
 include scripts/cell_kinds.mk

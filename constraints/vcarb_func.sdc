@@ -2,8 +2,21 @@
 
 set_units -time ps -capacitance fF
 
+# Speed grade
+# GRADE, from sign-off's mode variables or the environment, picks the functional periods: 1120 (the default)
+# or 1250.
+set grade 1120
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+if {![dict exists {1120 892.8 1250 800.0} $grade]} {
+  error "vcarb_func.sdc: no speed grade $grade"
+}
+set core_period [dict get {1120 892.8 1250 800.0} $grade]
+
 # Core clock
-set core_period 892.8
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]

@@ -2,6 +2,21 @@
 
 set_units -time ps -capacitance fF
 
+# Speed grade
+# GRADE, from sign-off's mode variables or the environment, picks the functional periods: 1120 (the default)
+# or 1250.
+set grade 1120
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+if {![dict exists {1120 892.8 1250 800.0} $grade]} {
+  error "vcarb_port_func.sdc: no speed grade $grade"
+}
+set core_period [dict get {1120 892.8 1250 800.0} $grade]
+set port_period [expr {4 * $core_period}]
+
 # Pick the corner
 # Sign-off names the corner's role; the layout flow names the library corner (SS, TT, FF). Slow is taken when
 # neither is set, as in synthesis.
@@ -23,7 +38,6 @@ switch -glob -- $role {
 # The source latency is the top's trunk from the clk_core pin to this partition's clk_core pin, the mean over
 # the four instances of the routed top (119 to 136 ps at SS and 58 to 75 ps at FF); the typical value lies
 # 0.4 of the way from the fast one to the slow one.
-set core_period 892.8
 set core_latency [dict get {slow 128 typical 91 fast 67} $role]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_latency -source $core_latency [get_clocks clk_core]

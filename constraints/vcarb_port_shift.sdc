@@ -2,6 +2,21 @@
 
 set_units -time ps -capacitance fF
 
+# Speed grade
+# GRADE, from sign-off's mode variables or the environment, picks the functional periods: 1120 (the default)
+# or 1250.
+set grade 1120
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+if {![dict exists {1120 892.8 1250 800.0} $grade]} {
+  error "vcarb_port_shift.sdc: no speed grade $grade"
+}
+set core_period [dict get {1120 892.8 1250 800.0} $grade]
+set port_period [expr {4 * $core_period}]
+
 # Pick the corner
 # Sign-off names the corner's role; the layout flow names the library corner (SS, TT, FF). Slow is taken when
 # neither is set, as in synthesis.
@@ -104,5 +119,5 @@ set_output_delay -clock clk_port_fwd -min 0 $link_outputs
 # Asynchronous port reset
 # rst_port_n enters a two-flop synchronizer on clk_port. Its path to the first stage is bounded to one functional
 # port period, with clock latency ignored, and has no hold check, because its edges come at any time.
-set_max_delay -ignore_clock_latency 3571.2 -from [get_ports rst_port_n]
+set_max_delay -ignore_clock_latency $port_period -from [get_ports rst_port_n]
 set_false_path -hold -from [get_ports rst_port_n]

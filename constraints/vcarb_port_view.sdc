@@ -2,12 +2,25 @@
 
 set_units -time ps -capacitance fF
 
+# Speed grade
+# GRADE, from sign-off's mode variables or the environment, picks the functional periods: 1120 (the default)
+# or 1250.
+set grade 1120
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+if {![dict exists {1120 892.8 1250 800.0} $grade]} {
+  error "vcarb_port_view.sdc: no speed grade $grade"
+}
+set core_period [dict get {1120 892.8 1250 800.0} $grade]
+set port_period [expr {4 * $core_period}]
+
 # Clocks without latency
 # The top supplies the latency of both clock pins, so a view written with it would count it twice. The
 # forwarded clock stays undefined: defined on clk_port_fwd, it would make that pin a clock of the view's own,
 # in place of an arc from clk_port_in.
-set core_period 892.8
-set port_period 3571.2
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_port -period $port_period [get_ports clk_port_in]
 

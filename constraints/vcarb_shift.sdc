@@ -2,6 +2,21 @@
 
 set_units -time ps -capacitance fF
 
+# Speed grade
+# GRADE, from sign-off's mode variables or the environment, picks the functional periods: 1120 (the default)
+# or 1250.
+set grade 1120
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+if {![dict exists {1120 892.8 1250 800.0} $grade]} {
+  error "vcarb_shift.sdc: no speed grade $grade"
+}
+set core_period [dict get {1120 892.8 1250 800.0} $grade]
+set port_period [expr {4 * $core_period}]
+
 # Core clock
 # Shift runs every flop from the clk_core pin at 10 ns, the control and port domains included. The clock is
 # named apart from the functional clk_core, because the flow times both modes in one session and a port
@@ -73,7 +88,7 @@ foreach n {0 1 2 3} {
 # Asynchronous resets
 # Each reset pin enters a two-flop synchronizer; the bounds are the functional ones, with clock latency
 # ignored, and no hold check, because the pins change at any time.
-set_max_delay -ignore_clock_latency 892.8 -from [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency 1785.6 -from [get_ports rst_ctl_n]
-set_max_delay -ignore_clock_latency 3571.2 -from [get_ports rst_port*_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_ctl_n]
+set_max_delay -ignore_clock_latency $port_period -from [get_ports rst_port*_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n rst_port*_n}]

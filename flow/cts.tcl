@@ -22,7 +22,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Build the trees
+set_dont_use $clock_tree_dont_use
 clock_tree_synthesis {*}[flow_clock_tree_options $clock_max_skew]
+unset_dont_use [get_lib_cells $clock_tree_dont_use]
+set_dont_use $dont_use_cells
 report_cts -out_file $report_dir/cts.rpt
 
 # Order each scan chain by clock leaf

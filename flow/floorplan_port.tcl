@@ -42,6 +42,11 @@ set core_width [expr {$leg_share * $outline_height - $a}]
 set core_height [expr {$outline_height / $partitions_per_leg - $b}]
 set sites [expr {int(floor($core_width / $site_width))}]
 set rows [expr {2 * int(floor($core_height / (2 * $row_height)))}]
+if {[llength $frozen_core] == 2} {
+  puts [format "flow: the solved core of %d rows of %d sites gives way to the frozen one" $rows $sites]
+  lassign $frozen_core sites rows
+  set outline_height [expr {($sites * $site_width + $a) / $leg_share}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]

@@ -2,6 +2,12 @@
 
 set sram_masters {fakeregfile_64x64}
 
+# Speed grade
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : 1120}]
+if {$grade ni {1120 1250}} {
+  error "settings_port.tcl: no speed grade $grade"
+}
+
 # Floorplan
 # The outline is an L of height H and width 1.5 H. Its west leg, 0.55 of the width (0.825 H), holds the four
 # partitions between a 2 um gap at the west edge and the 30 um spine, so a partition is 0.825 H - 32 wide.
@@ -16,6 +22,10 @@ set leg_share 0.825
 set partitions_per_leg 4
 set core_margin_x 0.540
 set core_margin_y 0.540
+# The core is frozen as sites and rows, because both speed grades and every later netlist keep the outline of
+# RTL freeze (148.662 x 46.980 um, the top 333.936 x 223.020 um): solved again, the 1.25 GHz grade's netlist
+# gave 2744 sites in place of 2733 (run r08, trial a).
+set frozen_core {2733 170}
 
 # Pins
 # The partition's sides meet the top only at its west and east edges, on the horizontal layers.
@@ -76,7 +86,12 @@ set max_signal_layer M6
 # Every partition port meets a flop, so a buffer at each port keeps the timing model independent of the top.
 set place_density 0.70
 set buffer_block_ports 1
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_SL}
+# The 1.25 GHz grade lets the repairs take SLVT cells, within the 32% share: at 800 ps placement ended at
+# -34.7 ps with LVT and RVT only, and at +15.3 ps with SLVT free, in 7% of the cells (run r08, trials a0 and a).
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+if {$grade == 1120} {
+  lappend dont_use_cells *_SL
+}
 # The partition keeps the placer's timing repairs, and its port buffers and ties stay where the repairs put
 # them.
 set place_keeps_repairs 1
@@ -101,6 +116,10 @@ set scan_first_stage_patterns {*meta_n*}
 set signoff_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 40
+# The trees keep to LVT and RVT in both grades. With SLVT free, the 1.25 GHz grade's core tree came 116 ps
+# before the port tree, which its own speed-up puts in SLVT, and took five stages of delay at its root (run r08,
+# trial b).
+set clock_tree_dont_use {*_SL}
 set root_clock_buffer BUFx4_ASAP7_75t_R
 set root_clock_sinks {clk_core {u_clkdiv.clkdiv_lead_q* u_clkdiv.clkdiv_lag_q*}}
 set divided_clock_ports {clk_port_out}

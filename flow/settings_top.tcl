@@ -3,6 +3,12 @@
 set sram_masters {fakeregfile_128x64}
 set port_master vcarb_port
 
+# Speed grade
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : 1120}]
+if {$grade ni {1120 1250}} {
+  error "settings_top.tcl: no speed grade $grade"
+}
+
 # Floorplan
 # The outline height H follows from the partition: the west leg, 0.825 H wide, holds the west gap, the
 # partition and the spine, so H = (partition width + gap + spine) / 0.825, and the die is the 1.5 H by H
@@ -93,7 +99,11 @@ set max_signal_layer M7
 # it can fence the link pins' buffers into the west column, and placement adds none.
 set place_density 0.60
 set buffer_block_ports 0
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_SL}
+# The 1.25 GHz grade lets the repairs take SLVT cells, as in the partition.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+if {$grade == 1120} {
+  lappend dont_use_cells *_SL
+}
 # The placer's timing-driven passes keep their buffers and sizes in the netlist unless told otherwise. In
 # release 1.0 they put 12,681 rebuffer cells into the top, of which 7,163 stayed to the end (1,588 before the
 # payload SRAMs, 1,740 on the partitions' payload writes, 843 from the ranks to the egress; make
@@ -126,6 +136,8 @@ set scan_out_buffer HB1xp67_ASAP7_75t_SL
 set signoff_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 40
+# The trees keep to LVT and RVT in both grades, as in the partition.
+set clock_tree_dont_use {*_SL}
 set divided_clock_ports {}
 # The control clock's divider flop and its root buffer take SLVT masters of higher drive, as in the partition.
 # Its mux and tree stay as built: the tree builder balances them against the core registers in shift, where
@@ -177,7 +189,8 @@ set hold_buffer_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 # at SS: with no margin it read 25.0 ps, and with 60 ps 92.6 ps for 16 um2 of cells (run r07, trials d and f),
 # but 71.2 ps once the hold repair after the tree had put cells on the scheduler's worst paths (trial m); the
 # flow read 62.4 ps with 60 and 92.8 ps with 90 (trials p and q).
-set setup_margin 90
+# The 1.25 GHz grade cannot afford that margin at 800 ps, and takes its own.
+set setup_margin [dict get {1120 90 1250 20} $grade]
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit

@@ -3,11 +3,11 @@
 # Inputs and outputs
 # Each level's table goes to CELL_KINDS_DIR/LEVEL/cell_kinds.txt, with a CSV copy beside it. The DEF is the
 # final stage's unless set otherwise.
-CELL_KINDS_DIR ?= build
-PORT_CELL_KINDS_DEF ?= build/vcarb_port/eco/eco.def
-PORT_CELL_KINDS_NETLIST ?= build/vcarb_port/synth/vcarb_port.v
-TOP_CELL_KINDS_DEF ?= build/vcarb/eco/eco.def
-TOP_CELL_KINDS_NETLIST ?= build/vcarb/synth/vcarb.v
+CELL_KINDS_DIR ?= $(BUILD)
+PORT_CELL_KINDS_DEF ?= $(BUILD)/vcarb_port/eco/eco.def
+PORT_CELL_KINDS_NETLIST ?= $(BUILD)/vcarb_port/synth/vcarb_port.v
+TOP_CELL_KINDS_DEF ?= $(BUILD)/vcarb/eco/eco.def
+TOP_CELL_KINDS_NETLIST ?= $(BUILD)/vcarb/synth/vcarb.v
 
 # Count one level
 # $(call cell_kinds,LEVEL,DEF,NETLIST)
@@ -31,11 +31,11 @@ REPAIR_STAGES ?= place cts route eco
 define repair_classes
 	@mkdir -p $(CELL_KINDS_DIR)/$(1)
 	@rm -f $(CELL_KINDS_DIR)/$(1)/repair_nets.tsv $(CELL_KINDS_DIR)/$(1)/repair_classes.txt
-	@LAYOUT_DB=build/$(1)/eco/eco.odb REPAIR_NETS_OUT=$(CELL_KINDS_DIR)/$(1)/repair_nets.tsv \
+	@LAYOUT_DB=$(BUILD)/$(1)/eco/eco.odb REPAIR_NETS_OUT=$(CELL_KINDS_DIR)/$(1)/repair_nets.tsv \
 	  $(call place_and_route,scripts/repair_nets.tcl,$(CELL_KINDS_DIR)/$(1)/repair_nets.log) > /dev/null \
 	  || { echo "FAIL repair-classes: the router session stopped, see $(CELL_KINDS_DIR)/$(1)/repair_nets.log"; exit 1; }
 	@python3 scripts/repair_classes.py --level $(1) --nets $(CELL_KINDS_DIR)/$(1)/repair_nets.tsv \
-	  $(foreach stage,$(REPAIR_STAGES),--stage $(stage)=build/$(1)/$(stage)/$(stage).def) \
+	  $(foreach stage,$(REPAIR_STAGES),--stage $(stage)=$(BUILD)/$(1)/$(stage)/$(stage).def) \
 	  --output $(CELL_KINDS_DIR)/$(1)/repair_classes.txt --csv $(CELL_KINDS_DIR)/$(1)/repair_classes.csv
 endef
 

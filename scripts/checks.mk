@@ -3,14 +3,14 @@
 # Settings
 # The checks judge what the flow has built and build nothing themselves, so a check whose inputs are missing
 # fails. Simulations and router sessions take at most CHECK_THREADS threads.
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 LAYOUT_STAGES ?= place cts route eco
 CHECK_LAYOUT ?= yes
-PORT_SYNTH_NETLIST = build/vcarb_port/synth/vcarb_port.v
-TOP_SYNTH_NETLIST = build/vcarb/synth/vcarb.v
-PORT_CHAINS = build/vcarb_port/scan/chains.txt
-TOP_CHAINS = build/vcarb/scan/chains.txt
+PORT_SYNTH_NETLIST = $(BUILD)/vcarb_port/synth/vcarb_port.v
+TOP_SYNTH_NETLIST = $(BUILD)/vcarb/synth/vcarb.v
+PORT_CHAINS = $(BUILD)/vcarb_port/scan/chains.txt
+TOP_CHAINS = $(BUILD)/vcarb/scan/chains.txt
 LAYOUT_NETLISTS = $(CHECKS_DIR)/layout
 CHAIN_LENGTHS = python3 scripts/scan_lengths.py --port $(PORT_CHAINS) --top $(TOP_CHAINS)
 
@@ -21,9 +21,9 @@ WORKLOAD_SWAP ?=
 SLVT_NETLISTS ?= vcarb_port=$(LAYOUT_NETLISTS)/vcarb_port.v vcarb=$(LAYOUT_NETLISTS)/vcarb.v
 SCAN_PORT_NETLIST ?= $(LAYOUT_NETLISTS)/vcarb_port.v
 SCAN_TOP_NETLIST ?= $(LAYOUT_NETLISTS)/vcarb.v
-UTILIZATION_PORT_FLOORPLAN ?= build/vcarb_port/floorplan/floorplan.def
-UTILIZATION_PORT_PLACED ?= build/vcarb_port/place/place.def
-UTILIZATION_TOP_PLACED ?= build/vcarb/place/place.def
+UTILIZATION_PORT_FLOORPLAN ?= $(BUILD)/vcarb_port/floorplan/floorplan.def
+UTILIZATION_PORT_PLACED ?= $(BUILD)/vcarb_port/place/place.def
+UTILIZATION_TOP_PLACED ?= $(BUILD)/vcarb/place/place.def
 
 # Run a simulation and judge it by the testbench's PASS and FAIL lines
 # $(call check_sim,FILE_LIST,TOP,OPTIONS,LOG,WORD,NAME)
@@ -33,7 +33,7 @@ check_sim = echo "$(6): simulating $(2), log in $(4)"; \
 
 # Latest layout stage of a level, or nothing
 # The shell looks, because make's own cache of folders misses databases written earlier in the same run.
-latest_stage = $(lastword $(foreach stage,$(LAYOUT_STAGES),$(shell test -f build/$(1)/$(stage)/$(stage).odb && echo $(stage))))
+latest_stage = $(lastword $(foreach stage,$(LAYOUT_STAGES),$(shell test -f $(BUILD)/$(1)/$(stage)/$(stage).odb && echo $(stage))))
 
 # Netlists of the latest layout stages
 # $(call layout_netlist,LEVEL)
@@ -41,11 +41,11 @@ define layout_netlist
 stage="$(call latest_stage,$(1))"; \
 if [ -z "$$stage" ]; then echo "FAIL check-layout-netlists: $(1) has no database of the stages $(LAYOUT_STAGES)"; exit 1; fi; \
 rm -f $(LAYOUT_NETLISTS)/$(1).v; \
-echo "check-layout-netlists: $(1) from build/$(1)/$$stage/$$stage.odb"; \
-if ! LAYOUT_DB=build/$(1)/$$stage/$$stage.odb NETLIST_OUT=$(LAYOUT_NETLISTS)/$(1).v \
+echo "check-layout-netlists: $(1) from $(BUILD)/$(1)/$$stage/$$stage.odb"; \
+if ! LAYOUT_DB=$(BUILD)/$(1)/$$stage/$$stage.odb NETLIST_OUT=$(LAYOUT_NETLISTS)/$(1).v \
   $(call place_and_route,scripts/write_netlist.tcl,$(LAYOUT_NETLISTS)/$(1).log) > /dev/null \
   || [ ! -s $(LAYOUT_NETLISTS)/$(1).v ]; then \
-  echo "FAIL check-layout-netlists: no netlist from build/$(1)/$$stage/$$stage.odb, see $(LAYOUT_NETLISTS)/$(1).log"; \
+  echo "FAIL check-layout-netlists: no netlist from $(BUILD)/$(1)/$$stage/$$stage.odb, see $(LAYOUT_NETLISTS)/$(1).log"; \
   exit 1; \
 fi; \
 echo "$$stage" > $(LAYOUT_NETLISTS)/$(1).stage;
@@ -129,14 +129,22 @@ check-utilization:
 	  --port-placed $(UTILIZATION_PORT_PLACED) --top-placed $(UTILIZATION_TOP_PLACED) \
 	  --port-lef $(PORT_VIEWS)/vcarb_port.lef
 
+# Design descriptions of the 1.25 GHz grade against the default grade's
+GRADE_DESIGN_DIR ?= designs
+check-grade-designs:
+	@for design in $(GRADE_DESIGNS); do \
+	  python3 scripts/grade_design.py --check --grade 1250 --design designs/$$design.json \
+	    --output $(GRADE_DESIGN_DIR)/$${design}_1250.json || exit 1; \
+	done
+
 # Flat design across the hierarchy
 # The clock tree and flat timing checks link the top's routed netlist with the partition's, read each
 # level's parasitics (the partition's for every instance) and time both modes of the top's constraints at
 # the sign-off corners. A miss fails unless the open items list its key.
-FLAT_TOP_NETLIST ?= build/vcarb/eco/eco.v
-FLAT_TOP_SPEF ?= build/vcarb/eco/eco.spef
-FLAT_PORT_NETLIST ?= build/vcarb_port/eco/eco.v
-FLAT_PORT_SPEF ?= build/vcarb_port/eco/eco.spef
+FLAT_TOP_NETLIST ?= $(BUILD)/vcarb/eco/eco.v
+FLAT_TOP_SPEF ?= $(BUILD)/vcarb/eco/eco.spef
+FLAT_PORT_NETLIST ?= $(BUILD)/vcarb_port/eco/eco.v
+FLAT_PORT_SPEF ?= $(BUILD)/vcarb_port/eco/eco.spef
 FLAT_FUNC_SDC ?= constraints/vcarb_func.sdc
 FLAT_SHIFT_SDC ?= constraints/vcarb_shift.sdc
 FLAT_CORNERS ?= SS FF
@@ -181,8 +189,8 @@ check-clock-tree:
 # Setup and hold of every scene, and every path between clk_core and the divided clocks, are held to zero
 # slack and printed beside the top's own timing on the partition's views and sign-off's last report.
 FLAT_TIMING_DIR = $(CHECKS_DIR)/flat_timing
-FLAT_VIEW_SUMMARY ?= build/vcarb/eco/summary.txt
-FLAT_SIGNOFF_REPORT ?= build/signoff/vcarb/report.json
+FLAT_VIEW_SUMMARY ?= $(BUILD)/vcarb/eco/summary.txt
+FLAT_SIGNOFF_REPORT ?= build/signoff/vcarb$(GRADE_SUFFIX)/report.json
 
 check-flat-timing: THREADS = $(CHECK_THREADS)
 check-flat-timing:
@@ -196,7 +204,7 @@ check-flat-timing:
 
 # All checks
 # Each check runs even when one before it fails, and the summary names every failed check.
-CHECKS = check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization \
+CHECKS = check-grade-designs check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization \
   check-clock-tree check-flat-timing
 
 # make -n runs this recipe, because it calls make, and the checks then only list their commands.
@@ -305,6 +313,12 @@ selftest-clock_pair_skew:
 	@mkdir -p $(SELFTEST_DIR)
 	@$(call expect_failure,clock_pair_skew,check-clock-tree,CLOCK_TREE_CASE=tests/cases/clock_pair_skew.txt OPEN_ITEMS=/dev/null,FAIL check-clock-tree: func_SS clk_port1 to clk_core skew in u_port1-top +130.0 ps)
 
+selftest-grade_design_stale:
+	@mkdir -p $(SELFTEST_DIR)/grade_design_stale
+	@for design in $(GRADE_DESIGNS); do cp designs/$${design}_1250.json $(SELFTEST_DIR)/grade_design_stale/; done
+	@sed -i 's/"period_ns": 3.2,/"period_ns": 3.5714,/' $(SELFTEST_DIR)/grade_design_stale/vcarb_port_1250.json
+	@$(call expect_failure,grade_design_stale,check-grade-designs,GRADE_DESIGN_DIR=$(SELFTEST_DIR)/grade_design_stale,FAIL grade_design: .*vcarb_port_1250.json differs)
+
 # Routed summaries with a miss that the open items do not list
 selftest-route_unlisted_slack selftest-route_unlisted_violations:
 	@mkdir -p $(SELFTEST_DIR)
@@ -318,7 +332,7 @@ selftest-route_unlisted_slack selftest-route_unlisted_violations:
 	  echo "FAIL checks-selftest: flow/check_route.tcl stopped on $$summary without an unlisted miss, see $(SELFTEST_DIR)/$(@:selftest-%=%).log"; exit 1; \
 	fi
 
-SELFTESTS = selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
+SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
   selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
   selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell \
   selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew \
@@ -332,5 +346,5 @@ checks-selftest:
 	if [ -n "$$failed" ]; then echo "FAIL checks-selftest:$$failed"; exit 1; fi; \
 	echo "PASS checks-selftest: every check failed on its bad input"
 
-.PHONY: check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift \
+.PHONY: check-grade-designs check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift \
   check-utilization check-clock-tree check-flat-timing checks checks-selftest $(SELFTESTS)

@@ -5,9 +5,9 @@
 # and the GDS is copied from HANDOFF_GDS_BUILD/LEVEL/gds, which the GDS merge writes. RUN names the run that
 # built the databases, and the manifest records it beside the commit. Router sessions take HANDOFF_THREADS
 # threads and run one after another, one corner and one mode at a time.
-HANDOFF_BUILD ?= build
-HANDOFF_GDS_BUILD ?= build
-HANDOFF_DIR ?= build/handoff
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_GDS_BUILD ?= $(BUILD)
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_MODES ?= func shift
 HANDOFF_THREADS ?= 3

@@ -75,7 +75,11 @@ link_design vcarb_readback
 # clk_core has no tree outside the block; its latency inside is part of the view's arcs. Each forwarded clock
 # is derived at its pin through the view's arc from clk_core, as the integrator defines it.
 set_units -time ps -capacitance fF
-set core_period 892.8
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : 1120}]
+if {![dict exists {1120 892.8 1250 800.0} $grade]} {
+  error "readback: no speed grade $grade"
+}
+set core_period [dict get {1120 892.8 1250 800.0} $grade]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
