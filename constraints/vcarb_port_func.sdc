@@ -45,14 +45,19 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
-# clk_port_in carries the divide-by-4 of this partition's own divider, returned through the top's clock mux. Its
-# source latency is the mean arrival at the pin over the four instances of the routed top: the trunk, the
-# divider's clock-to-output, the mux and the top's buffer (260 to 279 ps at SS and 141 to 159 ps at FF). Each
-# instance gets it 141 to 143 ps after its clk_core at SS, so the spread is common to both clocks.
-set port_period 3571.2
-set port_latency [dict get {slow 270 typical 199 fast 151} $role]
+# clk_port_in carries the divide-by-4 of this partition's own divider, returned through the top's clock mux.
+# Against its own clk_core pin, each instance of the routed top gets it 157.9 to 160.6 ps later at the early
+# edge and 179.3 to 182.3 ps later at the late one at SS, and 87.1 to 88.9 and 98.6 to 100.7 ps at FF, with
+# the derates of flat timing on the divider, the mux and the top's buffers (make port-clock-latency on run r07).
+# Those are what a path between the two clocks inside an instance sees once flat timing credits the clock path
+# that both share, so the early latency is clk_core's plus the least early difference, and the late latency
+# clk_core's plus the largest late one, each with 3 ps more for a rebuilt top. The typical values lie 0.4 of the
+# way from the fast ones to the slow ones.
+set port_latency_early [dict get {slow 283 typical 204 fast 151} $role]
+set port_latency_late [dict get {slow 314 typical 229 fast 171} $role]
 create_clock -name clk_port -period $port_period [get_ports clk_port_in]
-set_clock_latency -source $port_latency [get_clocks clk_port]
+set_clock_latency -source -early $port_latency_early [get_clocks clk_port]
+set_clock_latency -source -late $port_latency_late [get_clocks clk_port]
 set_clock_uncertainty -setup 107 [get_clocks clk_port]
 set_clock_uncertainty -hold 10 [get_clocks clk_port]
 

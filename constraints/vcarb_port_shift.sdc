@@ -45,22 +45,19 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
-# In shift the top's clock mux passes clk_core to clk_port_in, so the port tree carries the core clock. The
-# top's tree takes the mux's core input late, because it balances the port registers against the core
-# registers through this partition's timing view, so the pin sees about its functional arrival: 254 to 282 ps
-# at SS and 135 to 150 ps at FF over the four instances of the routed top, whose mean is taken here.
-set port_latency [dict get {slow 269 typical 193 fast 142} $role]
+# In shift the top's clock mux passes clk_core to clk_port_in, so the port tree carries the core clock. Against
+# its own clk_core pin, each instance of the routed top gets it 129.8 to 167.3 ps later at the early edge and
+# 148.7 to 191.0 ps later at the late one at SS, and 69.6 to 83.1 and 79.6 to 94.8 ps at FF (make
+# port-clock-latency on run r07). As in functional mode, the early latency is clk_core's plus the least early
+# difference and the late latency clk_core's plus the largest late one, each with 3 ps more, so that one
+# partition covers all four instances.
+set port_latency_early [dict get {slow 254 typical 181 fast 133} $role]
+set port_latency_late [dict get {slow 322 typical 228 fast 165} $role]
 create_clock -name clk_port -period $shift_period [get_ports clk_port_in]
-set_clock_latency -source $port_latency [get_clocks clk_port]
+set_clock_latency -source -early $port_latency_early [get_clocks clk_port]
+set_clock_latency -source -late $port_latency_late [get_clocks clk_port]
 set_clock_uncertainty -setup 27 [get_clocks clk_port]
 set_clock_uncertainty -hold 10 [get_clocks clk_port]
-
-# Hold between the two clocks
-# Against its own clk_core, each instance gets clk_port_in 129 to 148 ps later in shift, 10 ps either side of
-# the mean, where the functional mode keeps all four within 2 ps. Paths between the clocks carry 12 ps more
-# hold uncertainty in this mode, so that the hold repair covers every instance.
-set_clock_uncertainty -hold 22 -from [get_clocks clk_port] -to [get_clocks clk_core]
-set_clock_uncertainty -hold 22 -from [get_clocks clk_core] -to [get_clocks clk_port]
 
 # Forwarded link clock
 create_generated_clock -name clk_port_fwd -source [get_ports clk_port_in] -master_clock clk_port -divide_by 1 [get_ports clk_port_fwd]

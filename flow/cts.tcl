@@ -229,15 +229,13 @@ estimate_parasitics -placement
 align_port_references
 puts [format "flow: after the tree, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# Bring the partitions' port clocks to their budget in scan shift
-if {[llength $shift_port_clock_budget] > 0} {
-  set stages [lag_shift_port_clocks {*}$shift_port_clock_budget]
-  if {$stages > 0} {
-    reread_timing_scenes
-    estimate_parasitics -placement
-    align_port_references
-    puts [format "flow: after the shift port clocks, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-  }
+# Bring the partitions' port clocks to their budget
+foreach lag $port_clock_lags {
+  lag_port_clocks {*}$lag
+  reread_timing_scenes
+  estimate_parasitics -placement
+  align_port_references
+  puts [format "flow: after the port clocks' lag, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
 # Delay the core registers' tree to the divided clock's registers
@@ -251,6 +249,19 @@ if {[info exists tree_delay_port]} {
   estimate_parasitics -placement
   align_port_references
   puts [format "flow: after the delay chain, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
+# Bring the divided clocks' registers to the core registers
+# The top's core registers wait for the partitions' core registers, and the control clock's registers came
+# about 100 ps before them (117.9 ps of skew between the pairs in flat timing of run r07, against 120). Buffers
+# before the clock mux's functional input bring them to the core registers' mean at SS.
+if {[llength $lag_divided_clocks] > 0} {
+  if {[lag_divided_clock {*}$lag_divided_clocks] > 0} {
+    reread_timing_scenes
+    estimate_parasitics -placement
+    align_port_references
+    puts [format "flow: after the divided clock's lag, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  }
 }
 
 # Record the hold misses that the repair below pads

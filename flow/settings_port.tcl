@@ -137,7 +137,8 @@ set tree_delay_most 12
 # the chains: 3,469 buffers after the tree. The partition repairs hold on the global routes too.
 set macro_launch_pins {}
 set scan_out_buffer {}
-set shift_port_clock_budget {}
+set port_clock_lags {}
+set lag_divided_clocks {}
 set hold_margin 5
 set route_hold_repair 1
 set route_setup_repair 1
@@ -159,10 +160,6 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # hierarchy, which read hold inside a partition up to 6 ps worse than the partition alone.
 set eco_setup_margin 5
 set eco_hold_margin 8
-# clk_port at the partition's pin is its own divided clk_core, returned through the top's clock mux, which
-# takes about 15 ps at FF where the partition's constraints allow 4: flat timing read the scan link from
-# u_window.g_vc[2].g_slot[12].key_q[10] to u_rx.data_q[65], clk_core to clk_port, at -0.3 to +3.5 ps of hold
-# at FF in one build of run r07 (trial s) and +2.2 to +3.7 ps in others, 13 to 17 ps worse than the partition
-# alone. The ECO stage repairs hold on that pair with 15 ps more uncertainty at FF (run r07, trial x3: 11
-# more hold cells).
-set eco_hold_uncertainties {clk_core clk_port FF 25}
+# No hold uncertainty beyond the constraints' between clk_core and clk_port: the constraints give clk_port_in
+# the early and late latency that the top delivers, which release 1.1 made up for here with 15 ps at FF.
+set eco_hold_uncertainties {}

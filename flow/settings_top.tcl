@@ -149,18 +149,27 @@ set fast_clock_masters {AO22 AO22x2_ASAP7_75t_SL DFFHQN DFFHQNx3_ASAP7_75t_SL BU
 set fast_clock_roots {u_port_clock_mux0.u_mux/Y u_port_clock_mux1.u_mux/Y u_port_clock_mux2.u_mux/Y u_port_clock_mux3.u_mux/Y}
 set root_clock_buffer BUFx4_ASAP7_75t_R
 set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
-# In scan shift the partition's constraints put clk_port_in 75 ps after clk_core at its pins at FF (source
-# latencies of 142 and 67 ps), but the top's clock mux passed clk_core to clk_port_in from wherever the tree
-# builder tapped it: 36 to 68 ps after clk_core in two builds of run r07, and flat timing read the hold from
-# u_rx.pw_vc[0] to land_vc_q[0] inside u_port1 at -8.4 ps in scan shift at FF (trial r). Buffers before each mux's
-# clk_core input bring the gap to the budget (lag_shift_port_clocks): master, core pin, port pin, mux, its
-# clk_core pin, budget in ps, buffer, most stages and the scene.
-set shift_port_clock_budget {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux A1 75 BUFx2_ASAP7_75t_R 6 shift_FF}
+# The partition's constraints give clk_port_in a fixed latency after its clk_core pin, but the top delivered
+# it 129 to 182 ps after that pin at SS in the functional mode over the builds of runs r07 and r08, as the
+# partition's own divider path moved by 30 ps between builds, and in scan shift, where the mux passed clk_core
+# from wherever the tree builder tapped it, 130 to 191 ps. Each clock mux's input is lagged to one budget
+# after its partition's clk_core pin at SS in both modes (lag_port_clocks), and in shift the mux first takes
+# clk_core from the net of that pin: master, core pin, port pin, mux, mux input, budget in ps, buffer, most
+# stages, scene, and whether the input is moved.
+set port_clock_lags {
+  {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux B1 175 BUFx2_ASAP7_75t_R 10 func_SS 0}
+  {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux A1 175 BUFx2_ASAP7_75t_R 14 shift_SS 1}
+}
 # Each SRAM's write clock is taken from above its input registers' clock gate (hang_macros_with_launchers):
 # master, clock pin, data pins and the depth of gates searched behind them. The SRAMs' write pins then took
 # 764 hold cells after the tree where they had taken 1,000 to 2,000 (run r07, trials j and k); the setup into
 # them keeps over 300 ps.
 set macro_launch_pins {fakeregfile_128x64 wclk wdata_in* 3}
+# The control clock's registers came about 100 ps before the core registers (flat timing of run r07: 410
+# against 524 ps at SS, 117.9 ps of skew between the pairs that exchange data, against 120). Buffers before the
+# functional input of its clock mux bring them to the core registers' mean at SS (lag_divided_clock): mux, pin,
+# clock, target clock, buffer, most stages and the scene.
+set lag_divided_clocks {u_ctl_clock_mux.u_mux B1 clk_ctl clk_core BUFx2_ASAP7_75t_R 12 func_SS}
 # Hold is repaired after the tree with a small margin, and again by the ECO stage on the routed parasitics, but
 # not on the global routes: there the top's clock nets read 10 to 20 ps slower at FF than the same tree after
 # the tree stage and after extraction, and hold 30 to 50 ps worse on paths between registers. In release 1.0

@@ -856,15 +856,38 @@ proc pin_clock {pin scene} {
   return [lindex $found 0]
 }
 
-# Bring each partition's port clock to the partition's budget in scan shift
-# In scan shift the top's clock mux beside each partition passes clk_core to the partition's PORT pin, and the
-# partition's shift constraints put that pin a fixed time after its CORE pin (the difference of their source
-# latencies). For each instance of MASTER (u_portN), the gap between the two pins' arrivals (midway between
-# early and late) is read in SCENE; while it is more than half a stage short of BUDGET ps, buffers of the master
-# CELL go one at a time before the mux input PIN of MUX (a format taking N) that passes clk_core, up to MOST.
-# The buffers are kept from repairs; in the functional mode the mux passes the other input. Returns the number
-# of buffers inserted.
-proc lag_shift_port_clocks {master core port mux pin budget cell most scene} {
+# Remove buffers that drive nothing, from the given nets back towards their roots
+proc remove_unloaded_buffers {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[$net isDoNotTouch] || [llength [$net getBTerms]] > 0} { continue }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} { continue }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { continue }
+    lappend nets [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+# Bring each partition's port clock to a budget after its core clock
+# The clock mux beside each partition passes the partition's divided clock (functional mode) or clk_core (scan
+# shift) to the partition's PORT pin, and the partition's constraints put that pin a fixed time after its CORE
+# pin. For each instance of MASTER (u_portN) the gap between the two pins' arrivals (midway between early and
+# late) is read in SCENE, and while it is more than half a stage short of BUDGET ps, buffers of the master CELL
+# go one at a time before the input PIN of MUX (a format taking N), up to MOST. With TAP set, PIN is first moved
+# onto the net that drives the instance's CORE pin, so that both count from one point. The buffers are kept
+# from repairs. Returns the number of buffers inserted.
+proc lag_port_clocks {master core port mux pin budget cell most scene tap} {
   set block [ord::get_db_block]
   set_mode $scene
   set added 0
@@ -873,23 +896,39 @@ proc lag_shift_port_clocks {master core port mux pin budget cell most scene} {
     if {![regexp {([0-9]+)$} $name -> number]} {
       error "flow: $name has no number for its clock mux"
     }
+    set mux_name [format $mux $number]
+    set mux_inst [$block findInst $mux_name]
+    set kept [$mux_inst isDoNotTouch]
+    $mux_inst setDoNotTouch 0
+
+    # Take the mux input from the partition's own core clock net
+    if {$tap} {
+      set core_net [[[$block findInst $name] findITerm $core] getNet]
+      set mux_pin [$mux_inst findITerm $pin]
+      set old_net [$mux_pin getNet]
+      if {$old_net ne $core_net} {
+        $mux_pin disconnect
+        $mux_pin connect $core_net
+        puts "flow: $mux_name/$pin moved from [$old_net getName] to [$core_net getName], with $name/$core"
+        remove_unloaded_buffers [list $old_net]
+        estimate_parasitics -placement
+      }
+    }
+
+    # Add buffers until the gap meets the budget
     set core_pin [get_pins $name/$core]
     set port_pin [get_pins $name/$port]
     set clock [pin_clock $core_pin $scene]
     set gap [expr {[rise_arrival $port_pin $clock $scene] - [rise_arrival $core_pin $clock $scene]}]
     set start $gap
-    set mux_name [format $mux $number]
-    set mux_inst [$block findInst $mux_name]
-    set kept [$mux_inst isDoNotTouch]
-    $mux_inst setDoNotTouch 0
     set load_pins [list [get_pins $mux_name/$pin]]
     set chain {}
     set last $gap
     while {[llength $chain] < $most} {
       set step [expr {[llength $chain] == 0 ? 0.0 : $gap - $last}]
       if {$gap >= $budget - $step / 2} { break }
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name clk_core_shift${number}_delay_buf \
-        -net_name clk_core_shift${number}_delay]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins \
+        -buffer_name port_clock${number}_${pin}_delay_buf -net_name port_clock${number}_${pin}_delay]
       lappend chain [$block findInst [get_full_name $buffer]]
       set load_pins [list [get_pins [get_full_name $buffer]/A]]
       estimate_parasitics -placement
@@ -901,10 +940,49 @@ proc lag_shift_port_clocks {master core port mux pin budget cell most scene} {
     }
     $mux_inst setDoNotTouch $kept
     incr added [llength $chain]
-    puts [format "flow: %s: %s %.1f ps after %s in %s, budget %.1f ps; %d stages bring it to %.1f ps" \
-      $name $port $start $core $scene $budget [llength $chain] $gap]
+    puts [format "flow: %s: %s %.1f ps after %s in %s, budget %.1f ps; %d stages before %s/%s bring it to %.1f ps" \
+      $name $port $start $core $scene $budget [llength $chain] $mux_name $pin $gap]
   }
   return $added
+}
+
+# Delay a divided clock's way into its clock mux to another clock's registers
+# In SCENE, while the mean arrival at CLOCK's registers is more than half a stage short of that at TARGET's,
+# buffers of the master CELL go one at a time before PIN of the clock mux MUX, the input that passes CLOCK in
+# the functional mode, up to MOST. The other mode's way through the mux is left as it is. The buffers are kept
+# from repairs. Returns the number of buffers inserted.
+proc lag_divided_clock {mux pin clock target cell most scene} {
+  set block [ord::get_db_block]
+  set mux_inst [$block findInst $mux]
+  if {$mux_inst eq "NULL"} {
+    error "flow: no clock mux $mux"
+  }
+  set goal [register_mean_arrival $target $scene]
+  set start [register_mean_arrival $clock $scene]
+  set kept [$mux_inst isDoNotTouch]
+  $mux_inst setDoNotTouch 0
+  set load_pins [list [get_pins $mux/$pin]]
+  set chain {}
+  set now $start
+  set last $start
+  while {[llength $chain] < $most} {
+    set step [expr {[llength $chain] == 0 ? 0.0 : $now - $last}]
+    if {$now >= $goal - $step / 2} { break }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name ${clock}_lag_buf \
+      -net_name ${clock}_lag]
+    lappend chain [$block findInst [get_full_name $buffer]]
+    set load_pins [list [get_pins [get_full_name $buffer]/A]]
+    estimate_parasitics -placement
+    set last $now
+    set now [register_mean_arrival $clock $scene]
+  }
+  foreach inst $chain {
+    $inst setDoNotTouch 1
+  }
+  $mux_inst setDoNotTouch $kept
+  puts [format "flow: %s registers at %.1f ps, %s registers at %.1f ps in %s; %d stages before %s/%s bring %s to %.1f ps" \
+    $clock $start $target $goal $scene [llength $chain] $mux $pin $clock $now]
+  return [llength $chain]
 }
 
 # Report timing of every scene

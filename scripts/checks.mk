@@ -152,7 +152,7 @@ OPEN_ITEMS ?= signoff/pending
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC)
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PORT_NETLIST=$(FLAT_PORT_NETLIST) \
   PORT_SPEF=$(FLAT_PORT_SPEF) FUNC_SDC=$(FLAT_FUNC_SDC) SHIFT_SDC=$(FLAT_SHIFT_SDC) FLAT_CORNERS='$(FLAT_CORNERS)'
-FLAT_PROGRESS = grep --line-buffered -E '^(flat|clock_tree|flat_timing):|^Error'
+FLAT_PROGRESS = grep --line-buffered -E '^(flat|clock_tree|flat_timing|port_clock_latency):|^Error'
 
 # $(call flat_session,NAME,SCRIPT,LOG,SETTINGS)
 define flat_session
@@ -184,6 +184,17 @@ check-clock-tree:
 	  > $(CLOCK_TREE_DIR)/clock_tree.txt || status=$$?; \
 	cat $(CLOCK_TREE_DIR)/clock_tree.txt; \
 	exit $$status
+
+# Clock latency at the partitions' clock pins
+# A measurement, not a check: the partition's constraints take clk_port_in's early and late source latency
+# from the differences it writes, as the top delivers them with the derates of flat timing.
+PORT_LATENCY_DIR = $(CHECKS_DIR)/port_clock_latency
+
+port-clock-latency: THREADS = $(CHECK_THREADS)
+port-clock-latency:
+	@mkdir -p $(PORT_LATENCY_DIR)
+	@$(call flat_session,port-clock-latency,scripts/port_clock_latency.tcl,$(PORT_LATENCY_DIR)/latency.log,PORT_LATENCY_OUT=$(PORT_LATENCY_DIR)/latency.txt)
+	@cat $(PORT_LATENCY_DIR)/latency.txt
 
 # Flat timing
 # Setup and hold of every scene, and every path between clk_core and the divided clocks, are held to zero
@@ -346,5 +357,5 @@ checks-selftest:
 	if [ -n "$$failed" ]; then echo "FAIL checks-selftest:$$failed"; exit 1; fi; \
 	echo "PASS checks-selftest: every check failed on its bad input"
 
-.PHONY: check-grade-designs check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift \
+.PHONY: port-clock-latency check-grade-designs check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift \
   check-utilization check-clock-tree check-flat-timing checks checks-selftest $(SELFTESTS)
