@@ -376,3 +376,4 @@ clean:
 include scripts/checks.mk
 include scripts/cell_kinds.mk
 include scripts/handoff.mk
+include scripts/stage_gap.mk

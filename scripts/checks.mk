@@ -198,15 +198,31 @@ port-clock-latency:
 
 # Flat timing
 # Setup and hold of every scene, and every path between clk_core and the divided clocks, are held to zero
-# slack and printed beside the top's own timing on the partition's views and sign-off's last report.
+# slack and printed beside the top's own timing on the partition's views and sign-off's last report. The
+# partition is also timed alone on its own constraints, and its worst path between clk_core and clk_port in
+# each direction may read at most 1 ps more slack than the same registers have in the flat design.
 FLAT_TIMING_DIR = $(CHECKS_DIR)/flat_timing
 FLAT_VIEW_SUMMARY ?= $(BUILD)/vcarb/eco/summary.txt
 FLAT_SIGNOFF_REPORT ?= build/signoff/vcarb$(GRADE_SUFFIX)/report.json
+FLAT_PORT_FUNC_SDC ?= constraints/vcarb_port_func.sdc
+FLAT_PORT_SHIFT_SDC ?= constraints/vcarb_port_shift.sdc
+PORT_PAIR_INPUTS = $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) $(FLAT_PORT_FUNC_SDC) $(FLAT_PORT_SHIFT_SDC)
+PORT_PAIR_ENV = PORT_NETLIST=$(FLAT_PORT_NETLIST) PORT_SPEF=$(FLAT_PORT_SPEF) PORT_FUNC_SDC=$(FLAT_PORT_FUNC_SDC) \
+  PORT_SHIFT_SDC=$(FLAT_PORT_SHIFT_SDC) FLAT_CORNERS='$(FLAT_CORNERS)' PORT_PAIRS_OUT=$(FLAT_TIMING_DIR)/port_pairs.txt
 
 check-flat-timing: THREADS = $(CHECK_THREADS)
 check-flat-timing:
 	@mkdir -p $(FLAT_TIMING_DIR)
+	@rm -f $(FLAT_TIMING_DIR)/flat_pairs.txt $(FLAT_TIMING_DIR)/port_pairs.txt
 	@$(call flat_session,check-flat-timing,scripts/flat_timing.tcl,$(FLAT_TIMING_DIR)/flat_timing.log,FLAT_TIMING_DIR=$(FLAT_TIMING_DIR))
+	@for file in $(PORT_PAIR_INPUTS); do \
+	  if [ ! -s $$file ]; then echo "FAIL check-flat-timing: $$file is missing"; exit 1; fi; \
+	done; \
+	echo "check-flat-timing: timing the partition alone on its own constraints, log in $(FLAT_TIMING_DIR)/port_pairs.log"; \
+	if ! $(PORT_PAIR_ENV) $(call place_and_route,scripts/port_pair_timing.tcl,$(FLAT_TIMING_DIR)/port_pairs.log) \
+	  | grep --line-buffered -E '^port_pairs:|^Error'; then \
+	  echo "FAIL check-flat-timing: the partition's router session stopped, see $(FLAT_TIMING_DIR)/port_pairs.log"; exit 1; \
+	fi
 	@status=0; \
 	tclsh scripts/flat_timing_judge.tcl $(FLAT_TIMING_DIR) '$(FLAT_CORNERS)' $(OPEN_ITEMS) $(FLAT_VIEW_SUMMARY) \
 	  $(FLAT_SIGNOFF_REPORT) > $(FLAT_TIMING_DIR)/flat_timing.txt || status=$$?; \
@@ -320,6 +336,13 @@ selftest-flat_module_pin:
 	  --out $(SELFTEST_DIR)/flat_module_pin/constraints
 	@$(call expect_failure,flat_module_pin,check-flat-timing,FLAT_FUNC_SDC=$(SELFTEST_DIR)/flat_module_pin/constraints/$(notdir $(FLAT_FUNC_SDC)) OPEN_ITEMS=/dev/null,FAIL check-flat-timing: func_SS: a constraint query found nothing on the flat netlist: get_pins u_clkdiv2/test_mode)
 
+# Partition constraints that give clk_port_in less latency than the top delivers
+selftest-flat_pair_optimistic:
+	@mkdir -p $(SELFTEST_DIR)/flat_pair_optimistic
+	@python3 scripts/patch_copy.py --case tests/cases/flat_pair_optimistic.json --file $(FLAT_PORT_FUNC_SDC) \
+	  --out $(SELFTEST_DIR)/flat_pair_optimistic/constraints
+	@$(call expect_failure,flat_pair_optimistic,check-flat-timing,FLAT_PORT_FUNC_SDC=$(SELFTEST_DIR)/flat_pair_optimistic/constraints/$(notdir $(FLAT_PORT_FUNC_SDC)) OPEN_ITEMS=/dev/null,FAIL check-flat-timing: func_SS hold clk_core to clk_port reads .* more slack alone)
+
 selftest-clock_pair_skew:
 	@mkdir -p $(SELFTEST_DIR)
 	@$(call expect_failure,clock_pair_skew,check-clock-tree,CLOCK_TREE_CASE=tests/cases/clock_pair_skew.txt OPEN_ITEMS=/dev/null,FAIL check-clock-tree: func_SS clk_port1 to clk_core skew in u_port1-top +130.0 ps)
@@ -347,7 +370,8 @@ SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-di
   selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
   selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell \
   selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew \
-  selftest-route_unlisted_slack selftest-route_unlisted_violations
+  selftest-flat_pair_optimistic \
+  selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-stage_gap_missing
 
 checks-selftest:
 	@failed=""; \

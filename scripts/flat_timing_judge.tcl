@@ -1,11 +1,12 @@
 # Flat timing against the open items and the top's own timing
 #
 # Run as: tclsh scripts/flat_timing_judge.tcl FLAT_DIR CORNERS PENDING VIEW_SUMMARY SIGNOFF_REPORT
-# FLAT_DIR is written by scripts/flat_timing.tcl. Every negative slack fails unless a row of PENDING names
-# its key, flat_timing/setup/MODE/CORNER or flat_timing/hold/MODE/CORNER, and so does a constraint query
-# that finds nothing (flat_timing/constraints/MODE/CORNER) or a missing group of paths between clocks
-# (flat_timing/paths/MODE/CORNER). VIEW_SUMMARY (the top's route summary, timed on the partition's views)
-# and SIGNOFF_REPORT are compared when they exist.
+# FLAT_DIR is written by scripts/flat_timing.tcl and scripts/port_pair_timing.tcl. Every negative slack fails
+# unless a row of PENDING names its key, flat_timing/setup/MODE/CORNER or flat_timing/hold/MODE/CORNER, and so
+# does a constraint query that finds nothing (flat_timing/constraints/MODE/CORNER), a missing group of paths
+# between clocks (flat_timing/paths/MODE/CORNER) and a pair of the partition's clocks that reads better alone
+# than flat, or lacks a figure (flat_timing/pairs/MODE/CORNER). VIEW_SUMMARY (the top's route summary, timed on
+# the partition's views) and SIGNOFF_REPORT are compared when they exist.
 
 package require json
 
@@ -38,7 +39,7 @@ proc read_summary {file} {
   return $figures
 }
 
-foreach name {summary.txt worst_paths.txt clock_paths.txt empty_queries.txt} {
+foreach name {summary.txt worst_paths.txt clock_paths.txt empty_queries.txt port_pairs.txt flat_pairs.txt} {
   if {![file readable $flat_dir/$name]} {
     puts "FAIL check-flat-timing: $flat_dir/$name is missing"
     exit 1
@@ -188,10 +189,92 @@ foreach scene $scenes {
 }
 puts "flat_timing: every path between the clocks, with its slack, is in $flat_dir/clock_paths.txt"
 
+# Read the worst paths between the partition's clocks
+proc read_pairs {file} {
+  set pairs [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} { continue }
+    set fields [split $line " "]
+    if {[llength $fields] != 8 || [lindex $fields 0] ne "pair" || ![string is double -strict [lindex $fields 5]]} {
+      puts "FAIL check-flat-timing: unread line in $file: $line"
+      exit 1
+    }
+    lassign $fields - scene check launch capture slack start end
+    set key [list $scene $check $launch $capture]
+    if {[dict exists $pairs $key]} {
+      puts "FAIL check-flat-timing: $file holds $scene $check $launch to $capture twice"
+      exit 1
+    }
+    dict set pairs $key [list $slack $start $end]
+  }
+  close $channel
+  return $pairs
+}
+
+# Judge the partition alone against flat timing
+# The partition is signed off alone on its own constraints. Between clk_core and clk_port its worst path in
+# each direction may read at most 1 ps more slack than the worst path between the same domains inside any
+# instance of the flat design, or its sign-off passes what the top does not deliver.
+set pair_margin 1.0
+set alone [read_pairs $flat_dir/port_pairs.txt]
+set flat_pairs [read_pairs $flat_dir/flat_pairs.txt]
+set pair_keys {}
+foreach scene $scenes {
+  foreach {launch capture} {clk_core clk_port clk_port clk_core} {
+    foreach check {setup hold} {
+      lappend pair_keys [list $scene $check $launch $capture]
+    }
+  }
+}
+foreach key [dict keys $alone] {
+  if {$key ni $pair_keys} {
+    lassign $key scene check launch capture
+    miss check-flat-timing [scene_key pairs $scene] "$scene $check $launch to $capture of the partition alone has no counterpart in flat timing"
+  }
+}
+
+puts ""
+puts [format "%-9s %-6s %-9s %-9s %9s %9s %11s  %s" scene check launch capture alone flat alone-flat "worst paths"]
+set within 0
+foreach key $pair_keys {
+  lassign $key scene check launch capture
+  set pair "$scene $check $launch to $capture"
+  set found {}
+  foreach {side figures} [list alone $alone flat $flat_pairs] {
+    if {[dict exists $figures $key]} { dict set found $side [dict get $figures $key] }
+  }
+  if {[dict size $found] != 2} {
+    puts [format "%-9s %-6s %-9s %-9s %9s %9s %11s" $scene $check $launch $capture \
+      [expr {[dict exists $found alone] ? [lindex [dict get $found alone] 0] : "-"}] \
+      [expr {[dict exists $found flat] ? [lindex [dict get $found flat] 0] : "-"}] -]
+    foreach {side file} {alone port_pairs.txt flat flat_pairs.txt} {
+      if {![dict exists $found $side]} {
+        miss check-flat-timing [scene_key pairs $scene] "$pair has no path in $flat_dir/$file"
+      }
+    }
+    continue
+  }
+  lassign [dict get $found alone] alone_slack alone_start alone_end
+  lassign [dict get $found flat] flat_slack flat_start flat_end
+  # Round the difference to the 0.1 ps of the figures, so that exactly 1 ps is not read as a little more
+  set difference [expr {round(10 * ($alone_slack - $flat_slack)) / 10.0}]
+  puts [format "%-9s %-6s %-9s %-9s %9.1f %9.1f %+11.1f  alone %s to %s, flat %s to %s" $scene $check $launch $capture \
+    $alone_slack $flat_slack $difference $alone_start $alone_end $flat_start $flat_end]
+  if {$difference <= $pair_margin} {
+    incr within
+  } else {
+    miss check-flat-timing [scene_key pairs $scene] [format \
+      "%s reads %.1f ps more slack alone (%.1f ps, from %s to %s) than flat (%.1f ps, from %s to %s), over the %.0f ps allowed" \
+      $pair $difference $alone_slack $alone_start $alone_end $flat_slack $flat_start $flat_end $pair_margin]
+  }
+}
+puts "flat_timing: the partition alone is in $flat_dir/port_pairs.txt, the same registers in the flat design in $flat_dir/flat_pairs.txt"
+
 # Give the verdict
 puts ""
 if {$misses > 0} {
   puts "FAIL check-flat-timing: $misses misses not listed in $pending_file"
   exit 1
 }
-puts "PASS check-flat-timing: [llength $scenes] scenes without negative slack, $listed misses listed"
+puts "PASS check-flat-timing: [llength $scenes] scenes without negative slack, $within of [llength $pair_keys] pairs of the partition alone at most $pair_margin ps above flat timing, $listed misses listed"
