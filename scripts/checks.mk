@@ -353,6 +353,10 @@ selftest-grade_design_stale:
 	@sed -i 's/"period_ns": 3.2,/"period_ns": 3.5714,/' $(SELFTEST_DIR)/grade_design_stale/vcarb_port_1250.json
 	@$(call expect_failure,grade_design_stale,check-grade-designs,GRADE_DESIGN_DIR=$(SELFTEST_DIR)/grade_design_stale,FAIL grade_design: .*vcarb_port_1250.json differs)
 
+selftest-clock_ctl_pair_skew:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,clock_ctl_pair_skew,check-clock-tree,CLOCK_TREE_CASE=tests/cases/clock_ctl_pair_skew.txt OPEN_ITEMS=/dev/null,FAIL check-clock-tree: func_SS clk_ctl to clk_core skew in top -80.0 ps over 60 ps)
+
 # Routed summaries with a miss that the open items do not list
 selftest-route_unlisted_slack selftest-route_unlisted_violations:
 	@mkdir -p $(SELFTEST_DIR)
@@ -369,7 +373,7 @@ selftest-route_unlisted_slack selftest-route_unlisted_violations:
 SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
   selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
   selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell \
-  selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew \
+  selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew selftest-clock_ctl_pair_skew \
   selftest-flat_pair_optimistic \
   selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-stage_gap_missing
 

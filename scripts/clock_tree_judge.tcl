@@ -18,6 +18,9 @@ lassign $argv arrivals_file pending_file
 set insertion_limits {clk_core* 650 clk_ctl 765 clk_port* 765}
 set level_skew_limit 60
 set hierarchy_skew_limit 120
+# The plan holds the top's clk_ctl registers within the skew of one level of the clk_core registers that
+# exchange data with them, tighter than the specification's 120 ps between clocks.
+set control_pair_limit 60
 
 proc insertion_limit {clock} {
   foreach {pattern limit} $::insertion_limits {
@@ -198,11 +201,15 @@ foreach key [lsort -dictionary [dict keys $pairs]] {
   }
   foreach where [lsort -dictionary [dict keys $compared]] {
     lassign [dict get $worst $where] difference launch_pin capture_pin
+    set limit $hierarchy_skew_limit
+    if {$where eq "top" && "clk_ctl" in [list $launch $capture]} {
+      set limit $control_pair_limit
+    }
     puts [format "%-9s %-10s %-10s %-14s %7d %9d %+9.1f %6d  %s to %s" $scene $launch $capture $where \
-      [dict get $compared $where] $skipped $difference $hierarchy_skew_limit $launch_pin $capture_pin]
-    if {abs($difference) > $hierarchy_skew_limit} {
+      [dict get $compared $where] $skipped $difference $limit $launch_pin $capture_pin]
+    if {abs($difference) > $limit} {
       miss check-clock-tree clock_tree/pairs/$scene/$launch/$capture [format "%s %s to %s skew in %s %+.1f ps over %d ps, from %s to %s" \
-        $scene $launch $capture $where $difference $hierarchy_skew_limit $launch_pin $capture_pin]
+        $scene $launch $capture $where $difference $limit $launch_pin $capture_pin]
     }
   }
 }
