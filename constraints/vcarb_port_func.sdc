@@ -45,16 +45,16 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
-# clk_port_in carries the divide-by-4 of this partition's own divider, returned through the top's clock mux.
-# Against its own clk_core pin, each instance of the routed top gets it 157.9 to 160.6 ps later at the early
-# edge and 179.3 to 182.3 ps later at the late one at SS, and 87.1 to 88.9 and 98.6 to 100.7 ps at FF, with
-# the derates of flat timing on the divider, the mux and the top's buffers (make port-clock-latency on run r07).
-# Those are what a path between the two clocks inside an instance sees once flat timing credits the clock path
-# that both share, so the early latency is clk_core's plus the least early difference, and the late latency
-# clk_core's plus the largest late one, each with 3 ps more for a rebuilt top. The typical values lie 0.4 of the
-# way from the fast ones to the slow ones.
-set port_latency_early [dict get {slow 283 typical 204 fast 151} $role]
-set port_latency_late [dict get {slow 314 typical 229 fast 171} $role]
+# clk_port_in carries the divide-by-4 of this partition's own divider, returned through the top's clock mux,
+# which the top lags to 175 ps after this partition's clk_core pin at SS. With the derates of flat timing, the
+# instances of the routed top got it 153.3 to 174.1 ps later at the early edge and 175.0 to 199.0 ps later at
+# the late one at SS, and 89.4 to 99.4 and 101.6 to 112.9 ps at FF (make port-clock-latency on run r08, trial
+# d). Those are what a path between the two clocks inside an instance sees once flat timing credits the clock
+# path that both share, so the early latency is clk_core's plus the least early difference and the late one
+# clk_core's plus the largest late difference, each with 5 ps more at SS and 4 ps at FF for a rebuilt top. The
+# typical values lie 0.4 of the way from the fast ones to the slow ones.
+set port_latency_early [dict get {slow 276 typical 202 fast 152} $role]
+set port_latency_late [dict get {slow 332 typical 243 fast 184} $role]
 create_clock -name clk_port -period $port_period [get_ports clk_port_in]
 set_clock_latency -source -early $port_latency_early [get_clocks clk_port]
 set_clock_latency -source -late $port_latency_late [get_clocks clk_port]

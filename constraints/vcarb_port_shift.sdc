@@ -45,14 +45,13 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
-# In shift the top's clock mux passes clk_core to clk_port_in, so the port tree carries the core clock. Against
-# its own clk_core pin, each instance of the routed top gets it 129.8 to 167.3 ps later at the early edge and
-# 148.7 to 191.0 ps later at the late one at SS, and 69.6 to 83.1 and 79.6 to 94.8 ps at FF (make
-# port-clock-latency on run r07). As in functional mode, the early latency is clk_core's plus the least early
-# difference and the late latency clk_core's plus the largest late one, each with 3 ps more, so that one
-# partition covers all four instances.
-set port_latency_early [dict get {slow 254 typical 181 fast 133} $role]
-set port_latency_late [dict get {slow 322 typical 228 fast 165} $role]
+# In shift the top's clock mux passes clk_core to clk_port_in from the net of this partition's clk_core pin,
+# lagged to 175 ps at SS as in functional mode. The instances of the routed top got it 157.8 to 158.6 ps later
+# at the early edge and 181.9 to 182.8 ps later at the late one at SS, and 82.2 to 82.8 and 94.2 to 94.9 ps at
+# FF (make port-clock-latency on run r08, trial d). The early and late latencies follow as in functional mode,
+# with 8 ps more at SS and 5 ps at FF, because the lag's stages may fall otherwise in a rebuilt top.
+set port_latency_early [dict get {slow 277 typical 197 fast 144} $role]
+set port_latency_late [dict get {slow 319 typical 228 fast 167} $role]
 create_clock -name clk_port -period $shift_period [get_ports clk_port_in]
 set_clock_latency -source -early $port_latency_early [get_clocks clk_port]
 set_clock_latency -source -late $port_latency_late [get_clocks clk_port]

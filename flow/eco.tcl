@@ -85,7 +85,7 @@ if {$scan_out_buffer ne ""} {
   detailed_route -or_seed 1
   puts "flow: $added scan outputs buffered"
 }
-set router_violations [detailed_route_num_drvs]
+set router_violations [route_until_clean $route_extra_calls -or_seed 1]
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 
 # Fill the rows

@@ -96,7 +96,7 @@ if {$global_setup < $route_setup_floor} {
 # ASAP7's technology LEF has no antenna rules, so the router's antenna cure and check_antennas have nothing
 # to judge; both still run.
 detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
-set router_violations [detailed_route_num_drvs]
+set router_violations [route_until_clean $route_extra_calls -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1]
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 
 # Fill the rows

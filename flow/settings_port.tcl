@@ -150,6 +150,10 @@ set setup_margin 0
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit
 # below, so that a run which cannot close stops before its longest step. Fillers go in after routing.
 set route_setup_floor -45
+# A route that ends with violations gets up to two more calls of the router, which go on from its wires: the
+# 1.25 GHz partition's first call ended with 63 violations at the corners of the east SRAM, where global
+# routing asked up to 137% of what detailed routing can fill (run r08, trial b2).
+set route_extra_calls 2
 set route_threads 8
 # The scan enable tree gets its own repair after the timing repairs, with its case analysis lifted.
 set scan_enable_port scan_en

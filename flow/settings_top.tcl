@@ -157,8 +157,8 @@ set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
 # clk_core from the net of that pin: master, core pin, port pin, mux, mux input, budget in ps, buffer, most
 # stages, scene, and whether the input is moved.
 set port_clock_lags {
-  {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux B1 175 BUFx2_ASAP7_75t_R 10 func_SS 0}
-  {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux A1 175 BUFx2_ASAP7_75t_R 14 shift_SS 1}
+  {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux B1 175 BUFx2_ASAP7_75t_SL 16 func_SS 0}
+  {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux A1 175 BUFx2_ASAP7_75t_SL 20 shift_SS 1}
 }
 # Each SRAM's write clock is taken from above its input registers' clock gate (hang_macros_with_launchers):
 # master, clock pin, data pins and the depth of gates searched behind them. The SRAMs' write pins then took
@@ -198,8 +198,12 @@ set hold_buffer_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 # at SS: with no margin it read 25.0 ps, and with 60 ps 92.6 ps for 16 um2 of cells (run r07, trials d and f),
 # but 71.2 ps once the hold repair after the tree had put cells on the scheduler's worst paths (trial m); the
 # flow read 62.4 ps with 60 and 92.8 ps with 90 (trials p and q).
-# The 1.25 GHz grade cannot afford that margin at 800 ps, and takes its own.
-set setup_margin [dict get {1120 90 1250 20} $grade]
+# The 1.25 GHz grade cannot afford that margin at 800 ps, and takes margins from the gap between the flow's
+# timing and sign-off's on the endpoints within 100 ps of the worst (make stage-gap on run r07): after the
+# tree the flow read the top's clk_core paths up to 39.5 ps better than sign-off in nine of ten (the largest
+# gaps, up to 136 ps, lie on paths out of the partitions that the later stages repair), and after the ECO
+# stage up to 28.2 ps better.
+set setup_margin [dict get {1120 90 1250 40} $grade]
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit
@@ -207,6 +211,8 @@ set setup_margin [dict get {1120 90 1250 20} $grade]
 # are logic depth that routing cannot change (the scheduler's credit check, a ripple of eight full adders,
 # about 60 ps short after the tree), and the routed top is still wanted for its congestion and rule checks.
 set route_setup_floor -80
+# A route that ends with violations gets up to two more calls of the router, as in the partition.
+set route_extra_calls 2
 set route_threads 6
 
 # The buses of ports 2 and 3 come down the spine and turn east into the landing zone at the inner corner of
@@ -219,6 +225,6 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 
 # ECO
 # The routed layout is repaired once more on its own extraction.
-set eco_setup_margin $setup_margin
+set eco_setup_margin [dict get {1120 90 1250 30} $grade]
 set eco_hold_uncertainties {}
 set eco_hold_margin 5

@@ -44,6 +44,21 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
 
+# Route again while violations are left
+# The router stops a call once its count of violations no longer falls, and a further call goes on from the
+# wires it left. Up to CALLS more calls are made while violations remain. Returns the count left.
+proc route_until_clean {calls args} {
+  set violations [detailed_route_num_drvs]
+  set call 0
+  while {$violations > 0 && $call < $calls} {
+    incr call
+    puts "flow: $violations router violations left, detailed routing call [expr {$call + 1}]"
+    detailed_route {*}$args
+    set violations [detailed_route_num_drvs]
+  }
+  return $violations
+}
+
 # Stage folders
 proc stage_dir {stage} {
   set dir $::build_dir/$stage
@@ -918,8 +933,9 @@ proc lag_port_clocks {master core port mux pin budget cell most scene tap} {
     # Add buffers until the gap meets the budget
     set core_pin [get_pins $name/$core]
     set port_pin [get_pins $name/$port]
-    set clock [pin_clock $core_pin $scene]
-    set gap [expr {[rise_arrival $port_pin $clock $scene] - [rise_arrival $core_pin $clock $scene]}]
+    set core_clock [pin_clock $core_pin $scene]
+    set port_clock [pin_clock $port_pin $scene]
+    set gap [expr {[rise_arrival $port_pin $port_clock $scene] - [rise_arrival $core_pin $core_clock $scene]}]
     set start $gap
     set load_pins [list [get_pins $mux_name/$pin]]
     set chain {}
@@ -933,7 +949,7 @@ proc lag_port_clocks {master core port mux pin budget cell most scene tap} {
       set load_pins [list [get_pins [get_full_name $buffer]/A]]
       estimate_parasitics -placement
       set last $gap
-      set gap [expr {[rise_arrival $port_pin $clock $scene] - [rise_arrival $core_pin $clock $scene]}]
+      set gap [expr {[rise_arrival $port_pin $port_clock $scene] - [rise_arrival $core_pin $core_clock $scene]}]
     }
     foreach inst $chain {
       $inst setDoNotTouch 1
