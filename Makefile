@@ -377,3 +377,4 @@ include scripts/checks.mk
 include scripts/cell_kinds.mk
 include scripts/handoff.mk
 include scripts/stage_gap.mk
+include scripts/power_split.mk

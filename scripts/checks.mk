@@ -375,7 +375,8 @@ SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-di
   selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell \
   selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew selftest-clock_ctl_pair_skew \
   selftest-flat_pair_optimistic \
-  selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-stage_gap_missing
+  selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-stage_gap_missing \
+  selftest-power_split_mismatch
 
 checks-selftest:
 	@failed=""; \
