@@ -12,7 +12,7 @@ set_dont_use $dont_use_cells
 # which no limit asks for: at the top that took 139,000 buffers in one repair and overfilled the rows.
 flow_leave_crosstalk
 
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers {*}[expr {$clock_layers ne {} ? [list -clock $clock_layers] : {}}]
 set report_dir [stage_dir cts]
 
 # Price clock wires on M5
@@ -274,7 +274,7 @@ report_checks -path_delay min -group_path_count 2 -fields {slew cap} -digits 1 >
 # Repair setup and hold in every scene, and legalize
 repair_timing -setup {*}[setup_margin_options]
 with_hold_cells {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[expr {$hold_setup_margin > 0 ? [list -setup_margin $hold_setup_margin] : {}}]
 }
 detailed_placement
 check_placement

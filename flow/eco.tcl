@@ -9,7 +9,7 @@ define_timing_scenes $signoff_corners
 reread_timing_scenes
 set_dont_use $dont_use_cells
 flow_leave_crosstalk
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers {*}[expr {$clock_layers ne {} ? [list -clock $clock_layers] : {}}]
 set_thread_count $route_threads
 keep_divided_clocks $divided_clock_ports
 set report_dir [stage_dir eco]

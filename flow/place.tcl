@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage scan scan
 apply_timing_setup
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers {*}[expr {$clock_layers ne {} ? [list -clock $clock_layers] : {}}]
 set report_dir [stage_dir place]
 
 # Buffer the block's ports
@@ -18,7 +18,8 @@ if {$buffer_block_ports} {
 # Where the level's settings say so, the placer's own timing repairs are not kept in the netlist (see
 # place_keeps_repairs), and the output ports' buffers go to their pins before the repairs.
 global_placement -timing_driven -skip_initial_place -density $place_density \
-  {*}[expr {$place_keeps_repairs ? {} : {-keep_resize_below_overflow 0}}]
+  {*}[expr {$place_keeps_repairs ? {} : {-keep_resize_below_overflow 0}}] \
+  {*}[expr {$place_routability ? {-routability_driven} : {}}]
 if {$output_buffers_at_pins} {
   puts "flow: [place_output_buffers_at_pins] output port buffers put at their pins"
 }

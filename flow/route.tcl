@@ -18,7 +18,7 @@ set_dont_use $dont_use_cells
 # which no limit asks for: at the top that took 139,000 buffers in one repair and overfilled the rows.
 flow_leave_crosstalk
 
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers {*}[expr {$clock_layers ne {} ? [list -clock $clock_layers] : {}}]
 set_wire_rc -clock -layer $clock_wire_layer
 set_thread_count $route_threads
 set report_dir [stage_dir route]

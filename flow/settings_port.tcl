@@ -38,13 +38,16 @@ set clock_pin_group {clk_core clk_port_out clk_port_in}
 
 # SRAMs
 # The header store sits one SRAM beside the other, mirrored so that the pin edge faces the window logic at
-# the east. The channel of about 13 um east of each SRAM holds its pin buffers. Its row is centred at 30% of
+# the east. The channel of about 13 um east of each SRAM holds its pin buffers. Its row is centred at 25% of
 # the width, west of the middle, because an SRAM column leaves only its channels and M6 to the wires that
 # cross it, and the most wires cross the middle (about 1,400 nets, against 500 to 900 in the west third).
 # Centred in the middle, global routing overflowed over the middle SRAM, and on a 10% larger outline the
-# router still ended with about 2,600 violations in its channels.
+# router still ended with about 2,600 violations in its channels. Centred at 30%, as until release 1.1, global
+# routing asked 130 to 141% of what detailed routing can fill over the east SRAM in every build of runs r07 and
+# r08, and the router left 20 to 63 violations along its pin edge in four builds of run r08, mostly on M6;
+# 5.4 um further west, 446 tracks were over 115% in place of 1,300 to 2,300 and the route closed (trial h).
 set sram_pattern {fakeregfile_64x64}
-set sram_row_center 0.30
+set sram_row_center 0.25
 set sram_orientation MY
 set sram_spacing 14.0
 set sram_grid_phase 1.0
@@ -81,10 +84,15 @@ set sram_via_pad_height 0.072
 # Signals route on M2-M6, and M1 is left to the cells' pins.
 set signal_layers M2-M6
 set max_signal_layer M6
+set clock_layers {}
 
 # Placement
 # Every partition port meets a flop, so a buffer at each port keeps the timing model independent of the top.
 set place_density 0.70
+# Placement also looks at the routes. It took its cells' swelling back in the 1.12 GHz partition (run r08,
+# trial e2), and the 1.25 GHz partition's first route ended without violations (trial b4), before the SRAMs
+# moved west.
+set place_routability 1
 set buffer_block_ports 1
 # The 1.25 GHz grade lets the repairs take SLVT cells, within the 32% share: at 800 ps placement ended at
 # -34.7 ps with LVT and RVT only, and at +15.3 ps with SLVT free, in 7% of the cells (run r08, trials a0 and a).
@@ -140,6 +148,7 @@ set scan_out_buffer {}
 set port_clock_lags {}
 set lag_divided_clocks {}
 set hold_margin 5
+set hold_setup_margin 0
 set route_hold_repair 1
 set route_setup_repair 1
 # Hold is repaired with the platform's buffers, and setup with no margin beyond the repair's own.

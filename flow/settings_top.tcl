@@ -92,12 +92,17 @@ set grid_m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
 # Signals route on M2-M7, and M8 and M9 carry power only.
 set signal_layers M2-M7
 set max_signal_layer M7
+# Clock nets route on M5 to M7, where the tree is built and timed (see the clock tree settings). Left to every
+# layer, the routed tree's skew among the top's clk_core registers rose from 43.6 ps after the tree to 90.0 ps,
+# with the payload ranks 2 and 3 40 ps late (run r08, trial d).
+set clock_layers M5-M7
 
 # Placement
 # Every port gets a buffer, the link pins too, although they pass straight to a partition: sign-off wants a
 # buffer between each switching port and the logic or block behind it. The floorplan inserts them, so that
 # it can fence the link pins' buffers into the west column, and placement adds none.
 set place_density 0.60
+set place_routability 0
 set buffer_block_ports 0
 # The 1.25 GHz grade lets the repairs take SLVT cells, as in the partition.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
@@ -204,13 +209,20 @@ set hold_buffer_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 # gaps, up to 136 ps, lie on paths out of the partitions that the later stages repair), and after the ECO
 # stage up to 28.2 ps better.
 set setup_margin [dict get {1120 90 1250 40} $grade]
+# The hold repair after the tree keeps this much setup slack on the paths that it pads. At 800 ps it put an
+# HB1xp67 (88 ps at SS) on u_sched.last_q[12], the start of the grant loop, which read +14.5 ps after the tree
+# and -129.7 ps on the global routes (run r08, trial f); the same path read 85 ps less after routing than after
+# the tree in run r07 (make stage-gap). The 1.12 GHz grade keeps its repair as it was.
+set hold_setup_margin [dict get {1120 0 1250 85} $grade]
 
 # Routing
 # Detailed routing starts only from a global route without overflow whose setup slack is within the limit
 # below. Fillers go in after routing. The limit is wider than the partition's because the top's worst paths
 # are logic depth that routing cannot change (the scheduler's credit check, a ripple of eight full adders,
 # about 60 ps short after the tree), and the routed top is still wanted for its congestion and rule checks.
-set route_setup_floor -80
+# On the global routes the 1.25 GHz grade's grant loop reads about 100 ps worse than after the tree and 66 ps
+# worse than sign-off (run r07, make stage-gap), so its limit is lower.
+set route_setup_floor [dict get {1120 -80 1250 -150} $grade]
 # A route that ends with violations gets up to two more calls of the router, as in the partition.
 set route_extra_calls 2
 set route_threads 6

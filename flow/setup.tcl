@@ -277,50 +277,54 @@ proc align_port_references {} {
           set value [expr {$side eq "max" ? $value + $later : $value + $earlier}]
         }
         set_${kind}put_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
-        if {$::level eq "vcarb" && $kind eq "out" && $side eq "min"} {
-          dict set output_holds $mode $port [list $value $clock $pin]
+        if {$::level eq "vcarb" && $kind eq "out"} {
+          dict set output_checks $mode [list $port $side] [list $value $clock $pin]
         }
         incr changed
       }
     }
   }
 
-  # Take the shared clock path's credit off the top's outputs' hold
-  # Flat timing counts a top output's hold from a reference register inside a partition, whose clock leaves the
-  # top's tree at its root, so the launching register shares almost no clock path with it. This timer credits
-  # the hold with the path that the launching register shares with the top's own reference register (7.9 ps at
-  # FF on irq, scan_out[8] and eg_data[5] in run r07), and read irq 9.6 ps better than flat timing. Each output's
-  # hold is timed once without that credit, and the difference comes off its minimum delay. Release 1.0 took
-  # the reference's whole spread of arrivals off instead (30 ps at FF), a bound that cost 1,142 hold cells before
-  # the egress and AXI4-Lite outputs.
-  if {[info exists output_holds]} {
+  # Take the shared clock path's credit off the top's outputs
+  # Flat timing counts a top output from a reference register inside a partition, whose clock leaves the top's
+  # tree at its root, so the launching register shares almost no clock path with it. This timer credits the
+  # output with the path that the launching register shares with the top's own reference register (7.9 ps at
+  # FF on irq, scan_out[8] and eg_data[5] in run r07), and read irq's hold 9.6 ps better than flat timing, and at
+  # 800 ps the setup of eg_hdr[37] 10 ps better (run r08, trial f2). Each output is timed once without that
+  # credit, and the difference comes off its minimum delay and onto its maximum delay. Release 1.0 took the
+  # reference's whole spread of arrivals off the minimum delays instead (30 ps at FF), a bound that cost 1,142
+  # hold cells before the egress and AXI4-Lite outputs.
+  if {[info exists output_checks]} {
     set credits [dict create]
     foreach crpr {1 0} {
       set ::sta_crpr_enabled $crpr
-      dict for {mode ports} $output_holds {
-        dict for {port entry} $ports {
-          set path [find_timing_paths -path_delay min -scenes $mode -to [get_ports $port]]
+      dict for {mode checks} $output_checks {
+        dict for {check entry} $checks {
+          lassign $check port side
+          set path [find_timing_paths -path_delay $side -scenes $mode -to [get_ports $port]]
           if {[llength $path] == 0} { continue }
-          dict lappend credits [list $mode $port] [get_property $path slack]
+          dict lappend credits [list $mode $port $side] [get_property $path slack]
         }
       }
     }
     set ::sta_crpr_enabled 1
-    set largest 0.0
-    dict for {mode ports} $output_holds {
+    set largest [dict create min 0.0 max 0.0]
+    dict for {mode checks} $output_checks {
       set_mode $mode
-      dict for {port entry} $ports {
-        if {![dict exists $credits [list $mode $port]]} { continue }
-        lassign [dict get $credits [list $mode $port]] with without
+      dict for {check entry} $checks {
+        lassign $check port side
+        if {![dict exists $credits [list $mode $port $side]]} { continue }
+        lassign [dict get $credits [list $mode $port $side]] with without
         set credit [expr {$with - $without}]
         if {$credit <= 0.0} { continue }
         lassign $entry value clock pin
-        set_output_delay [expr {$value - $credit}] -clock [get_clocks $clock] -min -reference_pin [get_pins $pin] \
-          [get_ports $port]
-        set largest [expr {max($largest, $credit)}]
+        set value [expr {$side eq "min" ? $value - $credit : $value + $credit}]
+        set_output_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
+        dict set largest $side [expr {max([dict get $largest $side], $credit)}]
       }
     }
-    puts [format "flow: outputs' hold timed without shared clock path, credits up to %.1f ps taken off" $largest]
+    puts [format "flow: outputs timed without shared clock path, credits up to %.1f ps (hold) and %.1f ps (setup) taken off" \
+      [dict get $largest min] [dict get $largest max]]
   }
 
   # Keep the margin that the top's timing view needs on outputs of a forwarded clock
