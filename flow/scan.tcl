@@ -132,8 +132,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set begin [expr {($flop_count * $chain) / $scan_chains}]
   set end [expr {($flop_count * ($chain + 1)) / $scan_chains - 1}]
   set previous [port_net $block "scan_in\[$bit\]"]
-  for {set i $begin} {$i <= $end} {incr i} {
-    set inst [lindex [lindex $ordered $i] 3]
+
+  # Start the chain on the first clock's domain
+  # The scan inputs are timed against the first clock (clk_core). A chain that began on a clk_port flop made
+  # its scan input a path between clocks, whose hold at FF (-30.1 ps) the repairs could not pad without the
+  # setup in shift (run r08, release build at commit 94bacbe). The first flop of that domain in the chain
+  # moves to its head.
+  set members [lmap key [lrange $ordered $begin $end] {lindex $key 3}]
+  set head_clock [lindex $clock_names 0]
+  set first [lsearch -exact [lmap inst $members {
+    expr {[lsearch -exact [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_full_name $clock}] $head_clock] >= 0 \
+      && [llength [get_property [get_pins [$inst getName]/CLK] clocks]] == 1}
+  }] 1]
+  if {$first > 0} {
+    puts "scan: chain $bit starts on [[lindex $members $first] getName], the first flop clocked by $head_clock alone"
+    set members [linsert [lreplace $members $first $first] 0 [lindex $members $first]]
+  } elseif {$first < 0} {
+    error "scan: chain $bit has no flop clocked by $head_clock alone"
+  }
+  dict set chain_members $bit $members
+  foreach inst $members {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -164,12 +182,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Record the chains
 set record [open [stage_dir scan]/chains.txt w]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set bit [expr {$scan_first_bit + $chain}]
-  set begin [expr {($flop_count * $chain) / $scan_chains}]
-  set end [expr {($flop_count * ($chain + 1)) / $scan_chains - 1}]
-  for {set i $begin} {$i <= $end} {incr i} {
-    puts $record "$bit [[lindex [lindex $ordered $i] 3] getName]"
+dict for {bit members} $chain_members {
+  foreach inst $members {
+    puts $record "$bit [$inst getName]"
   }
 }
 close $record
