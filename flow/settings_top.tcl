@@ -140,7 +140,11 @@ set scan_out_buffer HB1xp67_ASAP7_75t_SL
 # to each partition's clock latency in its timing view.
 set signoff_corners {SS FF}
 set clock_wire_layer M5
-set clock_max_skew 40
+# The top's tree builder is held to 20 ps. The limit bounds the skew that it builds in on purpose as well: on one
+# placement it built 75.0 ps with a limit of 40 ps (the routed top read 64.8 ps among its clk_core registers,
+# over the 60 ps of one level) and 114.7 ps with 75 ps, but 34.0 ps with 20 ps (45.2 ps after the tree; run
+# r08, release build at 9d8db42 and trials i and i2).
+set clock_max_skew 20
 # The trees keep to LVT and RVT in both grades, as in the partition.
 set clock_tree_dont_use {*_SL}
 set divided_clock_ports {}
