@@ -85,6 +85,34 @@ if {$scan_out_buffer ne ""} {
   detailed_route -or_seed 1
   puts "flow: $added scan outputs buffered"
 }
+# Repair the scan enable's tree again on the routed parasitics
+# With its case analysis lifted, as the partition's routing stage does. The repair after the tree had put three INVx1 in
+# series on scan_en of the 1.25 GHz top, whose last one drove five inverters at 419 ps of slew by sign-off's
+# extraction, against the library's 320 ps (release build at f422695). The nets are routed again only where
+# the repair changed a cell.
+if {[info exists eco_scan_enable_port]} {
+  set block [ord::get_db_block]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]
+  set cells_before [lsort [lmap inst [$block getInsts] {list [$inst getName] [[$inst getMaster] getName]}]]
+  global_route -start_incremental
+  foreach mode [get_modes] {
+    set_mode [get_name $mode]
+    unset_case_analysis [get_ports $eco_scan_enable_port]
+  }
+  repair_design
+  reread_timing_scenes
+  align_port_references
+  set cells_after [lsort [lmap inst [$block getInsts] {list [$inst getName] [[$inst getMaster] getName]}]]
+  if {$cells_after ne $cells_before} {
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -or_seed 1
+    puts "flow: scan enable tree repaired on the routed parasitics"
+  } else {
+    global_route -end_incremental
+    puts "flow: scan enable tree needed no repair on the routed parasitics"
+  }
+}
 set router_violations [route_until_clean $route_extra_calls -or_seed 1]
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 

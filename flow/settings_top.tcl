@@ -244,3 +244,5 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 set eco_setup_margin [dict get {1120 90 1250 30} $grade]
 set eco_hold_uncertainties {}
 set eco_hold_margin 5
+# The ECO stage repairs slew and load once more with scan_en's case analysis lifted (see flow/eco.tcl).
+set eco_scan_enable_port scan_en

@@ -103,6 +103,7 @@ HANDOFF_SOURCES = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD)/$(level)/ec
 # The manifest is written again on every call, so that it names the run given.
 handoff: $(HANDOFF_FILES)
 	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run '$(RUN)' $(foreach source,$(HANDOFF_SOURCES),--source $(source)) \
+	  --note "Speed grade $(GRADE) (make GRADE=$(GRADE)): clk_core at $(if $(GRADE_SUFFIX),1.25,1.12) GHz, the divided clocks at half and a quarter of it." \
 	  --note "Each level has its GDS, LEF, Liberty at $(HANDOFF_CORNERS), netlists without supplies (LEVEL.v) and with them (LEVEL_pg.v), parasitics and the constraints of each mode at each corner (LEVEL_MODE_CORNER.sdc)." \
 	  --note "The Liberty is written one corner a session from constraints without source latency and without a driving cell. Its SRAM arcs rest on typical-only views, so they are estimates." \
 	  --note "The platform's extraction has one RC model, so LEVEL.spef serves every corner." \
