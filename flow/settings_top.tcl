@@ -164,10 +164,13 @@ set root_clock_sinks {clk_core {u_clkdiv2.clk_div_q*}}
 # from wherever the tree builder tapped it, 130 to 191 ps. Each clock mux's input is lagged to one budget
 # after its partition's clk_core pin at SS in both modes (lag_port_clocks), and in shift the mux first takes
 # clk_core from the net of that pin: master, core pin, port pin, mux, mux input, budget in ps, buffer, most
-# stages, scene, and whether the input is moved.
+# stages, scene, and whether the input is moved. The functional lag takes SLVT stages, half the step of RVT ones
+# (23 ps at SS), which left one instance 20 ps short. The shift lag keeps RVT stages, which scale from SS to FF
+# like the paths that the partition's shift latencies were measured on: with SLVT stages flat timing read the
+# partition's shift pairs at FF 10.6 to 13.5 ps worse than the partition alone (release build at f422695).
 set port_clock_lags {
   {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux B1 175 BUFx2_ASAP7_75t_SL 16 func_SS 0}
-  {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux A1 175 BUFx2_ASAP7_75t_SL 20 shift_SS 1}
+  {vcarb_port clk_core clk_port_in u_port_clock_mux%d.u_mux A1 175 BUFx2_ASAP7_75t_R 14 shift_SS 1}
 }
 # Each SRAM's write clock is taken from above its input registers' clock gate (hang_macros_with_launchers):
 # master, clock pin, data pins and the depth of gates searched behind them. The SRAMs' write pins then took
