@@ -173,7 +173,9 @@ $(eval $(call layout_stage,vcarb,top,eco,$(BUILD)/vcarb/route/route.odb,eco-top)
 # Routed results held to the open items
 # A router violation or a negative slack of the routed layout, after the ECO stage, fails unless the project's
 # list of open items (signoff/pending) names it.
-OPEN_ITEMS = signoff/pending
+# The project's own checks read the open items of their grade: signoff/pending at the default grade, which
+# the sign-off command reads too, and signoff/pending_1250 at the 1.25 GHz grade.
+OPEN_ITEMS = signoff/pending$(GRADE_SUFFIX)
 check-route-port: eco-port
 	tclsh flow/check_route.tcl vcarb_port $(BUILD)/vcarb_port/eco/summary.txt $(OPEN_ITEMS)
 
