@@ -19,7 +19,7 @@ SYNTHESIZED_NAME = re.compile(r"^[_0-9]")
 # (port_clockN_PIN_delay_buf). The repairs number their cells after a fixed word.
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clk_\w+_(root|delay|lag)_buf\d*$|port_clock\d+_\w+_delay_buf\d*$)")
 HOLD_NAME = re.compile(r"^hold\d+$")
-REPAIR_NAME = re.compile(r"^(rebuffer|split|clone_?|max_length|max_cap|load_slew|remap)\d+$")
+REPAIR_NAME = re.compile(r"^(rebuffer|split|clone_?|max_length|max_cap|load_slew|wire|remap)\d+$")
 PORT_BUFFER_NAME = re.compile(r"^(input|output)\d+$")
 TAP_NAME = re.compile(r"^(TAP|PHY)_")
 

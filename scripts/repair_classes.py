@@ -15,7 +15,7 @@ import sys
 sys.path.insert(0, __import__("os").path.dirname(__file__))
 from cell_kinds import InputError, read_def  # noqa: E402
 
-KIND_NAME = re.compile(r"^(rebuffer|split|clone_?|max_length|max_cap|load_slew|remap)\d+$")
+KIND_NAME = re.compile(r"^(rebuffer|split|clone_?|max_length|max_cap|load_slew|wire|remap)\d+$")
 HIGH_FANOUT = 16
 
 # Classes, first match wins: name, driver pattern, pattern that some load matches, least number of loads

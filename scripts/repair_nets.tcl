@@ -10,8 +10,8 @@ set out_path $::env(REPAIR_NETS_OUT)
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 
-set repair_pattern {^(rebuffer|split|clone_?|max_length|max_cap|load_slew|remap)[0-9]+$}
-set chain_pattern {^(rebuffer|split|max_length|max_cap|load_slew|hold|input|output)[0-9]+$}
+set repair_pattern {^(rebuffer|split|clone_?|max_length|max_cap|load_slew|wire|remap)[0-9]+$}
+set chain_pattern {^(rebuffer|split|max_length|max_cap|load_slew|wire|hold|input|output)[0-9]+$}
 
 # Owner of a pin or port
 proc owner {object} {
