@@ -302,10 +302,12 @@ set_routing_layers -signal $signal_layers
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks
 
-# Put the pins where release 1.1 had them
-# Both speed grades and every later build keep release 1.1's pins, written from its hand-off LEF by
-# scripts/frozen_pins.py. Placed anew, nearly every pin moved once the header store moved, and the two grades'
-# pins differed (run r08, record build at 282fbb7).
+# Put the pins where the frozen list has them
+# Both speed grades and every later build keep one set of pins, written from a hand-off LEF by
+# scripts/frozen_pins.py. Placed anew in every build, nearly every pin moved once the header store moved, and
+# the two grades' pins differed (run r08, record build at 282fbb7); with release 1.1's pins the top's router
+# left 4,611 violations along the partitions' east edges (record build at 8cbd401). The list is that of the
+# 1.12 GHz grade's build at 282fbb7.
 if {$frozen_pins ne ""} {
   set frozen [dict create]
   set channel [open $frozen_pins]
