@@ -142,7 +142,7 @@ equiv-layout-top: $(BUILD)/vcarb/layout_equivalence/verdict.txt
 # phony name, such as place-port.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(3).stamp: $(4) FORCE
-	$$(call stamp,$(4) $$(LAYOUT_HOOKS) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl flow/pins_$(1).txt) \
+	$$(call stamp,$(4) $$(LAYOUT_HOOKS) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl) \
 	  $$(if $$(filter vcarb,$(1)),$$(TOP_SDC) $$(TOP_SHIFT_SDC) $$(PORT_VIEW_FILES),$$(PORT_SDC) $$(PORT_SHIFT_SDC)),\
 	  $$(LAYOUT_SETTINGS) $$(CORNER))
 

@@ -302,31 +302,6 @@ set_routing_layers -signal $signal_layers
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks
 
-# Put the pins where the frozen list has them
-# Both speed grades and every later build keep one set of pins, written from a hand-off LEF by
-# scripts/frozen_pins.py. Placed anew in every build, nearly every pin moved once the header store moved, and
-# the two grades' pins differed (run r08, record build at 282fbb7); with release 1.1's pins the top's router
-# left 4,611 violations along the partitions' east edges (record build at 8cbd401). The list is that of the
-# 1.12 GHz grade's build at 282fbb7.
-if {$frozen_pins ne ""} {
-  set frozen [dict create]
-  set channel [open $frozen_pins]
-  foreach line [split [read $channel] \n] {
-    if {[string trim $line] eq "" || [string index $line 0] eq "#"} { continue }
-    lassign $line name layer x y width height
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-    dict set frozen $name 1
-  }
-  close $channel
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} { continue }
-    if {![dict exists $frozen [$bterm getName]]} {
-      error "flow: $frozen_pins has no place for pin [$bterm getName]"
-    }
-  }
-  puts "flow: [dict size $frozen] pins placed from $frozen_pins"
-}
-
 # Buffer every port
 buffer_ports
 
