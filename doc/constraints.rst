@@ -45,9 +45,10 @@ Exceptions
        (``make check-divider-phase``).
    * - Bounded reset pins
      - top, both modes
-     - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` (892.8 ps),
-       ``rst_ctl_n`` (1785.6 ps) and ``rst_port0_n`` to ``rst_port3_n``
-       (3571.2 ps)
+     - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` (one core
+       period), ``rst_ctl_n`` (two) and ``rst_port0_n`` to ``rst_port3_n``
+       (four): 892.8, 1785.6 and 3571.2 ps at 1.12 GHz, 800, 1600 and
+       3200 ps at 1.25 GHz
      - Each pin is asynchronous and enters the first flop of a two-flop
        ``vcarb_sync`` in its own domain. Its wire to that flop is held to one
        period of the domain.
@@ -60,7 +61,8 @@ Exceptions
        mid-traffic and at its minimum length.
    * - Bounded port reset
      - partition, both modes
-     - ``set_max_delay -ignore_clock_latency`` 3571.2 ps from ``rst_port_n``
+     - ``set_max_delay -ignore_clock_latency`` of one port period from
+       ``rst_port_n`` (3571.2 or 3200 ps)
      - As above, into ``u_port_sync`` on clk_port.
      - ``[[crossing]]`` of scheme ``reset`` from ``rst_port_n`` to
        ``u_port_sync.meta_n`` in the partition's sign-off configuration.
@@ -103,13 +105,20 @@ Exceptions
        divided clock lands.
    * - Source latency of the partition's clocks
      - partition, both modes
-     - ``set_clock_latency -source`` on clk_core (140, 105, 82 ps at SS, TT,
-       FF) and clk_port (298, 230, 176 ps)
-     - The top's trunk, divider, mux and buffer ahead of the partition's
-       pins, as flat timing of the routed top measured them, so that the
-       partition alone is timed with the arrivals it has at the top.
-     - Flat timing of both routed levels (``make check-flat-timing``), which
-       times the same paths without these values.
+     - ``set_clock_latency -source`` on clk_core (128, 91, 67 ps at SS, TT,
+       FF), and on clk_port an early and a late latency: 276 to 332, 202 to
+       243 and 152 to 184 ps in functional mode, 277 to 319, 197 to 228 and
+       144 to 167 ps in shift
+     - clk_core's is the top's trunk. clk_port's are clk_core's plus the least
+       early and the largest late difference between the two pins that flat
+       timing of a routed top reads over the four instances, with its
+       derates (``make port-clock-latency``), 4 to 8 ps wider. The top lags
+       each port clock mux to 175 ps after its partition's clk_core pin at SS
+       in both modes, so that the difference holds for a rebuilt top.
+     - check-flat-timing, which times the same paths flat and compares every
+       pair between clk_core and clk_port with the partition alone on these
+       constraints, at SS and FF in both modes; a pair may read at most 1 ps
+       better alone.
    * - Tied partition pin
      - partition
      - ``port_id`` unread
@@ -212,23 +221,23 @@ given.
      - Setup, hold uncertainty
    * - clk_core
      - port ``clk_core``
-     - 892.8 ps
+     - 892.8 ps, 800.0 ps at 1.25 GHz
      - 27 ps, 10 ps
    * - clk_ctl
      - ``u_ctl_clock_mux.u_mux/Y``, divide-by-2 of clk_core
-     - 1785.6 ps
+     - 1785.6 ps, 1600.0 ps
      - 54 ps, 10 ps
    * - clk_port0 to clk_port3
      - ``u_port_clock_muxN.u_mux/Y``, divide-by-4 of clk_core
-     - 3571.2 ps
+     - 3571.2 ps, 3200.0 ps
      - 107 ps, 10 ps
    * - clk_port0_out to clk_port3_out
      - port ``clk_portN``, divide-by-1 of clk_portN
-     - 3571.2 ps
+     - 3571.2 ps, 3200.0 ps
      - 107 ps, 10 ps
    * - clk_port, clk_port_fwd (partition)
      - ports ``clk_port_in`` and ``clk_port_fwd``
-     - 3571.2 ps
+     - 3571.2 ps, 3200.0 ps
      - 107 ps, 10 ps
    * - clk_core_shift (top, shift), clk_core and clk_port (partition, shift)
      - port ``clk_core``, ``clk_port_in``

@@ -10,7 +10,9 @@ isochronous credit and deadlines. Rows S6 and S7 are cases found in
 verification after the RTL freeze, each fixed in the RTL. Rows T1 to T7 are
 the findings of a reading of release 1.0's run records, scripts and reports,
 each handled in the flow or the documents of release 1.1 (run r07), and row
-T8 a case found while building it. Each row
+T8 a case found while building it. Rows R11 to R14 are the findings on the
+plan's section on the 1.25 GHz grade, and rows U1 to U6 those of a reading of
+release 1.1, both handled in release 1.2 (run r08). Each row
 names the testbench run, model, script or sign-off run that covers it, and
 says whether it has passed and at which commit. Severity is serious unless
 marked minor.
@@ -309,3 +311,96 @@ marked minor.
        the gap reaches the budget; the functional mode does not pass them.
      - check-flat-timing in scan shift at SS and FF, release run of run
        r07.
+   * - R11
+     - The time figures of the plan hold for one grade: at 800 ps the 16-bit
+       time base wraps after 52.4 us, not 58.5 us, and a deadline bound or
+       time-table slot of the same register value is 10.4% shorter.
+     - minor
+     - *Liskeard-VCARB interface*, section *Speed grades*, and the
+       integration notes give the time figures for each grade.
+     - This document check; ``+test=iso`` (the deadline wrap of row R10)
+       runs unchanged at both grades in sign-off's bench, because it counts
+       cycles. Passed at both grades in sign-off's bench, record runs at 282fbb7.
+   * - R12
+     - Bringing clk_ctl to the core registers moves the AXI4-Lite registers'
+       clock by about 100 ps in the 1.12 GHz grade, so its views change.
+     - minor
+     - The change applies to both grades. The 1.12 GHz grade's views are
+       built again and the integration notes give its new AXI4-Lite timing.
+     - ``make handoff`` and ``make handoff-readback`` of both grades, and
+       check-clock-tree's clk_ctl-to-clk_core pairs at SS and FF in both
+       grades. Readback passed at both grades on the databases of 282fbb7; the pairs read 45.9 and 33.3 ps (1.12 GHz) and 46.2 and 30.5 ps (1.25 GHz) at SS and FF.
+   * - R13
+     - One latency a corner on clk_port_in leaves out the 5% derate that
+       flat timing applies to the divider, the mux and the top's buffers, so
+       the partition alone can read a pair between clk_core and clk_port
+       better than flat timing.
+     - minor
+     - clk_port_in has an early and a late latency, each measured in flat
+       timing with the derate (``make port-clock-latency``), and the top
+       lags every port clock mux to one budget, so that the measurement
+       holds for a rebuilt top.
+     - check-flat-timing compares every pair between clk_core and clk_port
+       at the partition's registers alone and flat, at SS and FF, in both
+       modes and both grades. Passed at both grades at 282fbb7: every pair 2.1 ps (1.12 GHz) and 1.7 ps (1.25 GHz) or more worse alone.
+   * - R14
+     - The IR split moved for the grade (0.8% in a partition, 2.2% at the
+       top) is not needed by the scaled figures (about 0.62% and 1.90%).
+     - minor
+     - Not taken in the plan; the grade's locked limits carry 0.8% and 2.2%,
+       and both levels are held to them.
+     - Sign-off's IR check at both levels of each grade, and the sum of the
+       two levels' drops in the README. 0.49% and 1.87% (2.36%) at 1.12 GHz, 0.66% and 1.75% (2.41%) at 1.25 GHz, record runs at 282fbb7.
+   * - U1
+     - The top's clk_ctl-to-clk_core skew was 117.9 ps against 120 ps in
+       release 1.1, because the top's core registers were brought to the
+       partitions' mean arrival and clk_ctl stayed 114 ps earlier.
+     - serious
+     - Buffers before the control clock mux's functional input bring the
+       clk_ctl registers to the clk_core registers' mean at SS
+       (``lag_divided_clock``); check-clock-tree holds the top's clk_ctl
+       pairs to 60 ps (self-test ``clock_ctl_pair_skew``).
+     - check-clock-tree at SS and FF in both grades. Passed at both grades at 282fbb7 (figures in row R12).
+   * - U2
+     - The partition's own sign-off read 9 of its 16 pairs between clk_core
+       and clk_port up to 53 ps better than flat timing (run r07's layouts), because its
+       constraints gave clk_port_in one mean latency without derate, and the
+       top delivered it 30 ps later or earlier from build to build.
+     - serious
+     - Early and late latencies measured on the lagged top, in the flow's
+       and sign-off's constraints of both grades; the top's port clock muxes
+       lagged to 175 ps after each partition's clk_core pin in both modes,
+       the shift mux fed from the net of that pin. The partition's ECO stage
+       no longer adds its own 15 ps at FF.
+     - check-flat-timing, pairs alone against flat (self-test
+       ``flat_pair_optimistic``). Passed at both grades at 282fbb7: every pair 2.1 ps (1.12 GHz) and 1.7 ps (1.25 GHz) or more worse alone.
+   * - U3
+     - The top's 90 ps setup repair margin was set to meet a job target, not
+       from a measurement, and cannot be afforded at 800 ps.
+     - serious
+     - ``make stage-gap`` measures the gap between the flow's timing at each
+       stage and sign-off's by path class; the 1.25 GHz grade repairs to
+       40 ps after the tree and 30 ps in the ECO stage, and its hold repair
+       after the tree keeps 85 ps of setup on the paths it pads. The
+       1.12 GHz grade keeps 90 ps.
+     - ``make stage-gap`` on run r07 and on the release build, in the run
+       record of run r08. Tables in the run record.
+   * - U4
+     - The README named tags that are not in the repository.
+     - minor
+     - Each release is named by its commit.
+     - The README.
+   * - U5
+     - The top's own clock and sequential power rose in release 1.1 and was
+       not analysed.
+     - minor
+     - ``make power-split`` breaks the top's power into sign-off's groups,
+       clock power by tree and part, and registers by module and master,
+       and compares two builds.
+     - ``make power-split`` on the sign-off runs of both grades against run
+       r07's. Against run r07 at 282fbb7: clock +0.15 mW at 1.12 GHz (leaf buffers of the tighter tree +0.09 mW, the SRAM write clocks' branches +0.08 mW), sequential -0.05 mW. Release 1.0's per-instance table was not kept, so the rise of release 1.1 is not traced to cells.
+   * - U6
+     - ``make -n ci`` started the sign-off command's quick checks.
+     - minor
+     - Under ``make -n`` the sign-off command is only echoed.
+     - ``make -n ci`` starts no sign-off run (commit 56751a7).

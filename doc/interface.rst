@@ -11,6 +11,48 @@ pools, ordering and scheduling rules are in *Liskeard-VCARB implementation
 plan*.
 
 
+Speed grades
+============
+
+The block is built in two speed grades from the same RTL, pins, outline and
+constraints. Only the clock periods differ, and with them every time that the
+block counts in core cycles. The port budgets below are in ps and hold for
+both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.12 GHz grade
+     - 1.25 GHz grade
+   * - clk_core period
+     - 892.8 ps
+     - 800.0 ps
+   * - clk_ctl and the fabric's register clock
+     - 1785.6 ps (560 MHz)
+     - 1600.0 ps (625 MHz)
+   * - ``clk_port0`` to ``clk_port3``
+     - 3571.2 ps (280 MHz)
+     - 3200.0 ps (312.5 MHz)
+   * - Wrap of the 16-bit time base (65,536 core cycles)
+     - 58.5 us
+     - 52.4 us
+   * - One unit of BOUND_N (one core cycle), largest bound (0xFFFE)
+     - 0.893 ns, 58.5 us
+     - 0.800 ns, 52.4 us
+   * - Time-table slot (32 core cycles)
+     - 28.6 ns
+     - 25.6 ns
+   * - Pass of the time table (8,192 core cycles)
+     - 7.31 us
+     - 6.55 us
+
+A BOUND_N or TTAB value written for one grade gives a 10.4% shorter time in
+the 1.25 GHz grade. Throughput is the same per core cycle in both grades, so
+the workload's 25 beats in 32 core cycles is 10.4% more data per second in
+the faster one.
+
+
 Top-level ports
 ===============
 
@@ -32,7 +74,7 @@ timed against the forwarded clock on ``clk_portN``. N is 0 to 3.
      - 1
      -
      -
-     - Core clock, 1.12 GHz, and every flop's clock in shift
+     - Core clock, 1.12 or 1.25 GHz by speed grade, and every flop's clock in shift
    * - ``rst_core_n``
      - in
      - 1
@@ -81,7 +123,7 @@ timed against the forwarded clock on ``clk_portN``. N is 0 to 3.
      - 1
      - clk_portN_out
      -
-     - Forwarded 280 MHz clock of link N
+     - Forwarded clock of link N, clk_core divided by 4
    * - ``rst_portN_n``
      - in
      - 1
@@ -244,8 +286,8 @@ The AXI4-Lite signals are ``axi_awvalid``, ``axi_awready``,
 ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``,
 ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``,
 ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``, with the usual
-directions and no protection signals. clk_ctl is the block's internal 560 MHz
-clock, which rises at the same core edges as the fabric's 560 MHz clock (see
+directions and no protection signals. clk_ctl is the block's internal clk_core/2
+clock, which rises at the same core edges as the fabric's register clock (see
 the implementation plan, section *Divider alignment*).
 
 Scan chains 2N and 2N+1 run through partition N, and chains 8 to 11 through

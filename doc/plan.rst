@@ -8,8 +8,9 @@ Liskeard-VCARB is the inbound virtual-channel arbiter for the four PCIe Gen4 x4
 root ports of an automotive vision SoC. It takes transaction layer packets
 (TLPs) from four receive links, keeps them in order per virtual channel (VC)
 under the PCIe ordering rules, schedules them and hands them to the memory
-fabric, one 256-bit beat per core cycle. It is built on ASAP7 at 1.12 GHz as
-two levels: one hardened port partition, placed four times, and the top.
+fabric, one 256-bit beat per core cycle. It is built on ASAP7 at 1.12 GHz,
+and in a 1.25 GHz grade, as two levels: one hardened port partition, placed
+four times, and the top.
 
 This plan is the block's specification with its floorplan and clocking. What
 you see at the ports and registers is specified in *Liskeard-VCARB interface*.
@@ -140,19 +141,19 @@ Clocks and modes
      - Setup / hold uncertainty
    * - clk_core
      - pin ``clk_core``
-     - 892.8 ps (1.12 GHz)
+     - 892.8 ps (1.12 GHz), 800.0 ps in the 1.25 GHz grade
      - 27 / 10 ps
    * - clk_ctl
      - ``vcarb_clkdiv2`` at the top, then a clock mux
-     - 1785.6 ps
+     - 1785.6 ps, 1600.0 ps
      - 54 / 10 ps
    * - clk_port0 to clk_port3 (clk_port in a partition)
      - ``vcarb_clkdiv4`` in each partition, then the top's clock mux
-     - 3571.2 ps
+     - 3571.2 ps, 3200.0 ps
      - 107 / 10 ps
    * - clk_port0_out to clk_port3_out
      - forwarded on output pin ``clk_portN``
-     - 3571.2 ps
+     - 3571.2 ps, 3200.0 ps
      - 107 / 10 ps
    * - every clock in shift mode
      - pin ``clk_core``
@@ -179,8 +180,13 @@ clk_port tree. The partition returns a buffered copy of that clock on
 ``clk_portN``. The top defines clk_portN as a divide-by-4 generated clock at the
 divider output and clk_portN_out on the pin.
 
-The partition's flow and sign-off constraints give clk_core and clk_port the
-source latency that the top measures at those pins, per corner. Its views are
+The partition's flow and sign-off constraints give clk_core the source
+latency of the top's trunk, and clk_port an early and a late one: clk_core's
+plus the least and the largest difference between the two pins that flat
+timing reads over the four instances, with its derates, at each corner and
+mode. The top lags each port clock mux's input to 175 ps after its
+partition's clk_core pin at SS in both modes, and in shift feeds the mux from
+the net of that pin, so that the difference holds from build to build. Its views are
 written from a second set without latency and without a driving cell, one
 corner a session, with ``scan_en`` free. Otherwise the divided-clock latency
 would be counted twice at the top.
@@ -561,8 +567,10 @@ South leg
 
 Partition inside
    Receive logic at the west edge, fed by a clk_port trunk from the east-edge
-   clock pins. The header store in the middle with its pin edge towards the
-   window. Window, pass matrix and pick towards the east edge.
+   clock pins. The header store west of the middle, its row centred at a
+   quarter of the width, with its pin edge towards the window, because an SRAM
+   column leaves only M6 to the wires that cross it. Window, pass matrix and
+   pick towards the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -770,7 +778,9 @@ tree is built about 150 ps shorter than the clk_core tree. That keeps the skew
 at flops that exchange data (the ``pw_`` launch and capture, and the header
 store) near zero, and within 100 ps at the 250 ps ceiling. The top's own flops
 and SRAMs are balanced to the partitions' clk_core latency, and clk_ctl
-likewise at flops that exchange data with clk_core. Skew limits:
+likewise at flops that exchange data with clk_core: a buffer chain before the
+control clock mux's functional input holds its registers within 60 ps of the
+top's clk_core registers at SS and FF. Skew limits:
 
 .. list-table::
    :header-rows: 1
@@ -808,6 +818,32 @@ every input goes to a flop, so no path crosses a partition combinationally.
 Paths between clk_port and clk_core are single-cycle from the launching edge.
 SLVT is at most 32% of cells, counted by a project script. Both modes are timed
 at SS and FF.
+
+
+Speed grade 1.25 GHz
+====================
+
+The 1.25 GHz grade runs clk_core at 800 ps from the same RTL, pins, outline,
+SRAM placement, modes and scan. The port budgets stay in ps (link 1600 against
+the pin, fabric 320, AXI4-Lite 980, div_sync and irq 450), so the fabric
+outputs keep 453 ps from the reference register's clock, the AXI4-Lite pins
+566 ps and the link pins 1493 ps. Paths between clk_port or clk_ctl and
+clk_core keep one core period, now 800 ps. An SRAM read takes 240 ps with its
+derate, which leaves about 500 ps of logic behind a header read at SS.
+
+Both grades are built from one set of constraints and scripts. ``GRADE=1250``
+sets the periods in the constraints (a mode variable of sign-off's
+configurations ``vcarb_port_1250`` and ``vcarb_1250``) and the flow settings
+that follow from them: the repairs may use SLVT cells within the 32% share,
+and the top's setup repair margins come from the measured gap between the
+flow's timing and sign-off's (40 ps after the tree and 30 ps in the ECO stage,
+against 90 ps in the 1.12 GHz grade). The grade keeps the 3% static drop per
+rail split as 0.8% in a partition and 2.2% at the top, as its locked limits
+give it; the 1.12 GHz grade keeps 1.0% and 2.0%.
+
+The grade's time figures are in *Liskeard-VCARB interface*, section *Speed
+grades*: the time base wraps after 52.4 us against 58.5 us, and a deadline
+bound or time-table slot of the same register value is 10.4% shorter.
 
 
 Verification

@@ -15,3 +15,7 @@ r06,6f0bd9a,vcarb_port,route,clk_core,12.5,0.0,7.5,0,0,23739,3927.2,,r06_via_pad
 r06,6f0bd9a,vcarb,route,clk_core,44.4,0.0,6.8,0,0,32495,4463.0,,r06_via_pads_and_flat_reference.rst
 r07,7f09b39,vcarb_port,route,clk_core,12.5,0.0,8.2,0,0,23750,3928.0,,r07_cell_and_hold_recovery.rst
 r07,7f09b39,vcarb,route,clk_core,94.3,0.0,5.9,0,0,24241,3884.4,,r07_cell_and_hold_recovery.rst
+r08,282fbb7,vcarb_port,route,clk_core,14.4,0.0,8.4,0,0,23684,3928.8,,r08_speed_grade.rst
+r08,282fbb7,vcarb,route,clk_core,90.8,0.0,0.8,0,0,25361,3947.0,,r08_speed_grade.rst
+r08,282fbb7,vcarb_port_1250,route,clk_core,6.4,0.0,7.6,0,0,24825,3992.3,,r08_speed_grade.rst
+r08,282fbb7,vcarb_1250,route,clk_core,42.7,0.0,5.3,0,0,25321,3909.5,,r08_speed_grade.rst
