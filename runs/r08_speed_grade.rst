@@ -393,4 +393,11 @@ the tighter tree (+0.09 mW), the SRAM write clocks' branches (+0.08 mW), the
 clk_ctl tree (+0.03 mW) and the shift lag chains (+0.03 mW), less the trunk
 (-0.05 mW), and found the sequential power 0.05 mW lower.
 
-RELEASE_VERDICTS
+Release runs at ace5681 (``--release``), which built both levels of both
+grades again from the floorplan on, to the same figures as the record: SIGNOFF
+PASS for vcarb_port (28 checks), vcarb (29), vcarb_port_1250 (28) and
+vcarb_1250 (29), the record check included, and every project check passed at
+both grades, the 1.25 GHz grade's flat setup at SS listed in
+``signoff/pending_1250``. ``make handoff RUN=r08`` and ``make
+handoff-readback`` at each grade on the release databases: the readback passed
+at both (the view nowhere more optimistic than flat timing).

@@ -8,7 +8,7 @@ weighted round robin, and hands them to the memory fabric one 256-bit beat
 per core cycle. It is implemented on ASAP7 as two levels: the port partition
 `vcarb_port`, hardened once and placed four times, and the top `vcarb` with
 the 16 KB payload buffer. It comes in two speed grades from the same RTL,
-pins, outline and constraints: clk_core at 1.12 GHz (892.8 ps, the default)
+outline and constraints: clk_core at 1.12 GHz (892.8 ps, the default)
 and at 1.25 GHz (800 ps, `GRADE=1250`).
 
 ![Routed top level: four partitions in the west leg, spine, payload ranks in the south leg, the notch in the north-east](doc/layout.png)
@@ -18,7 +18,20 @@ at commit 282fbb7 by `make signoff` from a clean checkout. The RTL was
 frozen at b49606f and changed since only for the review rows S6 and S7
 (*Liskeard-VCARB design review*); release 1.2 changed no RTL.
 
-**Release 1.2** is commit ace5681. Both grades are **signed off** at both levels: the sign-off command's whole runs with the release bars (`make signoff GRADE=... SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS for `vcarb_port`, `vcarb`, `vcarb_port_1250` and `vcarb_1250` at that commit, on the layouts built at 282fbb7 by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder (the flow's files are the same at both commits; the commits between them tried frozen pins and took them back). Every project check passed at the 1.12 GHz grade. At the 1.25 GHz grade every project check passed except one: flat timing reads the egress output `eg_hdr[3]` at -3.6 ps at SS, which stays open in `signoff/pending_1250` (below). No RTL changed (run r08, `runs/r08_speed_grade.rst`). Later commits change only documents and the run record.
+**Release 1.2** is commit ace5681. Both grades are **signed off** at both
+levels: the sign-off command's whole runs with the release bars (`make signoff
+GRADE=... SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS for `vcarb_port`,
+`vcarb`, `vcarb_port_1250` and `vcarb_1250` at that commit, on the layouts of
+the record build at 282fbb7 (`make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout with an empty build folder). The flow's files are the same at
+both commits; the commits between them tried frozen pins and took them back,
+and the release runs built both levels again from the floorplan on, to the
+same figures. Every project check passed at the 1.12 GHz grade. At the 1.25
+GHz grade every project check passed except one: flat timing reads the egress
+output `eg_hdr[3]` at -3.6 ps at SS, which stays open in
+`signoff/pending_1250` (below). No RTL changed (run r08,
+`runs/r08_speed_grade.rst`). Later commits change only documents and the run
+record.
 
 **Release 1.1** is commit 9222943 and **release 1.0** commit 3927144, both of
 the 1.12 GHz grade, signed off in the same way on the layouts built at
