@@ -375,7 +375,7 @@ marked minor.
      - check-flat-timing, pairs alone against flat (self-test
        ``flat_pair_optimistic``). Passed at both grades at 282fbb7: every pair 2.1 ps (1.12 GHz) and 1.7 ps (1.25 GHz) or more worse alone.
    * - U3
-     - The top's 90 ps setup repair margin was set to meet a job target, not
+     - The top's 90 ps setup repair margin was set to meet release 1.1's +80 ps target, not
        from a measurement, and cannot be afforded at 800 ps.
      - serious
      - ``make stage-gap`` measures the gap between the flow's timing at each

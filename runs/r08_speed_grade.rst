@@ -14,7 +14,7 @@ Speed grade 1.25 GHz, clock latencies, and release 1.2
   bars, the project's checks, the hand-off views and their readback
 
 This run adds the 1.25 GHz grade (clk_core at 800 ps) to the 1.12 GHz one, from
-the same RTL, pins, outline and constraints, and handles the findings on
+the same RTL, outline and constraints, and handles the findings on
 release 1.1 (review rows U1 to U6) and on the grade's plan (rows R11 to R14).
 No RTL changed. Setup is at SS and hold at FF, in ps, unless said otherwise.
 
@@ -99,7 +99,7 @@ sign-off slack. On run r07's databases (1.12 GHz):
      - +28.2
      - +28.2
 
-The top's 90 ps margin covered a job target, not this gap: its ECO stage read
+The top's 90 ps margin covered release 1.1's +80 ps target, not this gap: its ECO stage read
 the critical endpoints at most 28.2 ps better than sign-off. The 1.25 GHz
 grade repairs setup to 40 ps after the tree (the top's clk_core paths, nine in
 ten of them within 39.5 ps) and to 30 ps in the ECO stage; the largest gaps

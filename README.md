@@ -123,9 +123,9 @@ gap (`make stage-gap`) and the top's power by clock tree and register (`make
 power-split`) are in the run record.
 
 Against release 1.1, the 1.12 GHz grade's figures move for the reasons in the
-run record: the clk_ctl lag (finding 1 of the job, review row U1) and the
-partition's clk_port_in latencies with the port clock lags (finding 2, row U2)
-are what the job asked for; the header store's row moved 5.4 um west, the
+run record: the clk_ctl lag (review row U1) and the partition's clk_port_in
+latencies with the port clock lags (row U2) are the release's aims; the
+header store's row moved 5.4 um west, the
 top's clock nets route on M5 to M7 with a 20 ps limit on the tree builder, the
 top's outputs are timed without the shared clock credit for setup as well as
 hold, and each scan chain starts on a clk_core flop, each to close a miss that
