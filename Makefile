@@ -142,7 +142,7 @@ equiv-layout-top: $(BUILD)/vcarb/layout_equivalence/verdict.txt
 # phony name, such as place-port.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(3).stamp: $(4) FORCE
-	$$(call stamp,$(4) $$(LAYOUT_HOOKS) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl) \
+	$$(call stamp,$(4) $$(LAYOUT_HOOKS) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl flow/pins_$(1).txt) \
 	  $$(if $$(filter vcarb,$(1)),$$(TOP_SDC) $$(TOP_SHIFT_SDC) $$(PORT_VIEW_FILES),$$(PORT_SDC) $$(PORT_SHIFT_SDC)),\
 	  $$(LAYOUT_SETTINGS) $$(CORNER))
 
@@ -249,6 +249,18 @@ grade-designs:
 	for design in $(GRADE_DESIGNS); do \
 	  python3 scripts/grade_design.py --grade 1250 --design designs/$$design.json --output designs/$${design}_1250.json; \
 	done
+
+# Frozen pin lists
+# Each level's signal pins are drawn in every build from flow/pins_LEVEL.txt, written from a hand-off LEF:
+# make frozen-pins FROZEN_PORT_LEF=... FROZEN_TOP_LEF=... FROZEN_SOURCE='words naming the LEFs' writes both
+# again. The lists in the repository come from release 1.1's hand-off LEFs (run r07, commit 9222943).
+frozen-pins:
+	@test -n "$(FROZEN_PORT_LEF)" -a -n "$(FROZEN_TOP_LEF)" -a -n "$(FROZEN_SOURCE)" || \
+	  { echo "FAIL frozen-pins: give FROZEN_PORT_LEF, FROZEN_TOP_LEF and FROZEN_SOURCE"; exit 1; }
+	python3 scripts/frozen_pins.py --lef $(FROZEN_PORT_LEF) --source "the partition's $(FROZEN_SOURCE)" \
+	  --output flow/pins_vcarb_port.txt
+	python3 scripts/frozen_pins.py --lef $(FROZEN_TOP_LEF) --source "the top's $(FROZEN_SOURCE)" \
+	  --output flow/pins_vcarb.txt
 
 # Protocol models
 model:
@@ -371,7 +383,7 @@ clean:
 	rm -rf $(BUILD)/vcarb_port $(BUILD)/vcarb $(BENCH_DIR)
 
 .DEFAULT_GOAL := all
-.PHONY: grade-designs synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
+.PHONY: grade-designs frozen-pins synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
   check-floorplan-top early-port early-top check-route-port check-route-top gds-port gds-top picture-port picture-top \
   signoff-port signoff-top signoff ci ci-grade all clean
 

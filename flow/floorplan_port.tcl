@@ -137,8 +137,16 @@ puts "flow: [llength $west_ports] pins on the west edge, [llength $east_ports] o
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $east_ports -region right:*
 set_routing_layers -signal $signal_layers
-place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks \
-  -group_pins $clock_pin_group
+
+# Draw the frozen pins, or place them anew
+# Both speed grades keep release 1.1's pins. Placed anew in every build, 1,040 of the 1,044 pins moved once
+# the header store moved, and the two grades' pins differed (run r08).
+if {$frozen_pins ne ""} {
+  place_frozen_pins $frozen_pins
+} else {
+  place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks \
+    -group_pins $clock_pin_group
+}
 
 # Report the floorplan
 report_design_area

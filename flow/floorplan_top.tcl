@@ -299,8 +299,16 @@ if {[llength $unassigned] > 0} {
   error "flow: ports without a side: $unassigned"
 }
 set_routing_layers -signal $signal_layers
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks
+
+# Draw the frozen pins, or place them anew
+# Both speed grades keep release 1.1's pins. Placed anew in every build, 2,193 of the 2,222 pins moved once
+# the header store moved, and the two grades' pins differed (run r08).
+if {$frozen_pins ne ""} {
+  place_frozen_pins $frozen_pins
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks
+}
 
 # Buffer every port
 buffer_ports

@@ -31,6 +31,8 @@ set frozen_core {2733 170}
 # The partition's sides meet the top only at its west and east edges, on the horizontal layers.
 set pin_layers {M4 M6}
 set pin_corner_keepout 2.0
+# Release 1.1's pins, drawn in every build (see the floorplan stage)
+set frozen_pins flow/pins_vcarb_port.txt
 set west_pin_patterns {rx_* clk_port_fwd rst_port_n}
 # The core clock, the divider output and the returned port clock stand together, so that the divided
 # clock's way out to the top's clock mux and back is short.

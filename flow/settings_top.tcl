@@ -53,6 +53,8 @@ set sram_halo_y 1.35
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_corner_keepout 3.0
+# Release 1.1's pins, drawn in every build (see the floorplan stage)
+set frozen_pins flow/pins_vcarb.txt
 set junction_pin_patterns {clk_core rst_core_n rst_ctl_n}
 set junction_half_width 20.0
 set south_pin_patterns {axi_* div_sync irq scan_* test_mode}

@@ -59,6 +59,70 @@ proc route_until_clean {calls args} {
   return $violations
 }
 
+# Draw the frozen pins
+# Each signal pin of the level is drawn as FILE has it, one rectangle on one layer in um, written from a
+# hand-off LEF by scripts/frozen_pins.py, and left PLACED as the pin placer leaves its pins. The rectangle is
+# taken whole: place_pin takes a centre and a size, which rounds a pin 69 nm long to 70 nm about a centre
+# moved by 1 nm, so that the partition's M6 pins stood 1 nm outside its die, and the top's router then left
+# 4,600 to 5,200 violations along the partitions' east edges (run r08); drawn whole, the same pins routed
+# without one (run r09). A line not understood, a pin that the level lacks or that the file leaves out, or a
+# rectangle outside the die stops the stage.
+proc place_frozen_pins {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$tech getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set drawn [dict create]
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} { continue }
+    if {[llength $line] != 6} {
+      error "flow: $file:$number: line not understood: $line"
+    }
+    lassign $line name layer_name x1 y1 x2 y2
+    set box {}
+    foreach value [list $x1 $y1 $x2 $y2] {
+      if {![string is double -strict $value]} {
+        error "flow: $file:$number: line not understood: $line"
+      }
+      lappend box [expr {round($value * $units)}]
+    }
+    lassign $box x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "flow: $file:$number: the level has no pin $name"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "flow: $file:$number: no layer $layer_name"
+    }
+    if {$x1 >= $x2 || $y1 >= $y2 || $x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} {
+      error "flow: $file:$number: pin $name lies outside the die or has no area"
+    }
+    if {[dict exists $drawn $name]} {
+      error "flow: $file:$number: pin $name is listed twice"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    dict set drawn $name 1
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    if {![dict exists $drawn [$bterm getName]]} {
+      error "flow: $file has no place for pin [$bterm getName]"
+    }
+  }
+  puts "flow: [dict size $drawn] pins drawn from $file"
+}
+
 # Stage folders
 proc stage_dir {stage} {
   set dir $::build_dir/$stage

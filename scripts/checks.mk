@@ -24,6 +24,8 @@ SCAN_TOP_NETLIST ?= $(LAYOUT_NETLISTS)/vcarb.v
 UTILIZATION_PORT_FLOORPLAN ?= $(BUILD)/vcarb_port/floorplan/floorplan.def
 UTILIZATION_PORT_PLACED ?= $(BUILD)/vcarb_port/place/place.def
 UTILIZATION_TOP_PLACED ?= $(BUILD)/vcarb/place/place.def
+PINS_PORT_LIST ?= flow/pins_vcarb_port.txt
+PINS_TOP_LIST ?= flow/pins_vcarb.txt
 
 # Run a simulation and judge it by the testbench's PASS and FAIL lines
 # $(call check_sim,FILE_LIST,TOP,OPTIONS,LOG,WORD,NAME)
@@ -120,6 +122,12 @@ check-scan-shift: $(if $(filter yes,$(CHECK_LAYOUT)),check-layout-netlists)
 	@lengths=$$($(CHAIN_LENGTHS)) || { echo "FAIL check-scan-shift: no chain lengths"; exit 1; }; \
 	echo "check-scan-shift: chain lengths $$lengths"; \
 	$(call check_sim,$(CHECKS_DIR)/scan/files.f,vcarb_scan_tb,$(GATE_SIM_OPTIONS) $$lengths,$(CHECKS_DIR)/scan/scan.log,SCAN,check-scan-shift)
+
+# Frozen pins
+# Every signal pin of each level's routed layout stands, to the nanometre, where its frozen list has it.
+check-pins:
+	@python3 scripts/check_pins.py --level vcarb_port --def $(BUILD)/vcarb_port/eco/eco.def --pins $(PINS_PORT_LIST)
+	@python3 scripts/check_pins.py --level vcarb --def $(BUILD)/vcarb/eco/eco.def --pins $(PINS_TOP_LIST)
 
 # Utilization and the notch
 # scripts/check_floorplan.py holds the partition to 56% +- 2 at floorplan among its other checks; this check
@@ -232,7 +240,7 @@ check-flat-timing:
 # All checks
 # Each check runs even when one before it fails, and the summary names every failed check.
 CHECKS = check-grade-designs check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization \
-  check-clock-tree check-flat-timing
+  check-pins check-clock-tree check-flat-timing
 
 # make -n runs this recipe, because it calls make, and the checks then only list their commands.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -308,6 +316,11 @@ selftest-utilization_port_srams:
 	  --out $(SELFTEST_DIR)/utilization_port_srams/layout
 	@$(call expect_failure,utilization_port_srams,check-utilization,UTILIZATION_PORT_FLOORPLAN=$(SELFTEST_DIR)/utilization_port_srams/layout/floorplan.def,FAIL check-utilization: partition utilization)
 
+selftest-pins_moved:
+	@mkdir -p $(SELFTEST_DIR)/pins_moved
+	@python3 scripts/patch_copy.py --case tests/cases/pins_moved.json --out $(SELFTEST_DIR)/pins_moved/list
+	@$(call expect_failure,pins_moved,check-pins,PINS_PORT_LIST=$(SELFTEST_DIR)/pins_moved/list/pins_vcarb_port.txt,FAIL check-pins: vcarb_port: 1 of)
+
 selftest-utilization_notch_cell:
 	@mkdir -p $(SELFTEST_DIR)/utilization_notch_cell
 	@python3 scripts/patch_copy.py --case tests/cases/utilization_notch_cell.json --file $(UTILIZATION_TOP_PLACED) \
@@ -372,7 +385,7 @@ selftest-route_unlisted_slack selftest-route_unlisted_violations:
 
 SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
   selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
-  selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell \
+  selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell selftest-pins_moved \
   selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew selftest-clock_ctl_pair_skew \
   selftest-flat_pair_optimistic \
   selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-stage_gap_missing \
@@ -387,4 +400,4 @@ checks-selftest:
 	echo "PASS checks-selftest: every check failed on its bad input"
 
 .PHONY: port-clock-latency check-grade-designs check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift \
-  check-utilization check-clock-tree check-flat-timing checks checks-selftest $(SELFTESTS)
+  check-utilization check-pins check-clock-tree check-flat-timing checks checks-selftest $(SELFTESTS)
