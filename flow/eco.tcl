@@ -69,6 +69,12 @@ if {$scan_out_buffer ne ""} {
     }
     $bterm disconnect
     $bterm connect $port_net
+    # The net left behind the buffer keeps its name, which the hold repair gives the port's own when it puts a
+    # buffer before the port: a layout that names a net scan_out[8] without the port on it is read back as a
+    # loop through the port (1.25 GHz grade of run r09, record build at 81fa349).
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename "scan_out_${bit}_chain"
+    }
     [$buffer findITerm Y] connect $port_net
     [$buffer findITerm A] connect $net
     set box [$bterm getBBox]
