@@ -53,7 +53,12 @@ set sram_row_center 0.25
 set sram_orientation MY
 set sram_spacing 14.0
 set sram_grid_phase 1.0
-set sram_halo_x 2.0
+# The rows stop this far beside each SRAM. The grid's first M5 straps east of an SRAM lie 1.63 (VSS) and
+# 1.92 um (VDD) beyond its edge, and the rails are fed only where a strap crosses them: with 2.0 um the rows
+# began east of the VSS strap, and the rails' first VSS via lay 5.4 um further east, where two leaf clock
+# buffers at the row's end read 0.88% VSS drop against the 1.25 GHz grade's 0.8% (run r09, record build at
+# 81fa349). At 1.6 um the rows begin under both straps.
+set sram_halo_x 1.6
 set sram_halo_y 1.08
 
 # Taps
