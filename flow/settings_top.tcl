@@ -248,6 +248,8 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # The routed layout is repaired once more on its own extraction.
 set eco_setup_margin [dict get {1120 90 1250 30} $grade]
 set eco_hold_uncertainties {}
-set eco_hold_margin 5
+# Sign-off's extraction read the clk_ctl to clk_core registers of u_regs 4.5 ps (run r08) and 5.3 ps (run
+# r09, record build at 81fa349, -0.2 ps at FF) worse than this stage's; 20 ends read under 10 ps here.
+set eco_hold_margin 10
 # The ECO stage repairs slew and load once more with scan_en's case analysis lifted (see flow/eco.tcl).
 set eco_scan_enable_port scan_en
