@@ -265,12 +265,13 @@ proc rise_arrivals {pin clock scene} {
 # A port's budget counts from the clock's arrival at a reference register, the one nearest the mean arrival.
 # Sign-off reads each corner alone and takes the register nearest that corner's mean, where the constraints
 # read in a session of all scenes take one register for every corner, 12 ps off the mean at SS in one run.
-# Both timers take the register's early arrival for an output's setup and its late one for hold, and credit
-# the clock path that the launching register shares with it. In the partition the flow read every output
-# 44 ps worse than sign-off at SS (release 1.0), about the register's spread of arrivals. Each port delay with a reference register is set again in each scene,
-# against the register nearest that scene's mean, and in the partition an output's less that spread for setup
-# and more for hold. The delays as read are kept, so that each call starts from them. Call it once
-# parasitics are read.
+# The router's timer, in which the project's flat timing also runs, takes the register's early arrival for an
+# output's setup and its late one for hold, and credits the clock path that the launching register shares with
+# it; sign-off's timer takes the late one and the early one, with no such credit. In the partition the flow
+# read every output 44 ps worse than sign-off at SS (release 1.0), about the register's spread. Each port
+# delay with a reference register is set again in each scene, against the register nearest that scene's mean,
+# and in the partition an output's less that spread for setup and more for hold. The delays as read are kept,
+# so that each call starts from them. Call it once parasitics are read.
 proc align_port_references {} {
   set changed 0
   foreach scene [get_scenes] {
@@ -328,12 +329,11 @@ proc align_port_references {} {
     # Where flat timing's reference register comes later, an output's hold and an input's setup lose the
     # difference; where it comes earlier, an output's setup and an input's hold lose it. Only the loss is taken.
     # At the top an output gets neither that spread nor the credit for the clock path that the launching
-    # register shares with the reference register, which this timer gives (below), for setup or for hold.
-    # Flat timing's reference register lies inside a partition and shares only the tree's root with the top's
-    # registers, so it reads an output's setup against that register's early arrival, and the top's own
-    # sign-off, whose reference shares most of the launching register's clock path, about against its late
-    # one. With the spread taken off the maximum delay, the top's flow read eg_hdr[3] 54.5 ps better than flat
-    # timing on sign-off's extraction, and left it at -3.6 ps there at 800 ps (run r08, record build).
+    # register shares with the reference register, which this timer gives (below), for setup or for hold: the
+    # top's outputs are held to flat timing, which reads them against the early arrival of a reference register
+    # inside a partition, sharing only the tree's root with the top's registers, and is stricter there than the
+    # top's own sign-off. With the spread taken off the maximum delay, the top's flow read eg_hdr[3] 54.5 ps
+    # better than flat timing on sign-off's extraction, and left it at -3.6 ps there at 800 ps (run r08).
     dict for {port sides} [dict get $::port_references $mode] {
       dict for {side entry} $sides {
         lassign $entry kind value clock
