@@ -347,7 +347,7 @@ proc align_port_references {} {
           set value [expr {$side eq "max" ? $value + $later : $value + $earlier}]
         }
         set_${kind}put_delay $value -clock [get_clocks $clock] -$side -reference_pin [get_pins $pin] [get_ports $port]
-        if {$::level eq "vcarb" && $kind eq "out"} {
+        if {$kind eq "out"} {
           dict set output_checks $mode [list $port $side] [list $value $clock $pin]
         }
         incr changed
@@ -355,7 +355,11 @@ proc align_port_references {} {
     }
   }
 
-  # Take the shared clock path's credit off the top's outputs
+  # Take the shared clock path's credit off the outputs
+  # Sign-off's timer gives an output no credit for the clock path that the launching register shares with the
+  # reference register. In the partition the flow still gave it, on top of the spread that stands for sign-off's
+  # late reference, and read the outputs up to 26 ps better than sign-off: dh_hdr[42] +21.9 ps in the ECO stage
+  # against -4.2 ps at sign-off (1.12 GHz, run r09, record build at c4ee833).
   # Flat timing counts a top output from a reference register inside a partition, whose clock leaves the top's
   # tree at its root, so the launching register shares almost no clock path with it. This timer credits the
   # output with the path that the launching register shares with the top's own reference register (7.9 ps at
