@@ -45,6 +45,7 @@ set sram_grid_phase 0.46
 # no row. Its short grid straps, drawn as channel fill between the SRAMs' own M7 straps, had their vias
 # overlap (112 V6 spacing violations).
 set sram_halo_x 1.0
+set rail_feed_inset 0.2
 set sram_halo_y 1.35
 
 # Pins
