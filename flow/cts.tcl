@@ -251,6 +251,20 @@ if {[info exists tree_delay_port]} {
   puts [format "flow: after the delay chain, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
+# Delay the earliest leaves of the core tree
+# The tree builder left 62.4 ps of skew among the top's clk_core registers after the tree and 68.6 ps once
+# routed (1.12 GHz, run r09, record build at 3a6dc6c), against 60: the payload buffer's rank 0 came last, a
+# group of the scheduler's registers first. The registers more than clock_trim's target before the latest one
+# get a buffer ahead of their clock pins.
+if {[llength $clock_trim] > 0} {
+  if {[trim_early_leaves {*}$clock_trim] > 0} {
+    reread_timing_scenes
+    estimate_parasitics -placement
+    align_port_references
+    puts [format "flow: after the early leaves' delay, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  }
+}
+
 # Bring the divided clocks' registers to the core registers
 # The top's core registers wait for the partitions' core registers, and the control clock's registers came
 # about 100 ps before them (117.9 ps of skew between the pairs in flat timing of run r07, against 120). Buffers
@@ -279,6 +293,17 @@ with_hold_cells {
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# Delay the earliest leaves once more
+# The repairs and the legalization moved the arrivals by up to 10 ps after the first pass (1.12 GHz, trial d
+# of run r09: a scheduler leaf that had stood above the threshold ended 10 ps under it).
+if {[llength $clock_trim] > 0} {
+  if {[trim_early_leaves {*}$clock_trim] > 0} {
+    detailed_placement
+    check_placement
+    estimate_parasitics -placement
+  }
+}
 
 report_scene_timing $report_dir
 report_clock_tree $report_dir

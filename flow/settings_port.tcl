@@ -131,6 +131,8 @@ set scan_first_stage_patterns {*meta_n*}
 set signoff_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 40
+# No leaf of the partition's trees is delayed after the tree (see the top's settings).
+set clock_trim {}
 # The trees keep to LVT and RVT in both grades. With SLVT free, the 1.25 GHz grade's core tree came 116 ps
 # before the port tree, which its own speed-up puts in SLVT, and took five stages of delay at its root (run r08,
 # trial b).

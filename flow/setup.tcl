@@ -640,6 +640,70 @@ proc speed_up_tree {roots} {
   puts "flow: $swapped cells of the trees from [join $roots {, }] in SLVT"
 }
 
+# Delay the earliest leaves of a clock's tree
+# The tree builder's skew among the top's clk_core registers came out anywhere from 29 to 75 ps from build to
+# build with the same settings; once routed it grew by up to 6 ps. The registers and SRAMs of CLOCK whose
+# arrival at SCENE lies more than TARGET ps before the latest one's get one buffer ahead of their clock pins,
+# shared by the early sinks of each leaf net, for at most MOST leaves. The buffer is the strongest of CELLS
+# (named from the weakest) that brings the leaf's early sinks to the threshold, or else the weakest that keeps
+# them 5 ps before the latest sink: one BUFx2 ahead of a leaf of 40 registers added 60 ps at SS, and ahead of
+# an SRAM's read clock pin 88 ps. Returns the number of buffers put in.
+proc trim_early_leaves {clock scene target cells most} {
+  set_scene $scene
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $inst is_macro] || [root_clocked $inst]} { continue }
+    set time [rise_arrival $pin [get_clocks $clock] $scene]
+    if {$time eq ""} { continue }
+    lappend arrivals [list $time [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "flow: no register of $clock has an arrival in $scene"
+  }
+  set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 0}]]
+  set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 0}]]
+  set threshold [expr {$latest - $target}]
+  set ceiling [expr {$latest - 5.0}]
+  set early [dict create]
+  foreach item $arrivals {
+    lassign $item time pin net
+    if {$time < $threshold} { dict lappend early $net $pin }
+  }
+  if {[dict size $early] > $most} {
+    error "flow: [dict size $early] leaves of $clock come more than $target ps before the latest sink, over $most"
+  }
+
+  # Each buffer stands on its leaf's driver, so that the wire to the sinks stays as it was
+  set added 0
+  set chosen {}
+  dict for {net pins} $early {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "flow: leaf net $net of $clock has no single driving cell pin"
+    }
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
+    set buffer [insert_buffer -buffer_cell [lindex $cells end] -load_pins [get_pins $pins] \
+      -buffer_name ${clock}_trim_buf$added -net_name ${clock}_trim$added \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    set keep [lindex $cells end]
+    foreach cell [lreverse $cells] {
+      replace_cell $buffer $cell
+      set times [lmap pin $pins {rise_arrival [get_pins $pin] [get_clocks $clock] $scene}]
+      if {[tcl::mathfunc::max {*}$times] > $ceiling} { break }
+      set keep $cell
+      if {[tcl::mathfunc::min {*}$times] >= $threshold} { break }
+    }
+    replace_cell $buffer $keep
+    dict incr chosen $keep
+    incr added
+  }
+  puts [format "flow: %s in %s from %.1f to %.1f ps, %.1f ps of skew; %d leaves before %.1f ps delayed (%s)" \
+    $clock $scene $earliest $latest [expr {$latest - $earliest}] $added $threshold $chosen]
+  return $added
+}
+
 # Cells that drive a divided clock out through a port
 proc divided_clock_cells {ports} {
   set names {}
