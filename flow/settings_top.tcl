@@ -148,10 +148,13 @@ set clock_wire_layer M5
 # over the 60 ps of one level) and 114.7 ps with 75 ps, but 34.0 ps with 20 ps (45.2 ps after the tree; run
 # r08, release build at 9d8db42 and trials i and i2).
 set clock_max_skew 20
-# Registers of the top's core tree more than 50 ps before its latest one at SS get a buffer ahead of their clock
-# pins after the tree (see the tree stage): the routed skew grew by up to 6 ps over the tree's, against 60.
-set clock_trim {clk_core func_SS 50 {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-  BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} 100}
+# At 1.12 GHz the sinks of the top's core tree more than 50 ps before its latest one at SS get a buffer ahead
+# of their clock pins after the tree (see the tree stage): the routed skew grew by up to 6 ps over the tree's,
+# against 60. The 1.25 GHz grade delays none: its one early leaf was an SRAM's read clock, whose 24 ps left the
+# global routes at -195 ps against the floor of -150 ps, where they had reached -89 ps without it (run r09,
+# trial d); its tree stayed within 52.4 ps after the tree and 49.4 ps routed in the record build at 3a6dc6c.
+set clock_trim [dict get [list 1120 {clk_core func_SS 50 {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} 100} 1250 {}] $grade]
 # The trees keep to LVT and RVT in both grades, as in the partition.
 set clock_tree_dont_use {*_SL}
 set divided_clock_ports {}
