@@ -15,9 +15,10 @@ SYNTHESIZED_NAME = re.compile(r"^[_0-9]")
 # Names given by the layout
 # The tree builder names its buffers clkbuf and clkload, and the flow names the buffer that clocks the divider
 # from the root (clk_core_root_buf), the chain that delays the core tree (clk_core_delay_buf) after its clock
-# port, the chain before the control clock's mux (clk_ctl_lag_buf) and those before the port clocks' muxes
-# (port_clockN_PIN_delay_buf). The repairs number their cells after a fixed word.
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clk_\w+_(root|delay|lag)_buf\d*$|port_clock\d+_\w+_delay_buf\d*$)")
+# port, the chain before the control clock's mux (clk_ctl_lag_buf), those before the port clocks' muxes
+# (port_clockN_PIN_delay_buf) and those ahead of the core tree's earliest leaves (clk_core_trim_buf). The
+# repairs number their cells after a fixed word.
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clk_\w+_(root|delay|lag|trim)_buf\d*$|port_clock\d+_\w+_delay_buf\d*$)")
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|split|clone_?|max_length|max_cap|load_slew|wire|remap)\d+$")
 PORT_BUFFER_NAME = re.compile(r"^(input|output)\d+$")
