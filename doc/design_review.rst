@@ -12,7 +12,8 @@ the findings of a reading of release 1.0's run records, scripts and reports,
 each handled in the flow or the documents of release 1.1 (run r07), and row
 T8 a case found while building it. Rows R11 to R14 are the findings on the
 plan's section on the 1.25 GHz grade, and rows U1 to U6 those of a reading of
-release 1.1, both handled in release 1.2 (run r08). Each row
+release 1.1, both handled in release 1.2 (run r08); rows U7 to U13 are
+cases found while building release 1.2 (runs r08 and r09). Each row
 names the testbench run, model, script or sign-off run that covers it, and
 says whether it has passed and at which commit. Severity is serious unless
 marked minor.
@@ -320,7 +321,7 @@ marked minor.
        integration notes give the time figures for each grade.
      - This document check; ``+test=iso`` (the deadline wrap of row R10)
        runs unchanged at both grades in sign-off's bench, because it counts
-       cycles. Passed at both grades in sign-off's bench, record runs at 282fbb7.
+       cycles. Passed at both grades in sign-off's bench, record runs of run r09 at ad68991.
    * - R12
      - Bringing clk_ctl to the core registers moves the AXI4-Lite registers'
        clock by about 100 ps in the 1.12 GHz grade, so its views change.
@@ -329,7 +330,7 @@ marked minor.
        built again and the integration notes give its new AXI4-Lite timing.
      - ``make handoff`` and ``make handoff-readback`` of both grades, and
        check-clock-tree's clk_ctl-to-clk_core pairs at SS and FF in both
-       grades. Readback passed at both grades on the databases of 282fbb7; the pairs read 45.9 and 33.3 ps (1.12 GHz) and 46.2 and 30.5 ps (1.25 GHz) at SS and FF.
+       grades. Readback passed at both grades on the databases of ad68991 (run r09); the pairs read 35.1 and 33.5 ps (1.12 GHz) and 36.8 and 25.6 ps (1.25 GHz) at SS and FF.
    * - R13
      - One latency a corner on clk_port_in leaves out the 5% derate that
        flat timing applies to the divider, the mux and the top's buffers, so
@@ -342,7 +343,7 @@ marked minor.
        holds for a rebuilt top.
      - check-flat-timing compares every pair between clk_core and clk_port
        at the partition's registers alone and flat, at SS and FF, in both
-       modes and both grades. Passed at both grades at 282fbb7: every pair 2.1 ps (1.12 GHz) and 1.7 ps (1.25 GHz) or more worse alone.
+       modes and both grades. Passed at both grades at ad68991 (run r09): every pair 1.7 ps (1.12 GHz) and 1.8 ps (1.25 GHz) or more worse alone.
    * - R14
      - The IR split moved for the grade (0.8% in a partition, 2.2% at the
        top) is not needed by the scaled figures (about 0.62% and 1.90%).
@@ -350,7 +351,7 @@ marked minor.
      - Not taken in the plan; the grade's locked limits carry 0.8% and 2.2%,
        and both levels are held to them.
      - Sign-off's IR check at both levels of each grade, and the sum of the
-       two levels' drops in the README. 0.49% and 1.87% (2.36%) at 1.12 GHz, 0.66% and 1.75% (2.41%) at 1.25 GHz, record runs at 282fbb7.
+       two levels' drops in the README. 0.47% and 1.61% (2.08%) at 1.12 GHz, 0.51% and 1.75% (2.26%) at 1.25 GHz, record runs of run r09 at ad68991.
    * - U1
      - The top's clk_ctl-to-clk_core skew was 117.9 ps against 120 ps in
        release 1.1, because the top's core registers were brought to the
@@ -360,7 +361,7 @@ marked minor.
        clk_ctl registers to the clk_core registers' mean at SS
        (``lag_divided_clock``); check-clock-tree holds the top's clk_ctl
        pairs to 60 ps (self-test ``clock_ctl_pair_skew``).
-     - check-clock-tree at SS and FF in both grades. Passed at both grades at 282fbb7 (figures in row R12).
+     - check-clock-tree at SS and FF in both grades. Passed at both grades at ad68991 (run r09; figures in row R12).
    * - U2
      - The partition's own sign-off read 9 of its 16 pairs between clk_core
        and clk_port up to 53 ps better than flat timing (run r07's layouts), because its
@@ -373,7 +374,7 @@ marked minor.
        the shift mux fed from the net of that pin. The partition's ECO stage
        no longer adds its own 15 ps at FF.
      - check-flat-timing, pairs alone against flat (self-test
-       ``flat_pair_optimistic``). Passed at both grades at 282fbb7: every pair 2.1 ps (1.12 GHz) and 1.7 ps (1.25 GHz) or more worse alone.
+       ``flat_pair_optimistic``). Passed at both grades at ad68991 (run r09): every pair 1.7 ps (1.12 GHz) and 1.8 ps (1.25 GHz) or more worse alone.
    * - U3
      - The top's 90 ps setup repair margin was set to meet release 1.1's +80 ps target, not
        from a measurement, and cannot be afforded at 800 ps.
@@ -398,9 +399,81 @@ marked minor.
        clock power by tree and part, and registers by module and master,
        and compares two builds.
      - ``make power-split`` on the sign-off runs of both grades against run
-       r07's. Against run r07 at 282fbb7: clock +0.15 mW at 1.12 GHz (leaf buffers of the tighter tree +0.09 mW, the SRAM write clocks' branches +0.08 mW), sequential -0.05 mW. Release 1.0's per-instance table was not kept, so the rise of release 1.1 is not traced to cells.
+       r07's. Against run r07 at 282fbb7 (run r08; not run again on run r09's build): clock +0.15 mW at 1.12 GHz (leaf buffers of the tighter tree +0.09 mW, the SRAM write clocks' branches +0.08 mW), sequential -0.05 mW. Release 1.0's per-instance table was not kept, so the rise of release 1.1 is not traced to cells.
    * - U6
      - ``make -n ci`` started the sign-off command's quick checks.
      - minor
      - Under ``make -n`` the sign-off command is only echoed.
      - ``make -n ci`` starts no sign-off run (commit 56751a7).
+   * - U7
+     - At 800 ps flat timing read the egress output ``eg_hdr[3]`` at -3.6 ps
+       where the top's flow had read it at +50.9 ps on sign-off's
+       extraction: the flow took the reference register's spread of
+       arrivals off the top's outputs' maximum delays, a credit that flat
+       timing, whose reference lies in a partition, does not give.
+     - serious
+     - The top's outputs are timed without that spread and without the
+       shared clock credit, for setup as for hold (051c6e7).
+     - check-flat-timing at SS and FF in both modes and grades. Passed at
+       both grades in run r09 at ad68991.
+   * - U8
+     - Pins placed from a list with ``place_pin`` came out 1 nm longer about
+       a centre moved by 1 nm, so the partition's M6 pins stood 1 nm outside
+       its die, and the top's router left 4,600 to 5,200 violations along
+       the partitions' east edges (run r08); placed anew in every build, the
+       pins differed from release 1.1's and between the grades.
+     - serious
+     - Each signal pin is drawn whole from a list written from release 1.1's
+       hand-off LEFs (31c6ccc).
+     - check-pins on both levels' routed layouts (self-test
+       ``pins_moved``). Passed at both grades in run r09 at ad68991.
+   * - U9
+     - The hold repair named the net between a new buffer and
+       ``scan_out[8]`` after the port; once the ECO stage moved the port
+       behind its own buffer, that net kept the port's name, and the netlist
+       written from the layout read it as a loop through the port and a
+       second driver.
+     - serious
+     - The ECO stage renames such a net (0d8aafc).
+     - Sign-off's structure, equiv and rtl checks of the top. Passed at both
+       grades in run r09 at ad68991.
+   * - U10
+     - Rails that end beside an SRAM were fed from one side only, from a
+       strap 4 to 5 um away: the partition's rows
+       began east of the first VSS strap beside each SRAM (0.88% VSS drop
+       at 1.25 GHz against 0.8%), and the top's rows ended 4.3 um past the
+       last M5 straps west of each unmirrored SRAM column (2.07% VDD drop at
+       1.12 GHz against 2.0%), both at leaf clock buffers.
+     - serious
+     - The partition's rows stop 1.6 um beside the SRAMs, under the first
+       straps (1ad903d); the top has a pair of M5 straps 0.2 um inside
+       those row ends (3a6dc6c).
+     - Sign-off's IR check at both levels and grades. Passed in run r09 at
+       ad68991.
+   * - U11
+     - The partition's flow kept its timer's credit for the clock path that
+       an output's launching register shares with the reference register,
+       which sign-off does not give, and read ``dh_hdr[42]`` at +21.9 ps
+       where sign-off read -4.2 ps.
+     - serious
+     - Every output is timed without that credit at both levels (d2fb23d).
+     - Sign-off's slack check of the partition at both grades. Passed in run
+       r09 at ad68991.
+   * - U12
+     - Sign-off's extraction read the top's clk_ctl-to-clk_core registers
+       5.3 ps worse at FF than the ECO stage, which left -0.2 ps.
+     - minor
+     - The top's ECO hold margin is 10 ps (89ccc16).
+     - Sign-off's slack check of the top at both grades. Passed in run r09
+       at ad68991.
+   * - U13
+     - The tree builder's skew among the top's clk_core sinks varies from
+       build to build with the same settings (29 to 75 ps); the 1.12 GHz
+       record build at 3a6dc6c read 68.6 ps at SS against 60 ps.
+     - serious
+     - At 1.12 GHz the tree stage gives the sinks more than 50 ps before
+       the latest one a buffer ahead of their clock pins, twice (47a2874,
+       ad68991). The 1.25 GHz grade delays none, since its one early leaf
+       was an SRAM's read clock whose delay broke the route stage's floor.
+     - check-clock-tree at SS and FF in both modes and grades. Passed at
+       both grades in run r09 at ad68991.

@@ -19,3 +19,7 @@ r08,282fbb7,vcarb_port,route,clk_core,14.4,0.0,8.4,0,0,23684,3928.8,,r08_speed_g
 r08,282fbb7,vcarb,route,clk_core,90.8,0.0,0.8,0,0,25361,3947.0,,r08_speed_grade.rst
 r08,282fbb7,vcarb_port_1250,route,clk_core,6.4,0.0,7.6,0,0,24825,3992.3,,r08_speed_grade.rst
 r08,282fbb7,vcarb_1250,route,clk_core,42.7,0.0,5.3,0,0,25321,3909.5,,r08_speed_grade.rst
+r09,ad68991,vcarb_port,route,clk_core,30.3,0.0,6.9,0,0,23743,3936.9,,r09_frozen_pins_and_flat_outputs.rst
+r09,ad68991,vcarb,route,clk_core,91.9,0.0,9.6,0,0,23900,3854.8,,r09_frozen_pins_and_flat_outputs.rst
+r09,ad68991,vcarb_port_1250,route,clk_core,16.2,0.0,5.8,0,0,24604,3987.7,,r09_frozen_pins_and_flat_outputs.rst
+r09,ad68991,vcarb_1250,route,clk_core,34.4,0.0,8.3,0,0,25164,3897.3,,r09_frozen_pins_and_flat_outputs.rst

@@ -8,19 +8,19 @@ vcarb,bench_ordering_overtakes,297
 vcarb,bench_stuck_completion_holdoff_cycles,0
 vcarb,bench_workload_start_ns,314
 vcarb,bench_workload_stop_ns,1405
-vcarb,cell_area_um2,3947.02
+vcarb,cell_area_um2,3854.76
 vcarb,core_area_um2,73276
 vcarb,die_area_um2,74474.4
 vcarb,excepted_endpoints,48
 vcarb,exceptions,14
-vcarb,hold_slack_ns,0.000757
+vcarb,hold_slack_ns,0.009642
 vcarb,max_delays_ns,6.2496
 vcarb,period_ns,0.8928
-vcarb,power_mw,232.469
-vcarb,setup_slack_ns,0.090755
-vcarb,synth_cells,16014
+vcarb,power_mw,232.456
+vcarb,setup_slack_ns,0.091941
+vcarb,synth_cells,16005
 vcarb,timed_endpoints,30006
-vcarb,wire_length_um,583713
+vcarb,wire_length_um,559464
 vcarb_1250,bench_cycles,1673
 vcarb_1250,bench_egress_beats_min32,28
 vcarb_1250,bench_iso_reserved_write_wait,351
@@ -30,19 +30,19 @@ vcarb_1250,bench_ordering_overtakes,297
 vcarb_1250,bench_stuck_completion_holdoff_cycles,0
 vcarb_1250,bench_workload_start_ns,282
 vcarb_1250,bench_workload_stop_ns,1258
-vcarb_1250,cell_area_um2,3909.5
+vcarb_1250,cell_area_um2,3897.28
 vcarb_1250,core_area_um2,73276
 vcarb_1250,die_area_um2,74474.4
 vcarb_1250,excepted_endpoints,48
 vcarb_1250,exceptions,14
-vcarb_1250,hold_slack_ns,0.005269
+vcarb_1250,hold_slack_ns,0.008275
 vcarb_1250,max_delays_ns,5.6
 vcarb_1250,period_ns,0.8
-vcarb_1250,power_mw,252.836
-vcarb_1250,setup_slack_ns,0.042689
-vcarb_1250,synth_cells,16344
+vcarb_1250,power_mw,252.769
+vcarb_1250,setup_slack_ns,0.034408
+vcarb_1250,synth_cells,16321
 vcarb_1250,timed_endpoints,30006
-vcarb_1250,wire_length_um,567488
+vcarb_1250,wire_length_um,567003
 vcarb_port,bench_cycles,1673
 vcarb_port,bench_egress_beats_min32,28
 vcarb_port,bench_iso_reserved_write_wait,351
@@ -52,19 +52,19 @@ vcarb_port,bench_ordering_overtakes,297
 vcarb_port,bench_stuck_completion_holdoff_cycles,0
 vcarb_port,bench_workload_start_ns,314
 vcarb_port,bench_workload_stop_ns,1405
-vcarb_port,cell_area_um2,3928.84
+vcarb_port,cell_area_um2,3936.89
 vcarb_port,core_area_um2,6774.01
 vcarb_port,die_area_um2,6984.14
 vcarb_port,excepted_endpoints,4
 vcarb_port,exceptions,8
-vcarb_port,hold_slack_ns,0.008362
+vcarb_port,hold_slack_ns,0.006878
 vcarb_port,max_delays_ns,3.5712
 vcarb_port,period_ns,0.8928
-vcarb_port,power_mw,23.1096
-vcarb_port,setup_slack_ns,0.014378
+vcarb_port,power_mw,23.0741
+vcarb_port,setup_slack_ns,0.030275
 vcarb_port,synth_cells,19447
 vcarb_port,timed_endpoints,23794
-vcarb_port,wire_length_um,240999
+vcarb_port,wire_length_um,245940
 vcarb_port_1250,bench_cycles,1673
 vcarb_port_1250,bench_egress_beats_min32,28
 vcarb_port_1250,bench_iso_reserved_write_wait,351
@@ -74,16 +74,16 @@ vcarb_port_1250,bench_ordering_overtakes,297
 vcarb_port_1250,bench_stuck_completion_holdoff_cycles,0
 vcarb_port_1250,bench_workload_start_ns,282
 vcarb_port_1250,bench_workload_stop_ns,1258
-vcarb_port_1250,cell_area_um2,3992.31
+vcarb_port_1250,cell_area_um2,3987.69
 vcarb_port_1250,core_area_um2,6774.01
 vcarb_port_1250,die_area_um2,6984.14
 vcarb_port_1250,excepted_endpoints,4
 vcarb_port_1250,exceptions,8
-vcarb_port_1250,hold_slack_ns,0.007636
+vcarb_port_1250,hold_slack_ns,0.005754
 vcarb_port_1250,max_delays_ns,3.2
 vcarb_port_1250,period_ns,0.8
-vcarb_port_1250,power_mw,25.0735
-vcarb_port_1250,setup_slack_ns,0.006438
+vcarb_port_1250,power_mw,25.1166
+vcarb_port_1250,setup_slack_ns,0.016171
 vcarb_port_1250,synth_cells,19989
 vcarb_port_1250,timed_endpoints,23794
-vcarb_port_1250,wire_length_um,254661
+vcarb_port_1250,wire_length_um,244674

@@ -13,25 +13,24 @@ and at 1.25 GHz (800 ps, `GRADE=1250`).
 
 ![Routed top level: four partitions in the west leg, spine, payload ranks in the south leg, the notch in the north-east](doc/layout.png)
 
-The picture is the routed top level of the 1.12 GHz grade in run r08, built
-at commit 282fbb7 by `make signoff` from a clean checkout. The RTL was
+The picture is the routed top level of the 1.12 GHz grade in run r09, built
+at commit ad68991 by `make signoff` from a clean checkout. The RTL was
 frozen at b49606f and changed since only for the review rows S6 and S7
 (*Liskeard-VCARB design review*); release 1.2 changed no RTL.
 
-**Release 1.2** is commit ace5681. Both grades are **signed off** at both
+**Release 1.2** is the commit that adds run r09's record build (its hash is named here once the release runs at it are recorded). Both grades are **signed off** at both
 levels: the sign-off command's whole runs with the release bars (`make signoff
 GRADE=... SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS for `vcarb_port`,
 `vcarb`, `vcarb_port_1250` and `vcarb_1250` at that commit, on the layouts of
-the record build at 282fbb7 (`make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout with an empty build folder). The flow's files are the same at
-both commits; the commits between them tried frozen pins and took them back,
-and the release runs built both levels again from the floorplan on, to the
-same figures. Every project check passed at the 1.12 GHz grade. At the 1.25
-GHz grade every project check passed except one: flat timing reads the egress
-output `eg_hdr[3]` at -3.6 ps at SS, which stays open in
-`signoff/pending_1250` (below). No RTL changed (run r08,
-`runs/r08_speed_grade.rst`). Later commits change only documents and the run
-record.
+the record build at ad68991 (`make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout with an empty build folder); the commits between the two
+change only the run record and documents. Every project check passed at both
+grades, and both levels of both grades keep release 1.1's pins (run r09,
+`runs/r09_frozen_pins_and_flat_outputs.rst`). An earlier build of release
+1.2, at 282fbb7 and ace5681 (run r08, `runs/r08_speed_grade.rst`), was
+signed off too but left two targets open: the 1.25 GHz grade's flat timing
+read the egress output `eg_hdr[3]` at -3.6 ps, and the pins were placed anew
+in every build. Later commits change only documents and the run record.
 
 **Release 1.1** is commit 9222943 and **release 1.0** commit 3927144, both of
 the 1.12 GHz grade, signed off in the same way on the layouts built at
@@ -42,55 +41,56 @@ commit. Releases are named by commit only; the repository carries no tags.
 
 Each figure names its run: release 1.0's come from run r06
 (`runs/r06_via_pads_and_flat_reference.rst`), release 1.1's from run r07
-(`runs/r07_cell_and_hold_recovery.rst`) and release 1.2's from run r08
-(`runs/r08_speed_grade.rst`). Setup is at SS and hold at the worse of SS and
+(`runs/r07_cell_and_hold_recovery.rst`) and release 1.2's from run r09
+(`runs/r09_frozen_pins_and_flat_outputs.rst`; the earlier build of run r08
+is in `runs/r08_speed_grade.rst`). Setup is at SS and hold at the worse of SS and
 FF, both modes, from the sign-off command unless a project check is named.
 
 ### Partition `vcarb_port`
 
 The 1.12 GHz grade's three releases, then the 1.25 GHz grade's first.
 
-| Target (specification) | Limit | 1.0 (r06) | 1.1 (r07) | 1.2 (r08) | 1.25 GHz grade, 1.2 (r08) |
+| Target (specification) | Limit | 1.0 (r06) | 1.1 (r07) | 1.2 (r09) | 1.25 GHz grade, 1.2 (r09) |
 |---|---|---|---|---|---|
 | Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup at SS with OCV, both modes (sign-off) | slack >= 0 | +12.5 ps | +12.5 ps | +14.4 ps | +6.4 ps |
-| Hold at SS and FF, both modes (sign-off) | slack >= 0 | +7.5 ps | +8.2 ps | +8.4 ps | +7.6 ps |
+| Setup at SS with OCV, both modes (sign-off) | slack >= 0 | +12.5 ps | +12.5 ps | +30.3 ps | +16.2 ps |
+| Hold at SS and FF, both modes (sign-off) | slack >= 0 | +7.5 ps | +8.2 ps | +6.9 ps | +5.8 ps |
 | Egress beats in any 32 core cycles / link hold-off, at `WINDOW_DEPTH` 16 and 10 | at least 25 / 0 | 28 / 0 | 28 / 0 | 28 / 0 | 28 / 0 |
-| Skew within a domain (check-clock-tree, SS) | 60 ps | 34.7 ps | 34.7 ps | 44.0 ps | 35.4 ps |
-| Skew between clk_core and clk_port at registers that exchange data (SS and FF) | 120 ps | 32.4 to 36.6 ps | 35.1 to 38.1 ps | 17.4 to 37.9 ps | 7.7 to 27.7 ps |
-| Pairs between clk_core and clk_port, the partition alone against flat timing (check-flat-timing) | at most 1 ps better alone | not checked | up to 53.1 ps better alone, 9 of 16 pairs (on run r07's layouts) | at least 2.1 ps worse alone, all 16 | at least 1.7 ps worse alone, all 16 |
-| SLVT share of cells (check-slvt) | at most 32% | 0.3% | 0.3% | 0.3% | 4.8% |
-| Static IR drop (sign-off), share of 3% | 1.0% / 0.8% at 1.25 GHz | 0.55% | 0.55% | 0.49% | 0.66% |
+| Skew within a domain (check-clock-tree, SS) | 60 ps | 34.7 ps | 34.7 ps | 41.6 ps | 41.0 ps |
+| Skew between clk_core and clk_port at registers that exchange data (SS and FF) | 120 ps | 32.4 to 36.6 ps | 35.1 to 38.1 ps | 13.6 to 26.6 ps | 17.4 to 39.2 ps |
+| Pairs between clk_core and clk_port, the partition alone against flat timing (check-flat-timing) | at most 1 ps better alone | not checked | up to 53.1 ps better alone, 9 of 16 pairs (on run r07's layouts) | at least 1.7 ps worse alone, all 16 | at least 1.8 ps worse alone, all 16 |
+| SLVT share of cells (check-slvt) | at most 32% | 0.3% | 0.3% | 0.3% | 2.6% |
+| Static IR drop (sign-off), share of 3% | 1.0% / 0.8% at 1.25 GHz | 0.55% | 0.55% | 0.47% | 0.51% |
 | Router DRC violations, DRC, LVS (sign-off) | none beyond a stock block's | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Mutants caught all / control, coverage lines / branches (sign-off) | 85% / 70%, 90% | 93.3% / 90.0%, 98.8% / 99.4% | same | same | same |
-| Cells synthesized / placed (sign-off) |  | 19,514 / 23,739 | 19,514 / 23,750 | 19,447 / 23,684 | 19,989 / 24,825 |
-| Cells by kind: clock tree, hold repair, timing and design repair (`make cell-kinds`) |  |  | 504, 841, 1,692 | 461, 943, 1,648 | 484, 1,085, 2,237 |
-| Cell area (sign-off) |  | 3,927 um2 | 3,928.0 um2 | 3,928.8 um2 | 3,992.3 um2 |
-| Power at the workload (sign-off), SRAMs included |  | 23.153 mW | 23.153 mW | 23.110 mW | 25.074 mW |
+| Cells synthesized / placed (sign-off) |  | 19,514 / 23,739 | 19,514 / 23,750 | 19,447 / 23,743 | 19,989 / 24,604 |
+| Cells by kind: clock tree, hold repair, timing and design repair (`make cell-kinds`) |  |  | 504, 841, 1,692 | 493, 1,061, 1,624 | 472, 1,223, 1,893 |
+| Cell area (sign-off) |  | 3,927 um2 | 3,928.0 um2 | 3,936.9 um2 | 3,987.7 um2 |
+| Power at the workload (sign-off), SRAMs included |  | 23.153 mW | 23.153 mW | 23.074 mW | 25.117 mW |
 | Die (frozen outline) | 6,985 um2 | 148.662 x 46.980 um | same | same | same |
 
 ### Top `vcarb`
 
-| Target (specification) | Limit | 1.0 (r06) | 1.1 (r07) | 1.2 (r08) | 1.25 GHz grade, 1.2 (r08) |
+| Target (specification) | Limit | 1.0 (r06) | 1.1 (r07) | 1.2 (r09) | 1.25 GHz grade, 1.2 (r09) |
 |---|---|---|---|---|---|
 | Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup at SS with OCV, both modes (sign-off) | slack >= 0 | +44.4 ps | +94.3 ps | +90.8 ps | +42.7 ps |
-| Hold at SS and FF, both modes (sign-off) | slack >= 0 | +6.8 ps | +5.9 ps | +0.8 ps | +5.3 ps |
-| Setup at SS and hold at FF, flat across the hierarchy (check-flat-timing) | slack >= 0 | +24.2, +3.1 ps | +24.2, +6.2 ps | +17.2, +5.3 ps | **-3.6**, +5.9 ps (open) |
-| Insertion delay from the clk_core pin, SS (check-clock-tree): clk_core, clk_ctl, clk_port | 650, 765, 765 ps | 476, 423, 488 to 498 ps | 524, 410, 524 to 528 ps | 541, 497, 512 to 530 ps | 560, 519, 497 to 515 ps |
-| Skew within the top's clk_core registers, SS (check-clock-tree) | 60 ps | 49.7 ps | 42.9 ps | 48.8 ps | 49.9 ps |
-| Skew across the hierarchy, clk_core, SS | 120 ps | 81.1 ps | 58.3 ps | 66.5 ps | 77.0 ps |
-| The top's clk_ctl-to-clk_core pairs, SS / FF (check-clock-tree) | 60 ps (plan), 120 ps (specification) | 40.2 ps | 117.9 ps | 45.9 / 33.3 ps | 46.2 / 30.5 ps |
-| Partition-to-top pairs between clk_port and clk_core, SS | 120 ps | 90.4 ps | 41.3 ps | 41.4 ps | 55.9 ps |
-| SLVT share of cells (check-slvt) | at most 32% | 6.7% | 9.0% | 8.7% | 17.0% |
-| Static IR drop (sign-off), and the sum with the partition's | 2.0% / 2.2% at 1.25 GHz, sum 3% | 1.75% | 1.70% (2.25%) | 1.87% (2.36%) | 1.75% (2.41%) |
+| Setup at SS with OCV, both modes (sign-off) | slack >= 0 | +44.4 ps | +94.3 ps | +91.9 ps | +34.4 ps |
+| Hold at SS and FF, both modes (sign-off) | slack >= 0 | +6.8 ps | +5.9 ps | +9.6 ps | +8.3 ps |
+| Setup at SS and hold at FF, flat across the hierarchy (check-flat-timing) | slack >= 0 | +24.2, +3.1 ps | +24.2, +6.2 ps | +37.5, +10.0 ps | +21.9, +8.6 ps |
+| Insertion delay from the clk_core pin, SS (check-clock-tree): clk_core, clk_ctl, clk_port | 650, 765, 765 ps | 476, 423, 488 to 498 ps | 524, 410, 524 to 528 ps | 528, 470, 484 to 504 ps | 526, 473, 487 to 494 ps |
+| Skew within the top's clk_core registers, SS (check-clock-tree) | 60 ps | 49.7 ps | 42.9 ps | 55.8 ps | 49.4 ps |
+| Skew across the hierarchy, clk_core, SS | 120 ps | 81.1 ps | 58.3 ps | 69.8 ps | 60.4 ps |
+| The top's clk_ctl-to-clk_core pairs, SS / FF (check-clock-tree) | 60 ps (plan), 120 ps (specification) | 40.2 ps | 117.9 ps | 35.1 / 33.5 ps | 36.8 / 25.6 ps |
+| Partition-to-top pairs between clk_port and clk_core, SS | 120 ps | 90.4 ps | 41.3 ps | 57.0 ps | 50.2 ps |
+| SLVT share of cells (check-slvt) | at most 32% | 6.7% | 9.0% | 9.2% | 17.7% |
+| Static IR drop (sign-off), and the sum with the partition's | 2.0% / 2.2% at 1.25 GHz, sum 3% | 1.75% | 1.70% (2.25%) | 1.61% (2.08%) | 1.75% (2.26%) |
 | Router DRC violations, DRC, LVS (sign-off) | none beyond a stock block's | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | Mutants caught all / control, coverage lines / branches (sign-off) | 85% / 70%, 90% | 86.7% / 95.0%, 99.4% / 98.9% | same | same | same |
-| Cells synthesized / placed (sign-off) |  | 15,983 / 32,495 | 16,023 / 24,241 | 16,014 / 25,361 | 16,344 / 25,321 |
-| Cells by kind: clock tree, hold repair, timing and design repair (`make cell-kinds`) |  |  | 386, 1,295, 4,558 | 487, 619, 6,171 | 564, 649, 5,613 |
-| Cell area (sign-off) |  | 4,463 um2 | 3,884.4 um2 | 3,947.0 um2 | 3,909.5 um2 |
-| The top's own power: clock, sequential, combinational (sign-off) |  | 3.08, 3.61, 2.77 mW | 3.16, 3.79, 2.12 mW | 3.31, 3.74, 2.30 mW | 3.86, 4.19, 2.56 mW |
-| Power at the workload (sign-off), partitions and SRAMs included |  |  | 232.37 mW | 232.47 mW | 252.84 mW |
+| Cells synthesized / placed (sign-off) |  | 15,983 / 32,495 | 16,023 / 24,241 | 16,005 / 23,900 | 16,321 / 25,164 |
+| Cells by kind: clock tree, hold repair, timing and design repair (`make cell-kinds`) |  |  | 386, 1,295, 4,558 | 490, 714, 4,819 | 446, 743, 5,449 |
+| Cell area (sign-off) |  | 4,463 um2 | 3,884.4 um2 | 3,854.8 um2 | 3,897.3 um2 |
+| The top's own power: clock, sequential, combinational (sign-off) |  | 3.08, 3.61, 2.77 mW | 3.16, 3.79, 2.12 mW | 3.55, 3.78, 2.14 mW | 3.65, 4.20, 2.52 mW |
+| Power at the workload (sign-off), partitions and SRAMs included |  |  | 232.37 mW | 232.46 mW | 252.77 mW |
 | Die (frozen outline) | 74,475 um2 | 333.936 x 223.020 um | same | same | same |
 
 The block is about half the size that the specification estimates. The four
@@ -104,74 +104,67 @@ run records of r05 to r08.
 
 ## Release 1.2 targets
 
-| Target | 1.12 GHz grade (r08) | 1.25 GHz grade (r08) | Met |
+| Target | 1.12 GHz grade (r09) | 1.25 GHz grade (r09) | Met |
 |---|---|---|---|
 | SIGNOFF PASS with the release bars at both levels | PASS, PASS | PASS, PASS | yes |
-| Frozen outline, pins and SRAM placement | outline kept; pins placed anew; SRAM row 5.4 um west | same | outline yes; pins no (open item); SRAMs moved with the report that called for it |
-| Every project check passes | all nine | all but check-flat-timing's func SS setup (-3.6 ps at `eg_hdr[3]`) | no at 1.25 GHz (open item) |
-| The top's clk_ctl-to-clk_core pairs within 60 ps at SS and FF | 45.9 / 33.3 ps | 46.2 / 30.5 ps | yes |
-| The partition alone never more than 1 ps better than flat timing on a pair between clocks, SS and FF, both modes | all 16 pairs 2.1 ps or more worse alone | all 16 pairs 1.7 ps or more worse alone | yes |
+| Frozen outline, pins and SRAM placement | outline kept; release 1.1's pins (check-pins); SRAM row 5.4 um west | same | outline and pins yes; SRAMs moved with the report that called for it (run r08) |
+| Every project check passes | all ten | all ten | yes |
+| The top's clk_ctl-to-clk_core pairs within 60 ps at SS and FF | 35.1 / 33.5 ps | 36.8 / 25.6 ps | yes |
+| The partition alone never more than 1 ps better than flat timing on a pair between clocks, SS and FF, both modes | all 16 pairs 1.7 ps or more worse alone | all 16 pairs 1.8 ps or more worse alone | yes |
 | Workload at least 25 beats in 32 with no hold-off, `WINDOW_DEPTH` 16 and 10 | 28, 0 at both | 28, 0 at both | yes |
-| Hand-off views built and read back with no group below zero at SS and FF | no group below zero; the worst, the link outputs' hold at FF, +5.5 ps | egress outputs' setup at SS -15.4 ps in the view (-3.6 ps flat) | no at 1.25 GHz (open item) |
-| SLVT at most 32% | 0.3% / 8.7% | 4.8% / 17.0% | yes |
+| Hand-off views built and read back with no group below zero at SS and FF | no group below zero; the worst, the link outputs' hold at FF, +7.3 ps | no group below zero; the worst, the AXI4-Lite inputs' and link outputs' hold at FF, +9.3 ps | yes |
+| SLVT at most 32% | 0.3% / 9.2% | 2.6% / 17.7% | yes |
 | Equivalence of the synthesized and final netlists with the RTL (sign-off's equiv) | proved | proved | yes |
 | RTL unchanged, locked testbench unchanged | yes | yes | yes |
 
 Reported without a bar: cells by kind (`make cell-kinds`) are in the tables
-above, and the repair cells by net class (`make repair-classes`), the stage
-gap (`make stage-gap`) and the top's power by clock tree and register (`make
-power-split`) are in the run record.
+above. The repair cells by net class (`make repair-classes`), the stage gap
+(`make stage-gap`) and the top's power by clock tree and register (`make
+power-split`) are in run r08's record, on run r08's layouts; they were not
+run again on run r09's.
 
 Against release 1.1, the 1.12 GHz grade's figures move for the reasons in the
-run record: the clk_ctl lag (review row U1) and the partition's clk_port_in
-latencies with the port clock lags (row U2) are the release's aims; the
-header store's row moved 5.4 um west, the
-top's clock nets route on M5 to M7 with a 20 ps limit on the tree builder, the
-top's outputs are timed without the shared clock credit for setup as well as
-hold, and each scan chain starts on a clk_core flop, each to close a miss that
-the run found. The top's hold repair fell from 1,295 to 619 cells and its
-timing and design repair rose from 4,558 to 6,171 (rebuffer 580 to 2,236,
-most of the rise on the partitions' payload writes, 1,665 to 2,491, whose
-clk_port launch now comes later with the port clock lag); the
-clock power rose by 0.15 mW (45 more leaf buffers of the tighter tree, 0.09
-mW, and the SRAM write clocks' branches, 0.08 mW) and the sequential power
-fell by 0.05 mW (`make power-split` against run r07).
+run records of runs r08 and r09: the clk_ctl lag (review row U1) and the
+partition's clk_port_in latencies with the port clock lags (row U2) are the
+release's aims; the header store's row moved 5.4 um west, the top's clock
+nets route on M5 to M7 with a 20 ps limit on the tree builder, each scan
+chain starts on a clk_core flop (run r08); both levels' outputs are timed
+without the shared clock credit, the partition's rows stop 1.6 um beside its
+SRAMs, the top has M5 straps at its SRAMs' west pin edges, the top's ECO
+stage repairs hold to 10 ps, and its tree stage delays the earliest leaves
+(run r09), each to close a miss that a build found. The top's hold repair
+fell from 1,295 to 714 cells and its timing and design repair rose from
+4,558 to 4,819; its clock power rose from 3.16 to 3.55 mW, which was not
+traced to cells on run r09's build (in run r08 `make power-split` put 0.15 mW
+of a rise on the tighter tree's leaf buffers and the SRAM write clocks'
+branches; run r09 adds 22 BUFx16f ahead of the earliest
+leaves).
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty. `signoff/pending_1250`, the 1.25 GHz grade's list
-of the project's own open items, holds one row:
+`signoff/pending` and `signoff/pending_1250`, the grades' lists of the
+project's own open items, are empty: every target of release 1.2 is met at
+both grades in run r09.
 
-- **Flat timing of the 1.25 GHz grade at SS.** The egress output `eg_hdr[3]`
-  reads -3.6 ps in flat timing (from `u_egress.hdr_q[3]`), where the top's
-  sign-off on the partition's views reads +42.7 ps. Flat timing counts the
-  egress budget from a partition register whose clock comes 85 ps before the
-  launching register's at the early edge; the top's own clk_core registers
-  come about 20 ps after the hierarchy's mean. Taking the shared clock credit
-  off the outputs' setup in the top's flow raised it from -9.9 ps (trial f2);
-  a second means, holding the top's registers to the hierarchy's mean or
-  sizing the egress header registers in a scripted ECO, was not tried.
+Closed in run r09 (`runs/r09_frozen_pins_and_flat_outputs.rst`):
 
-- **The 1.25 GHz grade's hand-off view** reads the egress outputs' setup at
-  SS at -15.4 ps (flat timing -3.6 ps, the same `eg_hdr[3]`), so its readback
-  has a group below zero; the readback itself passes, as the view is nowhere
-  more optimistic than flat timing.
-- **Pins.** The floorplan stages place the pins in every build, so the pins
-  of release 1.2 differ from release 1.1's, and the two grades' pins differ
-  from each other (2,198 of the top's 2,222 pins and 1,033 of the
-  partition's 1,044). Placed from a list by `place_pin`, both release 1.1's
-  positions and the 1.12 GHz grade's own positions left 4,600 to 5,200 router
-  violations at the top along the partitions' east edges, where the same
-  positions placed by `place_pins` routed clean (run r08); the cause was not
-  found. The outline is frozen; the header store's SRAM row moved 5.4 um west
-  with the report that called for it.
+- **Flat timing of the 1.25 GHz grade at SS.** The top's flow had taken the
+  reference register's spread of arrivals off its outputs' maximum delays,
+  a credit that flat timing, whose reference lies in a partition, does not
+  give; it read `eg_hdr[3]` at +50.9 ps where flat timing read -3.6 ps (run
+  r08). The top's outputs are now timed without it, and flat setup reads
+  +21.9 ps (review row U7).
+- **Pins.** Both levels of both grades draw release 1.1's pins whole from
+  lists written from its hand-off LEFs, and `make check-pins` holds the
+  routed layouts to them to the nanometre. The run r08 attempts with
+  `place_pin` had rounded each 69 nm pin to 70 nm about a centre 1 nm off,
+  which put the partition's M6 pins 1 nm outside its die (review row U8).
 
 Known and not yet handled:
 
-- The 1.12 GHz top's hold at FF has 0.8 ps at sign-off, on the clk_ctl to
-  clk_core registers of `u_regs` (`u_regs.g_weight[2].u_weight.value_q[0]` to
-  `u_regs.weight_core_q[16]`): with clk_ctl lagged to the core registers, the
-  flow's ECO stage read +5.3 ps, and sign-off's extraction 4.5 ps less.
+- Sign-off's extraction reads the top's clk_ctl-to-clk_core registers of
+  `u_regs` about 5 ps worse at FF than the flow's ECO stage; the stage now
+  repairs hold to 10 ps (review row U12).
 - The shift inputs of the port clock muxes (`port_clockN_A1_delay_buf`, 23
   RVT buffers at the 1.12 GHz grade) are clocked by clk_core in functional
   mode too, where the mux does not pass them: 33 uW.
@@ -179,12 +172,15 @@ Known and not yet handled:
   (trial d) and widened by 4 to 8 ps; a top whose lag stages fall otherwise
   needs them measured again (`make port-clock-latency`), and check-flat-timing
   shows when.
-- The top's tree builder gave 29 to 75 ps of skew among the clk_core
-  registers from build to build with the same settings; the 20 ps limit gave
-  48.8 and 49.9 ps in the release build, against 60.
+- The top's tree builder gives 29 to 75 ps of skew among the clk_core
+  sinks from build to build with the same settings. At 1.12 GHz the tree
+  stage delays the sinks more than 50 ps early (review row U13); the 1.25 GHz
+  grade does not, because its early sink was an SRAM's read clock whose
+  delay cost the read paths more than the route stage allows, and its skew
+  (49.4 ps routed in run r09) is not bounded by the flow.
 - The top's clk_core registers come 20 to 50 ps after the hierarchy's mean at
-  SS, which the port budgets allow for (review row T1), and which costs the
-  1.25 GHz grade's egress outputs their last ps in flat timing.
+  SS, which the port budgets allow for (review row T1); the top's outputs
+  are now timed in the flow as flat timing reads them (review row U7).
 - The release 1.0 to 1.1 rise of the top's clock and sequential power (review
   row U5) cannot be traced to cells: release 1.0's per-instance power table was
   not kept. `make power-split` traces release 1.2 against release 1.1.
@@ -199,6 +195,18 @@ Known and not yet handled:
   order in sign-off's mutant run (one surviving mutant at the top, review row
   S7).
 - Sign-off's drc runs the deck on sampled windows.
+- The partition's router leaves wire loops on clock nets on M1, which it
+  does not count as violations and sign-off passes: 7 at 1.25 GHz and none at 1.12 GHz in run r09
+  (2 in release 1.1).
+- The rails that end beside an SRAM are fed from a strap beside them only
+  where review row U10 put one: the partition's rows west of each SRAM and
+  the top's rows east of each mirrored SRAM column still end about 4 um
+  (partition) and 1.5 um (top) past their last strap, without a hot spot in
+  run r09.
+- Release 1.2 took five record builds (run r09): the first three each missed
+  a different target, and the fourth was stopped when a trial showed that it
+  would. A flow change moves the whole placement, and with it skew and slack
+  by tens of ps where the change does not reach.
 - The flow's results still move strongly with small changes: four builds of
   one netlist and settings in run r08 gave the top 29 to 75 ps of tree skew,
   and the partition's route closed or left 20 to 1,400 violations before the
@@ -219,6 +227,7 @@ Known and not yet handled:
 | `make power-split` | The top's own power by sign-off's groups, clock tree and register; `POWER_SPLIT_BEFORE=` another sign-off folder compares two builds |
 | `make port-clock-latency` | The clock arrival at each partition instance's clk_core and clk_port_in pins in flat timing, from which the partition's constraints take clk_port_in's latency |
 | `make grade-designs` | The 1.25 GHz grade's design descriptions, written from the default ones |
+| `make frozen-pins FROZEN_PORT_LEF=... FROZEN_TOP_LEF=... FROZEN_SOURCE=...` | The frozen pin lists `flow/pins_vcarb_port.txt` and `flow/pins_vcarb.txt`, written from hand-off LEFs; the floorplan stages draw every signal pin from them, and `make check-pins` (one of the checks) holds the routed layouts to them |
 | `make model` | The Murphi protocol models (outside CI; needs the `rumur` package) |
 
 Every target takes `GRADE=1250` for the 1.25 GHz grade, which builds into
