@@ -1,13 +1,13 @@
 Frozen pins and the top's outputs in flat timing: release 1.2
 ==============================================================
 
-:Commit: ad68991 for the layouts and the recorded sign-off runs of both grades; the commit that adds this record for the release runs,
-  the project's checks and the hand-off. The flow's files are the same at both; the commits between them
-  change the run record and documents only
+:Commit: ad68991 for the layouts, the recorded sign-off runs of both grades and the hand-off; f48f5e4 for
+  the release runs and the project's checks. The flow's files are the same at both; the commits between
+  them change the run record, documents and the cell-kinds report script only
 :Command: ``make signoff GRADE=1120 SIGNOFF_FLAGS=--record THREADS=7`` and ``make signoff GRADE=1250
   SIGNOFF_FLAGS=--record THREADS=7``, side by side, from a clean checkout with an empty build folder at
-  ad68991, then both with ``SIGNOFF_FLAGS=--release`` in the same checkout at the commit that adds this record; ``make handoff RUN=r09``,
-  ``make handoff-readback`` and ``make handoff-doc`` at each grade
+  ad68991, then both with ``SIGNOFF_FLAGS=--release`` in the same checkout at f48f5e4; ``make handoff RUN=r09``,
+  ``make handoff-readback RUN=r09`` at each grade and ``make handoff-doc RUN=r09``
 :Stage reached: GDS at both levels of both grades, the ECO stage, whole sign-off with the release
   bars, the project's checks, the hand-off views and their readback
 
@@ -321,3 +321,25 @@ read no group below zero: the worst is the link outputs' hold at FF, +7.3 ps
 (1.25 GHz); the egress outputs' setup at SS reads +129.9 and +40.0 ps in the
 views. ``make stage-gap`` and ``make power-split`` were not run again on
 this build; their tables in run r08's record are of run r08's layouts.
+
+``make repair-classes``: the top's timing and design repair counts 4,819
+cells at 1.12 GHz (place 3,802, tree 823, route 189, ECO 5) and 5,449 at
+1.25 GHz (4,206, 984, 247, 12). The largest class at 1.12 GHz is the
+partitions' payload writes to the ranks' registers, 1,715 (2,491 in run
+r08), then nets between gates without a hierarchical name, 1,179, and the
+partitions' candidates and headers, 425.
+
+Release runs
+------------
+
+At f48f5e4, in the checkout of the record build (no stage was built again):
+``make signoff GRADE=1250 SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for
+``vcarb_port_1250`` and ``vcarb_1250`` and passed every project check.
+``make signoff GRADE=1120 SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for
+``vcarb_port`` and passed every project check, but its run on ``vcarb`` was
+killed by the machine's out-of-memory killer after its placement check, while
+a CI test of the same commit ran beside it; ``signoff run signoff/vcarb.toml
+--release`` alone then gave SIGNOFF PASS (30 checks passed, the record check
+among them), with the recorded figures. The CI test (``bash .ci/run`` on a
+clean clone of f48f5e4 with an empty home folder) passed both grades.
+

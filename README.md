@@ -18,13 +18,13 @@ at commit ad68991 by `make signoff` from a clean checkout. The RTL was
 frozen at b49606f and changed since only for the review rows S6 and S7
 (*Liskeard-VCARB design review*); release 1.2 changed no RTL.
 
-**Release 1.2** is the commit that adds run r09's record build (its hash is named here once the release runs at it are recorded). Both grades are **signed off** at both
+**Release 1.2** is commit f48f5e4. Both grades are **signed off** at both
 levels: the sign-off command's whole runs with the release bars (`make signoff
 GRADE=... SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS for `vcarb_port`,
 `vcarb`, `vcarb_port_1250` and `vcarb_1250` at that commit, on the layouts of
 the record build at ad68991 (`make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout with an empty build folder); the commits between the two
-change only the run record and documents. Every project check passed at both
+change only the run record, documents and the cell-kinds report script. Every project check passed at both
 grades, and both levels of both grades keep release 1.1's pins (run r09,
 `runs/r09_frozen_pins_and_flat_outputs.rst`). An earlier build of release
 1.2, at 282fbb7 and ace5681 (run r08, `runs/r08_speed_grade.rst`), was
@@ -118,10 +118,10 @@ run records of r05 to r08.
 | RTL unchanged, locked testbench unchanged | yes | yes | yes |
 
 Reported without a bar: cells by kind (`make cell-kinds`) are in the tables
-above. The repair cells by net class (`make repair-classes`), the stage gap
-(`make stage-gap`) and the top's power by clock tree and register (`make
-power-split`) are in run r08's record, on run r08's layouts; they were not
-run again on run r09's.
+above, and the repair cells by net class (`make repair-classes`) in run r09's
+record. The stage gap (`make stage-gap`) and the top's power by clock tree
+and register (`make power-split`) are in run r08's record, on run r08's
+layouts; they were not run again on run r09's.
 
 Against release 1.1, the 1.12 GHz grade's figures move for the reasons in the
 run records of runs r08 and r09: the clk_ctl lag (review row U1) and the
