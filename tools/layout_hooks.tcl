@@ -23,10 +23,27 @@ proc flow_wiring_faults {} {
   return [check_wiring]
 }
 
+# Open loops of wire
+# laypnr's router leaves a loop in place and counts it apart from its violations (DRT-9951). Where check_wiring
+# finds a fault, finish_route routes each marked window again and returns the violations left.
+proc flow_open_wire_loops {violations} {
+  if {[check_wiring] == 0} {
+    return $violations
+  }
+  return [finish_route]
+}
+
 # Repair on the routed parasitics
 # laypnr's own command repairs, routes the changed nets and extracts again in rounds, and undoes a round that
 # loses.
 proc flow_routed_repair {setup_margin hold_margin extract_options} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract_options \
     -route_args {-or_seed 1}
+}
+
+# Even out a clock tree
+# laypnr's repair_clock_tree moves and sizes the tree's cells in rounds, and keeps a round only where the
+# worst slack holds.
+proc flow_even_clock_tree {skew} {
+  repair_clock_tree -max_skew $skew -judge_by worst_slack
 }

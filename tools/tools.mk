@@ -7,10 +7,11 @@ SIM = poppy
 PNR = laypnr
 
 # Synthesis settings
-# Synthesis maps at the slow corner, with LVT and RVT cells only, at high effort on 8 threads.
+# Synthesis maps at the slow corner, with LVT and RVT cells only, at high effort on 7 threads.
 SYNTH_CORNER ?= SS
 SYNTH_VTS ?= LVT RVT
-SYNTH_THREADS ?= 8
+# Pinned with the layout's threads (see the Makefile)
+override SYNTH_THREADS := 7
 SYNTH_EFFORT ?= high
 
 # Libraries of the synthesis corner
