@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 # Run one stage at a time
-# Synthesis, equivalence and layout each take the machine's eight threads by themselves.
+# Synthesis, equivalence and layout each take seven threads, so that both grades can build side by side.
 .NOTPARALLEL:
 
 # Speed grade
@@ -40,7 +40,9 @@ include tools/tools.mk
 #   THREADS     threads of the session
 #   PORT_VIEWS  the partition's LEF and Liberty views, read at the top
 CORNER ?= SS
-THREADS ?= 8
+# Threads are pinned, so that every build of the base runs as the one whose layouts were frozen (see the base's
+# run record); a thread count given on the command line is ignored.
+override THREADS := 7
 PORT_VIEWS = $(BUILD)/vcarb_port/views
 VIEW_CORNERS ?= SS TT FF
 export CORNER THREADS PORT_VIEWS
@@ -142,7 +144,7 @@ equiv-layout-top: $(BUILD)/vcarb/layout_equivalence/verdict.txt
 # phony name, such as place-port.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(3).stamp: $(4) FORCE
-	$$(call stamp,$(4) $$(LAYOUT_HOOKS) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl flow/pins_$(1).txt) \
+	$$(call stamp,$(4) $$(LAYOUT_HOOKS) $$(wildcard flow/setup.tcl flow/settings_$(2).tcl flow/$(3)_$(2).tcl flow/$(3).tcl flow/pins_$(1).txt flow/spares.tcl) \
 	  $$(if $$(filter vcarb,$(1)),$$(TOP_SDC) $$(TOP_SHIFT_SDC) $$(PORT_VIEW_FILES),$$(PORT_SDC) $$(PORT_SHIFT_SDC)),\
 	  $$(LAYOUT_SETTINGS) $$(CORNER))
 
@@ -214,17 +216,43 @@ $(BUILD)/vcarb/gds/vcarb.gds: $(BUILD)/vcarb/stamps/gds.stamp
 gds-top: $(BUILD)/vcarb/gds/vcarb.gds
 
 # Pictures of the routed levels
+# Each spare group is marked by a square on the level's own picture. The picture covers the die and a margin
+# of PICTURE_MARGIN times its longer side, which the squares' script takes too.
+PICTURE_MARGIN = 0.03
 picture-port: eco-port
 	mkdir -p $(BUILD)/vcarb_port/picture
 	QT_QPA_PLATFORM=offscreen LEVEL=vcarb_port DEF=$(BUILD)/vcarb_port/eco/eco.def IMAGE=$(BUILD)/vcarb_port/picture/route.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/vcarb_port/picture/picture.log 2>&1
+	  PICTURE_MARGIN=$(PICTURE_MARGIN) openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/vcarb_port/picture/picture.log 2>&1
 	test -s $(BUILD)/vcarb_port/picture/route.png
+	klayout -zz -r flow/picture_spares.py -rd def=$(BUILD)/vcarb_port/eco/eco.def -rd 'lefs=$(CELL_LEFS)' \
+	  -rd margin=$(PICTURE_MARGIN) -rd image=$(BUILD)/vcarb_port/picture/route.png 2>&1 | tee -a $(BUILD)/vcarb_port/picture/picture.log
 
 picture-top: eco-top
 	mkdir -p $(BUILD)/vcarb/picture
 	QT_QPA_PLATFORM=offscreen LEVEL=vcarb DEF=$(BUILD)/vcarb/eco/eco.def IMAGE=$(BUILD)/vcarb/picture/route.png \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/vcarb/picture/picture.log 2>&1
+	  PICTURE_MARGIN=$(PICTURE_MARGIN) openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/vcarb/picture/picture.log 2>&1
 	test -s $(BUILD)/vcarb/picture/route.png
+	klayout -zz -r flow/picture_spares.py -rd def=$(BUILD)/vcarb/eco/eco.def -rd 'lefs=$(CELL_LEFS)' \
+	  -rd margin=$(PICTURE_MARGIN) -rd image=$(BUILD)/vcarb/picture/route.png 2>&1 | tee -a $(BUILD)/vcarb/picture/picture.log
+
+# Maps of the sign-off IR drop
+# One picture a level and net, from the ir report of the sign-off command's last run of the grade, with the
+# worst point marked. IR_SIGNOFF_DIR names another folder of sign-off reports and IR_RUN the run that made them,
+# for the title. Percentages of either net are taken of the VDD supply.
+IR_SIGNOFF_DIR ?= build/signoff
+IR_RUN ?= this build
+ir-maps:
+	@for level in vcarb_port vcarb; do \
+	  report=$(IR_SIGNOFF_DIR)/$${level}$(GRADE_SUFFIX)/ir; \
+	  layout=$(BUILD)/$$level/floorplan/floorplan.def; \
+	  mkdir -p $(BUILD)/$$level/picture; \
+	  for net in VDD VSS; do \
+	    python3 scripts/ir_map.py --voltage $$report/$$net.voltage.csv --log $$report/$$net.log \
+	      --percent-of $$report/VDD.log $$(test -f $$layout && echo --def $$layout) \
+	      --title "$$level $$net IR drop, $(if $(GRADE_SUFFIX),1.25,1.12) GHz, $(IR_RUN)" \
+	      --output $(BUILD)/$$level/picture/ir_$$net.png || exit 1; \
+	  done; \
+	done
 
 # Partition timing views
 # They are written from the routed partition after its ECO stage and its extracted parasitics, one session a
@@ -340,13 +368,15 @@ signoff: gds-port views-port gds-top picture-port picture-top
 # sign-off on its placement, then the project's checks. The command's quick checks on each level need only the
 # RTL, the testbench and the synthesized netlists, so they start once synthesis is done and run beside the
 # flow. The mutants and coverage run at the default grade only, because both grades simulate the same RTL and
-# testbench and differ only in the clock period. Each grade's output goes to its own log, printed at the end.
+# testbench and differ only in the clock period. The self-test of the project's checks runs at the default grade
+# only, since both grades run the same checks. Each grade's output goes to its own log, printed at the end.
 CI_GRADES = 1120 1250
-CI_THREADS = 7
+CI_THREADS = $(THREADS)
 CI_SIGNOFF_CHECKS = lock,design,bench$(if $(GRADE_SUFFIX),,$(comma)mutants$(comma)coverage)
 CI_SIGNOFF_CORES = 3
 CI_FLOW = equiv-port place-port check-floorplan-port early-port eco-port check-route-port equiv-layout-port views-port \
-  equiv-top place-top check-floorplan-top early-top eco-top check-route-top equiv-layout-top checks
+  equiv-top place-top check-floorplan-top early-top eco-top check-route-top equiv-layout-top checks \
+  $(if $(GRADE_SUFFIX),,checks-selftest)
 comma = ,
 # Under make -n the recipe lines that call make run, so the sign-off command is only echoed then.
 CI_SIGNOFF = $(if $(DRY_RUN),echo signoff,signoff)
@@ -384,7 +414,7 @@ clean:
 
 .DEFAULT_GOAL := all
 .PHONY: grade-designs frozen-pins synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
-  check-floorplan-top early-port early-top check-route-port check-route-top gds-port gds-top picture-port picture-top \
+  check-floorplan-top early-port early-top check-route-port check-route-top gds-port gds-top picture-port picture-top ir-maps \
   signoff-port signoff-top signoff ci ci-grade all clean
 
 include scripts/checks.mk

@@ -846,6 +846,116 @@ grades*: the time base wraps after 52.4 us against 58.5 us, and a deadline
 bound or time-table slot of the same register value is 10.4% shorter.
 
 
+Spare cells
+===========
+
+Every build places spare cells at both levels, so that a late functional
+change can be made in M1 to M4 and their vias alone, on a base whose other
+layers are frozen. The spares serve the usual classes of late change, not any
+known one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells that make it
+   * - Inverted or gated condition, a new enable term
+     - inverters, NAND2, NOR2
+   * - Hold term or mux of a new register bit, a masked read-back bit
+     - AOI22 or OAI22 with the inverters
+   * - Compare, parity or toggle bit
+     - XOR2
+   * - New net that is long or heavily loaded
+     - buffer of medium drive
+   * - New path between clk_ctl and clk_core, or between registers of one
+       clock, that misses hold
+     - the hold-repair delay cell
+   * - New register bit
+     - a scan flop of the clock that the bit runs on
+
+A group holds these cells in one run of a row, with its own tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Cell
+     - Base group
+     - Control group
+   * - ``inv0``, ``inv1``
+     - ``INVx2``
+     - 2
+     - 2
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 1 each
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 1 each
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - 1
+   * - ``buf``
+     - ``BUFx4f``
+     - 1
+     - 1
+   * - ``delay0``, ``delay1``
+     - ``HB1xp67``
+     - 1
+     - 2
+   * - ``flop_CLOCK``
+     - ``SDFHx1``
+     - one a clock that runs near
+     - one a clock that runs near
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - 1
+
+All are RVT. Each instance is named ``spare_gNNN_KIND`` (``spare_g012_nand2``),
+so that reports, equivalence and the frozen-layout check can find them. Their
+inputs, and a flop's D, are tied low through the group's tie cell, and their
+outputs are open, except a flop's QN, which drives the next scan flop.
+
+Placement. The scan stage places the spares after its first global placement.
+A group goes to the centroid of the logic in each square of a grid (22 um in
+the partition, 36 um at the top), and two groups share a square in which the
+control logic makes up 30% or more of the named cells (the receive path,
+credits and pick logic in the partition, and the register block, the deadline
+checker and the scheduler at the top), which doubles the density there. More
+groups are added at the farthest cells until every cell lies within 25 um of a
+group's centre. The specification asks for 30 um, and the margin allows for
+the cells that placement moves later. A group is placed in the free stretch
+of a row nearest its centre and fixed there, so that placement, repair, the
+tree builder and any later change leave it in place.
+
+Flops. A group has a flop of each clock (clk_core and clk_port in the
+partition, clk_core and clk_ctl at the top) with a register within 50 um of it
+at the scan stage. The reach is wider than the 30 um of the rule, because
+placement still moves registers by tens of um after that stage (48 um for one
+time-table entry at the top). A flop of every clock in every group was tried
+and dropped: the top's clk_ctl tree then spanned the whole die, its registers
+came 114 ps after the clk_core registers, and setup at 1.25 GHz fell to
+-57.7 ps. On the routed layout, a clock runs near a group when five or more of
+its registers lie within 30 um of the group's centre; a lone register that
+placement carried away from its logic does not count. A spare flop is clocked
+from the net that clocks most registers of its
+clock without a clock gate (the clk_core pin, the partition's ``clk_port_in``
+and the top's clk_ctl mux output), before the tree is built, so the tree
+builder balances it with the other registers and a later change never touches
+the tree. Its scan enable is ``scan_en``, and it is stitched into the chain of
+its clock with the other flops. With D tied low it holds a known 0 one clock
+after reset in functional mode.
+
+Count. At the top, the logic lies in channels between the partitions and the
+SRAM columns, so the 30 um reach rather than the share of cells sets the
+number of groups there. The figures of each build are in *make cell-kinds*
+and *make check-spares*, and those of the frozen base in its run record.
+
+
 Verification
 ============
 
@@ -917,6 +1027,10 @@ failing on a bad input from ``tests/cases``.
        partitions' chains included at the top
    * - ``check-utilization``
      - Partition utilization at the floorplan (56%) and no cell in the notch
+   * - ``check-rails-port``, ``check-rails-top``
+     - Every M1 rail segment of the routed layout has a via up to a strap of
+       its net, and no rail runs more than 1.35 um (a quarter of the 5.4 um M5
+       strap pitch) past its last via
    * - ``check-clock-tree``
      - On the routed top with the routed partition in each instance: insertion
        from the clk_core pin (650 ps for clk_core, 765 ps for the divided

@@ -1,10 +1,11 @@
 # Routed results against the open items
 #
 # Run as: tclsh flow/check_route.tcl NAME SUMMARY PENDING
-# Each negative slack and each router violation in the route stage's summary must be covered by a row of
+# Each negative slack, router violation and wiring fault in the route stage's summary must be covered by a row of
 # the open items. The keys are the project's own, without a colon, because the stage's own extraction can
 # read a few ps apart from sign-off's: route/NAME/setup/MODE/CORNER (or hold/...) with the library corner
-# (SS, FF), and route/NAME/router_violations. A row covers a key when its key matches it, with * allowed.
+# (SS, FF), route/NAME/router_violations and route/NAME/wiring_faults (wire loops and the like, which the
+# router counts apart from its violations). A row covers a key when its key matches it, with * allowed.
 
 if {[llength $argv] != 3} {
   puts "check_route: usage: tclsh flow/check_route.tcl NAME SUMMARY PENDING"
@@ -62,9 +63,9 @@ dict for {figure value} $figures {
   if {[regexp {^(setup|hold)_wns_([a-z]+)_([A-Z]+)_ps$} $figure -> check mode corner]} {
     if {$value >= 0} { continue }
     set key "route/$name/$check/$mode/$corner"
-  } elseif {$figure eq "router_violations"} {
+  } elseif {$figure in {router_violations wiring_faults}} {
     if {$value == 0} { continue }
-    set key "route/$name/router_violations"
+    set key "route/$name/$figure"
   } else {
     continue
   }

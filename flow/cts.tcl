@@ -251,18 +251,21 @@ if {[info exists tree_delay_port]} {
   puts [format "flow: after the delay chain, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
-# Delay the earliest leaves of the core tree
-# The tree builder left 62.4 ps of skew among the top's clk_core registers after the tree and 68.6 ps once
-# routed (1.12 GHz, run r09, record build at 3a6dc6c), against 60: the payload buffer's rank 0 came last, a
-# group of the scheduler's registers first. The registers more than clock_trim's target before the latest one
-# get a buffer ahead of their clock pins.
-if {[llength $clock_trim] > 0} {
-  if {[trim_early_leaves {*}$clock_trim] > 0} {
-    reread_timing_scenes
-    estimate_parasitics -placement
-    align_port_references
-    puts [format "flow: after the early leaves' delay, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-  }
+# Hang the SRAMs' read clocks at the registers' mean
+if {[llength $macro_read_clocks] > 0} {
+  puts "flow: [hang_macro_read_clocks {*}$macro_read_clocks] SRAM read clocks hung at the registers' mean"
+}
+
+# Even out the core tree
+# The tree builder's skew among the top's clk_core sinks came out anywhere from 29 to 75 ps from build to build
+# with the same settings, and routing added up to 8 ps. The router's own tree repair brings it under
+# clock_even_skew, where setup allows, before the repairs below.
+if {$clock_even_skew ne ""} {
+  flow_even_clock_tree $clock_even_skew
+  reread_timing_scenes
+  estimate_parasitics -placement
+  align_port_references
+  puts [format "flow: after evening out the tree, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
 # Bring the divided clocks' registers to the core registers
@@ -293,17 +296,6 @@ with_hold_cells {
 detailed_placement
 check_placement
 estimate_parasitics -placement
-
-# Delay the earliest leaves once more
-# The repairs and the legalization moved the arrivals by up to 10 ps after the first pass (1.12 GHz, trial d
-# of run r09: a scheduler leaf that had stood above the threshold ended 10 ps under it).
-if {[llength $clock_trim] > 0} {
-  if {[trim_early_leaves {*}$clock_trim] > 0} {
-    detailed_placement
-    check_placement
-    estimate_parasitics -placement
-  }
-}
 
 report_scene_timing $report_dir
 report_clock_tree $report_dir

@@ -120,6 +120,7 @@ if {[info exists eco_scan_enable_port]} {
   }
 }
 set router_violations [route_until_clean $route_extra_calls -or_seed 1]
+set router_violations [flow_open_wire_loops $router_violations]
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 
 # Fill the rows

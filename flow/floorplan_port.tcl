@@ -93,6 +93,13 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 set grid_m5_offset 0.300
 add_pdn_stripe -grid core_grid -layer M5 -width $grid_m5_width -spacing 0.072 -pitch $grid_pitch -offset $grid_m5_offset
+
+# Feed the rails' ends
+# Every row end gets a strap of each net within a quarter of the strap pitch, the stretch whose resistance
+# equals that of a rail's midpoint between two straps. On the grid's phase alone, the rows west of each SRAM
+# ended 4.2 (VDD) and 4.5 um (VSS) past their last straps, and the rows at the core's east edge 1.5 um past
+# the last VSS strap (run r09).
+feed_rail_ends core_grid M5 $grid_m5_width 0.072 $grid_pitch $grid_m5_offset [expr {$grid_pitch / 4}] $rail_feed_inset
 add_pdn_stripe -grid core_grid -layer M6 -width $grid_m6_width -spacing 0.096 -pitch $grid_pitch -offset 0.513
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}

@@ -134,7 +134,6 @@ set column_height [expr {$stack * ($sram_height + $sram_stack_gap) - $sram_stack
 set column_y [snap [expr {$core_margin + ($notch_y - $core_margin - $column_height) / 2}] 2.16]
 puts [format "flow: %d ranks in %d columns of %d SRAMs, pairs %.1f um apart, outer zones %.1f um wide" \
   [dict size $ranks] [llength $columns] $stack $pair_step [expr {$first_pair_x - $notch_x}]]
-set west_pin_columns {}
 for {set index 0} {$index < [llength $columns]} {incr index} {
   lassign [lindex $columns $index] rank names
   set pair [expr {$index / 2}]
@@ -144,8 +143,6 @@ for {set index 0} {$index < [llength $columns]} {incr index} {
   if {$index % 2} {
     set x [expr {$x + $pair_pitch}]
     set orientation MY
-  } else {
-    lappend west_pin_columns $x
   }
   set y $column_y
   foreach name $names {
@@ -233,16 +230,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $grid_pitch -offset 0.300
+set grid_m5_offset 0.300
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $grid_pitch -offset $grid_m5_offset
 
-# Feed the rails' ends at the SRAMs' pin edges
-# The rows end sram_halo_x west of each unmirrored column, whose pins face west, and 4.3 um past the last M5
-# straps of the grid's phase, so those rails' ends were fed from one side only: two leaf clock buffers at such
-# an end read 2.07% VDD drop against 2.0% (1.12 GHz, run r09, record build at c4ee833). One more pair of M5
-# straps a column pitch apart stands rail_feed_inset inside those row ends.
-set feed_x [expr {[lindex $west_pin_columns 0] - $sram_halo_x - $rail_feed_inset}]
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pair_step \
-  -offset [expr {$feed_x - 0.12 - 0.072 - 0.12 - $core_margin}]
+# Feed the rails' ends
+# Every row end gets a strap of each net within a quarter of the strap pitch, the stretch whose resistance
+# equals that of a rail's midpoint between two straps. On the grid's phase alone, rows ended up to 4.5 um past
+# their last straps in the spine, 3.5 um at the notch, 2.6 um in the west column, 2.1 um at the core's east
+# edge and 1.5 um east of each mirrored SRAM column (run r09). At the unmirrored columns' west pin edges, 4.3 um
+# past the last straps, two leaf clock buffers had read 2.07% VDD drop against 2.0% (1.12 GHz, record build
+# at c4ee833).
+feed_rail_ends core_grid M5 0.12 0.072 $grid_pitch $grid_m5_offset [expr {$grid_pitch / 4}] $rail_feed_inset
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_pitch -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width $grid_m7_width -spacing 0.544 -pitch $grid_m7_pitch -offset 2.0
 set grid_m8_spacing [expr {$grid_m8_m9_pitch / 2 - $grid_m8_width}]

@@ -2,7 +2,8 @@
 
 # Read the environment
 # LEVEL, DEF and IMAGE name the level, the layout and the picture, and the top also reads PORT_VIEWS.
-foreach name {LEVEL DEF IMAGE} {
+# PICTURE_MARGIN is the border around the die, as a fraction of its longer side.
+foreach name {LEVEL DEF IMAGE PICTURE_MARGIN} {
   if {![info exists ::env($name)]} {
     error "picture: $name is not set"
   }
@@ -26,10 +27,17 @@ if {$level eq "vcarb"} {
 }
 read_def $::env(DEF)
 
+# Frame the die
+# The area is given rather than left to the viewer, because the spare groups' squares are drawn into the
+# picture afterwards from the same die box and margin.
+lassign [ord::get_die_area] x0 y0 x1 y1
+set margin [expr {$::env(PICTURE_MARGIN) * max($x1 - $x0, $y1 - $y0)}]
+set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+
 # Draw the layout
 # The grid's layers are hidden, because their straps would cover the cells.
 set options {}
 foreach layer {M5 M6 M7 M8 M9} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -width 800 {*}$options $::env(IMAGE)
+save_image -width 800 -area $area {*}$options $::env(IMAGE)

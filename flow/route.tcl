@@ -97,6 +97,12 @@ if {$global_setup < $route_setup_floor} {
 # to judge; both still run.
 detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
 set router_violations [route_until_clean $route_extra_calls -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1]
+
+# Open the loops left in the routed wires
+# The router counts a loop apart from its violations. In the partition it entered seven clock gates' CLK pins
+# both through a via onto the pin's own M2 strap and through a VIA12 onto an M1 finger beneath it, which made
+# 7 loops on clk_core leaf nets at 1.25 GHz (run r09). Each is routed again in a small window.
+set router_violations [flow_open_wire_loops $router_violations]
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 
 # Fill the rows

@@ -90,6 +90,11 @@ puts "scan: $gates clock gates moved to scan_en"
 global_placement -density $place_density
 estimate_parasitics -placement
 
+# Add the spare groups
+# They are fixed where they are placed, and their flops join the chains of their clocks.
+source [file join [file dirname [info script]] spares.tcl]
+lappend scan_flops {*}[insert_spares $scan_enable_net]
+
 # Order the flops by clock, then in strips along the rows
 # Each clock domain stays in one run of the chain, so a chain crosses between domains at most once per domain.
 set domain_of [dict create]

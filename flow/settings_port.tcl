@@ -74,6 +74,8 @@ set grid_top_layer M6
 set grid_m5_width 0.216
 set grid_m6_width 0.288
 set grid_pitch 5.4
+# Straps that feed the rails' ends stand this far inside the rows' ends (see the floorplan step).
+set rail_feed_inset 0.2
 # Each SRAM takes its 2 mW and more through its M4 rails. With only the core straps above it, the drop at
 # the SRAMs was 1.18% on VDD and 1.03% on VSS, against 0.66% at worst among the cells, so each SRAM gets
 # four M5 straps a net of its own.
@@ -123,6 +125,18 @@ set scan_strip_height 10.0
 set scan_exclude_patterns {*clkdiv* *div_sync_q* *div_pipe*}
 set scan_first_stage_patterns {*meta_n*}
 
+# Spare cells
+# A group at the centroid of each 22 um square of logic after the first placement, two where the receive
+# path, credits and pick logic make up 30% of the named cells, and more until every cell lies within 25 um of
+# a centre (30 um at sign-off, after placement has moved the cells). A group gets a flop of each clock with a
+# register within 50 um of it here, because placement still moves registers by tens of um.
+set spare_pitch 22.0
+set spare_radius 25.0
+set spare_flop_radius 50.0
+set spare_control_patterns {u_rx* u_credit* u_pick*}
+set spare_control_share 0.3
+set spare_clocks {clk_core clk_port}
+
 # Clock tree
 # Trees are built and timed with M5 wires. The skew bound leaves room within the 60 ps that a level may have.
 # The divider's ring flops hang on the clk_core pin's net through a buffer of their own, ahead of the tree: on
@@ -131,8 +145,10 @@ set scan_first_stage_patterns {*meta_n*}
 set signoff_corners {SS FF}
 set clock_wire_layer M5
 set clock_max_skew 40
-# No leaf of the partition's trees is delayed after the tree (see the top's settings).
-set clock_trim {}
+# The partition's trees are neither evened out nor given SRAM read clock leaves after the tree (see the top's
+# settings).
+set macro_read_clocks {}
+set clock_even_skew {}
 # The trees keep to LVT and RVT in both grades. With SLVT free, the 1.25 GHz grade's core tree came 116 ps
 # before the port tree, which its own speed-up puts in SLVT, and took five stages of delay at its root (run r08,
 # trial b).

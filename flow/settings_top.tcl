@@ -45,7 +45,6 @@ set sram_grid_phase 0.46
 # no row. Its short grid straps, drawn as channel fill between the SRAMs' own M7 straps, had their vias
 # overlap (112 V6 spacing violations).
 set sram_halo_x 1.0
-set rail_feed_inset 0.2
 set sram_halo_y 1.35
 
 # Pins
@@ -74,6 +73,8 @@ set tap_distance 25
 # deck's cut spacing, which the grid's default arrays break. The platform gives M8 and M9 no resistance, so
 # they get the extraction rules' values.
 set grid_pitch 5.4
+# Straps that feed the rails' ends stand this far inside the rows' ends (see the floorplan step).
+set rail_feed_inset 0.2
 set grid_m7_width 0.544
 set grid_m7_pitch 10.8
 set grid_m8_width 2.0
@@ -135,6 +136,17 @@ set scan_first_stage_patterns {*meta_n*}
 # The top's own scan outputs get a port buffer of this master in the ECO stage.
 set scan_out_buffer HB1xp67_ASAP7_75t_SL
 
+# Spare cells
+# As in the partition, with 36 um squares: the top's logic lies in channels between the partitions and the
+# SRAM columns, so the 30 um reach, not the share of cells, sets the number of groups. The register block, the
+# deadline checker and the scheduler count as control logic.
+set spare_pitch 36.0
+set spare_radius 25.0
+set spare_flop_radius 50.0
+set spare_control_patterns {u_regs* u_deadline* u_sched*}
+set spare_control_share 0.3
+set spare_clocks {clk_core clk_ctl}
+
 # Clock tree
 # Trees are built and timed with M5 wires, as in the partition. The skew bound leaves room within the 60 ps
 # that a level may have. The control clock's divider flop hangs on the clk_core pin's net ahead of the tree,
@@ -148,13 +160,16 @@ set clock_wire_layer M5
 # over the 60 ps of one level) and 114.7 ps with 75 ps, but 34.0 ps with 20 ps (45.2 ps after the tree; run
 # r08, release build at 9d8db42 and trials i and i2).
 set clock_max_skew 20
-# At 1.12 GHz the sinks of the top's core tree more than 50 ps before its latest one at SS get a buffer ahead
-# of their clock pins after the tree (see the tree stage): the routed skew grew by up to 6 ps over the tree's,
-# against 60. The 1.25 GHz grade delays none: its one early leaf was an SRAM's read clock, whose 24 ps left the
-# global routes at -195 ps against the floor of -150 ps, where they had reached -89 ps without it (run r09,
-# trial d); its tree stayed within 52.4 ps after the tree and 49.4 ps routed in the record build at 3a6dc6c.
-set clock_trim [dict get [list 1120 {clk_core func_SS 50 {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
-  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} 100} 1250 {}] $grade]
+# After the tree the SRAMs' read clocks are hung and their leaf buffers sized (clock, scene, master, pin, leaf
+# masters, tolerance in ps and reach in um) to within 5 ps of the registers' mean at SS: the tree builder had
+# spread the 16 read clocks from 424 to 468 ps about a mean of 452 ps, and the earliest set the skew at
+# 1.25 GHz (run r09). The core tree is then evened out to 30 ps, where setup allows (see the tree stage). A
+# balance of the tree's own by hanging leaves elsewhere brought r09's trees to 39.7 and 38.8 ps, but took over
+# 20 minutes of the timer with the spare cells' flops and was dropped; the read clocks' hang alone left 62.8
+# and 74.7 ps, and the router's repair to 40 ps then 48.6 and 35.7 ps after the tree (1.25 and 1.12 GHz).
+set macro_read_clocks {clk_core func_SS fakeregfile_128x64 rclk {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+  BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R} 5 30}
+set clock_even_skew 30
 # The trees keep to LVT and RVT in both grades, as in the partition.
 set clock_tree_dont_use {*_SL}
 set divided_clock_ports {}

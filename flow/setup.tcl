@@ -28,6 +28,8 @@ proc flow_leave_crosstalk {} {}
 proc flow_clock_tree_options {skew} { return {} }
 proc flow_extraction_options {} { return {} }
 proc flow_wiring_faults {} { return "" }
+proc flow_open_wire_loops {violations} { return $violations }
+proc flow_even_clock_tree {skew} {}
 
 # Repair setup and hold on the routed parasitics, then route the changed nets again
 proc flow_routed_repair {setup_margin hold_margin extract_options} {
@@ -521,6 +523,105 @@ proc shorten_macro_via_pads {macros layer height} {
   puts "flow: [llength $replacements] $layer via pads over macros cut to $height um"
 }
 
+# Distance from a row's end to the farther of its two nets' nearest straps inside the row
+# The grid's straps of the first net stand at FIRST and every PITCH, the second net's STEP east of them, and
+# ADDED lists the first net's added straps.
+proc rail_dead_end {x0 x1 side first pitch step added} {
+  set worst 0.0
+  foreach shift [list 0.0 $step] {
+    set lines [lmap line $added {expr {$line + $shift}}]
+    set base [expr {$first + $shift}]
+    if {$side eq "west"} {
+      lappend lines [expr {$base + $pitch * ceil(($x0 - $base) / $pitch - 1e-9)}]
+    } else {
+      lappend lines [expr {$base + $pitch * floor(($x1 - $base) / $pitch + 1e-9)}]
+    }
+    set best 1e9
+    foreach line $lines {
+      if {$line < $x0 - 1e-9 || $line > $x1 + 1e-9} { continue }
+      set best [expr {min($best, $side eq "west" ? $line - $x0 : $x1 - $line)}]
+    }
+    set worst [expr {max($worst, $best)}]
+  }
+  return $worst
+}
+
+# Feed the rails' ends
+# A rail takes current only where a strap crosses it, so a row that ends between two straps leaves its rails'
+# end fed from one side. The grid's straps on LAYER stand OFFSET from the core's west edge and every PITCH, the
+# second net's one WIDTH and SPACING east of the first's. A strap within a row's span is taken to cross it,
+# because the rows stop wherever the straps do (at macros and the notch). Each row end whose nearest strap of
+# either net lies more than LIMIT inside it gets a pair of straps INSET inside it. Ends that one pair can
+# serve within the limit share it, and the pair then stands nearer the innermost of them. A pair that would
+# come closer to another strap than the grid's own spacing stops the stage. Call it once the rows are final.
+proc feed_rail_ends {grid layer width spacing pitch offset limit inset} {
+  set block [ord::get_db_block]
+  set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+  set first [expr {$core_x + $offset}]
+  set step [expr {$width + $spacing}]
+  set reach [expr {$width / 2.0 + $step}]
+  set rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+  }]
+
+  # Add pairs until every end is within the limit
+  set added {}
+  set report {}
+  foreach side {west east} {
+    while 1 {
+      set unfed {}
+      foreach row $rows {
+        lassign $row x0 x1
+        if {[rail_dead_end $x0 $x1 $side $first $pitch $step $added] > $limit + 1e-9} {
+          lappend unfed [expr {$side eq "west" ? $x0 : $x1}]
+        }
+      }
+      if {[llength $unfed] == 0} { break }
+      set unfed [lsort -real -unique $unfed]
+      if {$side eq "east"} { set unfed [lreverse $unfed] }
+      set outer [lindex $unfed 0]
+      set ends [lmap end $unfed {expr {abs($end - $outer) <= $limit - $reach ? $end : [continue]}}]
+      set inner [lindex $ends end]
+      set slack [expr {$limit - $reach - abs($inner - $outer)}]
+      set inside [expr {$width / 2.0 + min($inset, $slack / 2.0)}]
+      set line [expr {$side eq "west" ? $inner + $inside : $inner - $inside - $step}]
+      set line [expr {round($line * 1000) / 1000.0}]
+
+      # Keep the pair clear of the grid's straps and the other pairs
+      set others [lmap other $added {list $other [expr {$other + $step}]}]
+      foreach shift [list 0.0 $step] {
+        set base [expr {$first + $shift}]
+        set below [expr {$base + $pitch * floor(($line - $base) / $pitch)}]
+        lappend others [list $below [expr {$below + $pitch}]]
+      }
+      foreach other [concat {*}$others] {
+        foreach own [list $line [expr {$line + $step}]] {
+          if {abs($other - $own) < $step - 1e-9} {
+            error [format "flow: a rail feed strap at %.3f um would stand %.3f um from the strap at %.3f um" \
+              $own [expr {abs($other - $own) - $width}] $other]
+          }
+        }
+      }
+      lappend added $line
+      lappend report [list $side $ends $line]
+      if {[llength $added] > 100} {
+        error "flow: the rails' ends still want feeds after 100 strap pairs"
+      }
+    }
+  }
+
+  # Draw the pairs
+  foreach item $report {
+    lassign $item side ends line
+    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch \
+      -offset [format %.3f [expr {$line - $core_x}]] -number_of_straps 1
+    puts [format "flow: %s rail ends at %s um fed by %s straps at %.3f and %.3f um" $side \
+      [join [lmap end $ends {format %.3f $end}] " "] $layer $line [expr {$line + $step}]]
+  }
+  return [llength $added]
+}
+
 proc read_constraints {mode sdc corner} {
   set saved $::env(CORNER)
   set ::env(CORNER) $corner
@@ -640,68 +741,330 @@ proc speed_up_tree {roots} {
   puts "flow: $swapped cells of the trees from [join $roots {, }] in SLVT"
 }
 
-# Delay the earliest leaves of a clock's tree
-# The tree builder's skew among the top's clk_core registers came out anywhere from 29 to 75 ps from build to
-# build with the same settings; once routed it grew by up to 6 ps. The registers and SRAMs of CLOCK whose
-# arrival at SCENE lies more than TARGET ps before the latest one's get one buffer ahead of their clock pins,
-# shared by the early sinks of each leaf net, for at most MOST leaves. The buffer is the strongest of CELLS
-# (named from the weakest) that brings the leaf's early sinks to the threshold, or else the weakest that keeps
-# them 5 ps before the latest sink: one BUFx2 ahead of a leaf of 40 registers added 60 ps at SS, and ahead of
-# an SRAM's read clock pin 88 ps. Returns the number of buffers put in.
-proc trim_early_leaves {clock scene target cells most} {
-  set_scene $scene
+# Walk a clock's tree down from its port
+# Buffers, inverters and clock gates carry the walk; any other load ends it, so the walk stops at the clock
+# muxes ahead of the partitions and the control clock. Each net is keyed by name and holds the odb net, its
+# domain (the port's net or the clock gate output at the top of its run of buffers, and the count of inverters
+# below that top modulo 2), the clock cells that it drives, the names of its sink pins among SINKS, and the
+# nets below it. Each cell is keyed by name and holds the odb instance, its input net and its output net.
+proc clock_tree_walk {port sinks} {
   set block [ord::get_db_block]
-  set arrivals {}
-  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    set inst [get_cells -of_objects $pin]
-    if {[get_property $inst is_macro] || [root_clocked $inst]} { continue }
-    set time [rise_arrival $pin [get_clocks $clock] $scene]
-    if {$time eq ""} { continue }
-    lappend arrivals [list $time [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "flow: no net on clock port $port"
   }
-  if {[llength $arrivals] == 0} {
-    error "flow: no register of $clock has an arrival in $scene"
+  set nets [dict create]
+  set cells [dict create]
+  set order {}
+  set queue [list [list [$bterm getNet] [[$bterm getNet] getName] 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net top parity
+    set name [$net getName]
+    if {[dict exists $nets $name]} { continue }
+    set driven {}
+    set pins {}
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName] -> kind] && $pin in {A CLK}} {
+        set output [$inst findITerm [expr {$kind eq "ICG" ? "GCLK" : "Y"}]]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+        set next [$output getNet]
+        lappend driven [$inst getName]
+        lappend below [$next getName]
+        dict set cells [$inst getName] [list $inst $name [$next getName]]
+        switch $kind {
+          ICG { lappend queue [list $next [$next getName] 0] }
+          INV { lappend queue [list $next $top [expr {1 - $parity}]] }
+          default { lappend queue [list $next $top $parity] }
+        }
+        continue
+      }
+      set sink [string map {\\ {}} [$inst getName]]/$pin
+      if {[dict exists $sinks $sink]} { lappend pins $sink }
+    }
+    dict set nets $name [list $net [list $top $parity] $driven $pins $below]
+    lappend order $name
   }
-  set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 0}]]
-  set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 0}]]
-  set threshold [expr {$latest - $target}]
-  set ceiling [expr {$latest - 5.0}]
-  set early [dict create]
-  foreach item $arrivals {
-    lassign $item time pin net
-    if {$time < $threshold} { dict lappend early $net $pin }
+  return [list $nets $cells $order]
+}
+
+# Sink pins below each net of a walked tree
+proc clock_tree_sinks {nets order} {
+  set below [dict create]
+  foreach name [lreverse $order] {
+    lassign [dict get $nets $name] net domain driven pins nets_below
+    foreach next $nets_below {
+      lappend pins {*}[dict get $below $next]
+    }
+    dict set below $name $pins
   }
-  if {[dict size $early] > $most} {
-    error "flow: [dict size $early] leaves of $clock come more than $target ps before the latest sink, over $most"
+  return $below
+}
+
+# Hang a clock cell on the net of its domain that brings its sinks nearest a window
+# CELL's input moves to another net of the same domain with a load within RADIUS um of it. The nets are ranked
+# by the arrival at that nearest load (LOADS, from tree_load_arrivals) plus the time from CELL's input to its
+# sinks, against the middle of the window from LOW to HIGH. The nets below CELL, the port's net and nets with
+# a driver kept from repairs are never taken. Up to eight nets are tried on the timer, until one brings every
+# sink into the window. A move also loads the new net and unloads the old one, so the sinks named in GUARD (a
+# dict of pin and arrival) below either net are held to the span from GUARD_LOW to GUARD_HIGH. The best net is
+# kept if it scores at least 2 ps better than the old one. Returns the sinks' earliest and latest arrival, the
+# name of the net that CELL left (empty where it stays) and a note on the search where it stays. The caller
+# removes the buffers that a move leaves without loads, once it is done with the walked tree.
+proc hang_clock_cell {tree below loads name low high guard guard_low guard_high radius clock scene} {
+  lassign $tree nets cells order
+  lassign [dict get $cells $name] inst input output
+  set sinks [dict get $below $output]
+  if {[llength $sinks] == 0 || [$inst isDoNotTouch]} { return [list "" "" "" "kept from repairs"] }
+  set input_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set input_net [$input_pin getNet]
+  set domain [lindex [dict get $nets $input] 1]
+  set middle [expr {($low + $high) / 2.0}]
+
+  # Score by the distance outside the windows, then from the middle
+  set outside {{times low high} {
+    if {[llength $times] == 0} { return 0.0 }
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    return [expr {max(0.0, $low - $least) + max(0.0, $most - $high)}]
+  }}
+  set score {{times guarded} {
+    upvar 1 low low high high middle middle guard_low guard_low guard_high guard_high outside outside
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set away [expr {[apply $outside $times $low $high] + [apply $outside $guarded $guard_low $guard_high]}]
+    return [list [expr {10.0 * $away + abs($mean - $middle)}] [apply $outside $times $low $high]]
+  }}
+  set times [lmap sink $sinks {rise_arrival [get_pins $sink] $clock $scene}]
+  set input_time [rise_arrival [get_pins [$inst getName]/[[$input_pin getMTerm] getName]] $clock $scene]
+  set stage [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $input_time}]
+  set own [dict create]
+  foreach sink $sinks { dict set own $sink 1 }
+  set guarded_old [lmap sink [dict get $below $input] {
+    expr {[dict exists $guard $sink] && ![dict exists $own $sink] ? $sink : [continue]}
+  }]
+
+  # Nets of the domain within reach, by their predicted arrival
+  set inside [dict create $output 1]
+  set walk [list $output]
+  while {[llength $walk] > 0} {
+    set walk [lassign $walk next]
+    foreach deeper [lindex [dict get $nets $next] 4] {
+      dict set inside $deeper 1
+      lappend walk $deeper
+    }
+  }
+  lassign [$inst getLocation] x y
+  set reach [ord::microns_to_dbu $radius]
+  set candidates {}
+  dict for {net_name entry} $nets {
+    lassign $entry net net_domain
+    if {$net_domain ne $domain || $net_name eq $input || [dict exists $inside $net_name]} { continue }
+    if {![dict exists $loads $net_name] || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} { continue }
+    set nearest ""
+    foreach load [dict get $loads $net_name] {
+      lassign $load load_x load_y time
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance <= $reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+        set nearest [list $distance $time]
+      }
+    }
+    if {$nearest eq ""} { continue }
+    lappend candidates [list 0.0 [expr {[lindex $nearest 1] + $stage}] $net_name]
   }
 
-  # Each buffer stands on its leaf's driver, so that the wire to the sinks stays as it was
-  set added 0
-  set chosen {}
-  dict for {net pins} $early {
-    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      error "flow: leaf net $net of $clock has no single driving cell pin"
+  # Try the best few on the timer
+  # The new wire and load make a net later than its nearest load's arrival, so each try corrects the ranking
+  # of the rest by the mean error of the tries before it.
+  set best 0.0
+  set chosen $input_net
+  set errors {}
+  set tried 0
+  while {$tried < 8 && [llength $candidates] > 0} {
+    set bias [expr {[llength $errors] > 0 ? [tcl::mathop::+ {*}$errors] / [llength $errors] : 0.0}]
+    set candidates [lsort -real -index 0 [lmap candidate $candidates {
+      list [expr {abs([lindex $candidate 1] + $bias - $middle)}] {*}[lrange $candidate 1 end]
+    }]]
+    set candidates [lassign $candidates candidate]
+    lassign $candidate - predicted net_name
+    set net [lindex [dict get $nets $net_name] 0]
+    set guarded [concat $guarded_old [lmap sink [dict get $below $net_name] {
+      expr {[dict exists $guard $sink] && ![dict exists $own $sink] ? $sink : [continue]}
+    }]]
+    set before [lindex [apply $score $times [lmap sink $guarded {dict get $guard $sink}]] 0]
+    $input_pin disconnect
+    $input_pin connect $net
+    estimate_parasitics -placement
+    set new_times [lmap sink $sinks {rise_arrival [get_pins $sink] $clock $scene}]
+    lassign [apply $score $new_times [lmap sink $guarded {rise_arrival [get_pins $sink] $clock $scene}]] after away
+    lappend errors [expr {[tcl::mathop::+ {*}$new_times] / [llength $new_times] - $predicted}]
+    incr tried
+    if {$before - $after > $best} {
+      set best [expr {$before - $after}]
+      set chosen $net
+      if {$away == 0.0} { break }
     }
-    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
-    set buffer [insert_buffer -buffer_cell [lindex $cells end] -load_pins [get_pins $pins] \
-      -buffer_name ${clock}_trim_buf$added -net_name ${clock}_trim$added \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    set keep [lindex $cells end]
-    foreach cell [lreverse $cells] {
-      replace_cell $buffer $cell
-      set times [lmap pin $pins {rise_arrival [get_pins $pin] [get_clocks $clock] $scene}]
-      if {[tcl::mathfunc::max {*}$times] > $ceiling} { break }
-      set keep $cell
-      if {[tcl::mathfunc::min {*}$times] >= $threshold} { break }
-    }
-    replace_cell $buffer $keep
-    dict incr chosen $keep
-    incr added
   }
-  puts [format "flow: %s in %s from %.1f to %.1f ps, %.1f ps of skew; %d leaves before %.1f ps delayed (%s)" \
-    $clock $scene $earliest $latest [expr {$latest - $earliest}] $added $threshold $chosen]
-  return $added
+  if {$best < 2.0} { set chosen $input_net }
+  if {[$input_pin getNet] ne $chosen} {
+    $input_pin disconnect
+    $input_pin connect $chosen
+  }
+  estimate_parasitics -placement
+  set times [lmap sink $sinks {rise_arrival [get_pins $sink] $clock $scene}]
+  set span [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  if {$chosen eq $input_net} {
+    set note [format "%d nets within reach, %d tried" [expr {$tried + [llength $candidates]}] $tried]
+    return [list {*}$span "" $note]
+  }
+  return [list {*}$span [$input_net getName] ""]
+}
+
+# Remove the buffers that named nets of a clock tree left without loads
+proc remove_unloaded_clock_nets {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { incr removed [remove_unloaded_buffers [list $net]] }
+  }
+  return $removed
+}
+
+# Arrivals at a clock's registers and SRAMs
+# Partitions and the divider flops on the root are left out. Returns a dict of pin name and arrival.
+proc sink_arrivals {clock scene} {
+  set_scene $scene
+  set arrivals [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [root_clocked $cell]} { continue }
+    set time [rise_arrival $pin [get_clocks $clock] $scene]
+    if {$time ne ""} { dict set arrivals [get_full_name $pin] $time }
+  }
+  if {[dict size $arrivals] == 0} {
+    error "flow: no register of $clock has an arrival in $scene"
+  }
+  return $arrivals
+}
+
+# Arrivals at the loads of a walked tree's nets
+# Sinks take their time from ARRIVALS (sink_arrivals) and clock cells are timed at their input. Returns a
+# dict of net name and a list of each load's place (dbu) and arrival.
+proc tree_load_arrivals {nets arrivals clock scene} {
+  set loads [dict create]
+  dict for {name entry} $nets {
+    set list {}
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+      if {[dict exists $arrivals $pin]} {
+        set time [dict get $arrivals $pin]
+      } elseif {[[$iterm getMTerm] getName] in {A CLK} && [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        set time [rise_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $clock $scene]
+        if {$time eq ""} { continue }
+      } else {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lappend list [list $x $y $time]
+    }
+    if {[llength $list] > 0} { dict set loads $name $list }
+  }
+  return $loads
+}
+
+# Hang each SRAM's read clock at the registers' mean arrival
+# The tree builder gives each SRAM clock pin a leaf buffer of its own and hangs it where its own balance puts
+# it, and the read clocks came anywhere from 424 to 467 ps at SS among registers from 438 to 476 ps (1.25 GHz,
+# run r09): the earliest sink of the tree was a read clock. The write clock is hung above its input registers'
+# gate (hang_macros_with_launchers), and the read clock, whose read paths keep over 160 ps of setup and 20 ps
+# of hold to spare, is hung within TOLERANCE ps of the registers' mean. For each SRAM of MASTERS, PIN's own
+# leaf buffer (one of the first of SIZES is put in where the pin shares its net) takes its input from the net
+# of the tree within RADIUS um whose arrival brings the pin nearest that mean, and a pin still outside the
+# tolerance gives the buffer the master of SIZES that comes nearest. Returns the number of pins hung anew or
+# resized.
+proc hang_macro_read_clocks {clock scene masters pin sizes tolerance radius} {
+  set_scene $scene
+  set block [ord::get_db_block]
+  set clock_object [get_clocks $clock]
+
+  # Give each read clock pin a leaf buffer of its own
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} { continue }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set driver [$net getFirstOutput]
+    set sink [string map {\\ {}} [$inst getName]]/$pin
+    set own [expr {[llength $loads] == 1 && $driver ne "NULL"}]
+    if {!$own || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [get_pins $sink] -buffer_name clkbuf_read \
+        -net_name clknet_read
+      puts "flow: $sink given a leaf buffer of its own"
+    }
+    lappend pins $inst $sink
+  }
+  if {[llength $pins] == 0} { return 0 }
+  estimate_parasitics -placement
+
+  # Hang each leaf buffer within reach of the mean
+  set goal [register_mean_arrival $clock $scene]
+  set arrivals [sink_arrivals $clock $scene]
+  set tree [clock_tree_walk $clock $arrivals]
+  lassign $tree nets cells order
+  set below [clock_tree_sinks $nets $order]
+  set loads [tree_load_arrivals $nets $arrivals $clock_object $scene]
+  set times [lsort -real [dict values $arrivals]]
+  set guard_low [lindex $times 0]
+  set guard_high [lindex $times end]
+  set guard [dict filter $arrivals script {sink time} {
+    expr {$time < $guard_low + 5.0 || $time > $guard_high - 5.0}
+  }]
+  set moved 0
+  set left {}
+  foreach {inst sink} $pins {
+    set time [rise_arrival [get_pins $sink] $clock_object $scene]
+    if {$time eq "" || abs($time - $goal) <= $tolerance} { continue }
+    set leaf [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+    set span [hang_clock_cell $tree $below $loads [$leaf getName] [expr {$goal - $tolerance}] \
+      [expr {$goal + $tolerance}] $guard $guard_low $guard_high $radius $clock_object $scene]
+    if {[lindex $span 2] ne ""} { lappend left [lindex $span 2] }
+    set now [rise_arrival [get_pins $sink] $clock_object $scene]
+
+    # Size the leaf buffer to the mean
+    set master [[$leaf getMaster] getName]
+    if {abs($now - $goal) > $tolerance} {
+      set buffer [get_cells [$leaf getName]]
+      set best [list [expr {abs($now - $goal)}] $master $now]
+      foreach size $sizes {
+        replace_cell $buffer $size
+        set sized [rise_arrival [get_pins $sink] $clock_object $scene]
+        if {abs($sized - $goal) < [lindex $best 0]} { set best [list [expr {abs($sized - $goal)}] $size $sized] }
+      }
+      replace_cell $buffer [lindex $best 1]
+      set now [lindex $best 2]
+    }
+    if {[lindex $span 2] eq "" && [[$leaf getMaster] getName] eq $master} {
+      puts [format "flow: %s stays at %.1f ps in %s, %+.1f ps from the registers' mean (%s)" $sink $time $scene \
+        [expr {$time - $goal}] [lindex $span 3]]
+      continue
+    }
+    puts [format "flow: %s from %.1f to %.1f ps in %s (%s), registers' mean %.1f ps" $sink $time $now $scene \
+      [expr {[lindex $span 2] eq "" ? "resized" : "hung anew"}] $goal]
+    incr moved
+  }
+  remove_unloaded_clock_nets $left
+  estimate_parasitics -placement
+  return $moved
 }
 
 # Cells that drive a divided clock out through a port
