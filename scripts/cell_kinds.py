@@ -23,6 +23,7 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|split|clone_?|max_length|max_cap|load_slew|wire|remap)\d+$")
 PORT_BUFFER_NAME = re.compile(r"^(input|output)\d+$")
 TAP_NAME = re.compile(r"^(TAP|PHY)_")
+SPARE_NAME = re.compile(r"^spare_g\d+_")
 
 KINDS = [
     ("logic", "Logic"),
@@ -34,6 +35,7 @@ KINDS = [
     ("port", "Port and pin buffers"),
     ("tap", "Taps and end caps"),
     ("tie", "Tie cells"),
+    ("spare", "Spare cells"),
 ]
 FILLER_KIND = ("filler", "Fillers and decaps")
 
@@ -181,6 +183,8 @@ def kinds_of(name, master, synthesized):
     kinds = []
     if FILLER_MASTER.match(master):
         kinds.append("filler")
+    if added and SPARE_NAME.match(name):
+        return ["spare"]
     if TIE_MASTER.match(master) and standard:
         kinds.append("tie")
     if synthesized and master_kind(master) in {"logic", "flop", "macro"}:

@@ -129,6 +129,25 @@ check-pins:
 	@python3 scripts/check_pins.py --level vcarb_port --def $(BUILD)/vcarb_port/eco/eco.def --pins $(PINS_PORT_LIST)
 	@python3 scripts/check_pins.py --level vcarb --def $(BUILD)/vcarb/eco/eco.def --pins $(PINS_TOP_LIST)
 
+# Rails fed by the grid
+# Every M1 rail segment of each level's routed layout, with the M2 rail joined to it, takes at least one via up
+# to a strap, and runs no further than RAILS_DEAD_END past its last via. The limit is a quarter of the 5.4 um
+# M5 strap pitch, the stretch whose resistance equals that of a rail's midpoint between two straps.
+RAILS_TECH_LEF ?= $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
+RAILS_DEAD_END ?= 1.35
+RAILS_PORT_DEF ?= $(BUILD)/vcarb_port/eco/eco.def
+RAILS_TOP_DEF ?= $(BUILD)/vcarb/eco/eco.def
+
+check-rails-port:
+	@mkdir -p $(CHECKS_DIR)/rails
+	@python3 scripts/check_rails.py --level vcarb_port --def $(RAILS_PORT_DEF) --lef $(RAILS_TECH_LEF) \
+	  --max-dead-end $(RAILS_DEAD_END) --report $(CHECKS_DIR)/rails/vcarb_port.tsv
+
+check-rails-top:
+	@mkdir -p $(CHECKS_DIR)/rails
+	@python3 scripts/check_rails.py --level vcarb --def $(RAILS_TOP_DEF) --lef $(RAILS_TECH_LEF) \
+	  --max-dead-end $(RAILS_DEAD_END) --report $(CHECKS_DIR)/rails/vcarb.tsv
+
 # Utilization and the notch
 # scripts/check_floorplan.py holds the partition to 56% +- 2 at floorplan among its other checks; this check
 # reuses its readers, holds the partition to 56% +- 1, reports the placed figures and fails on a cell in the notch.
@@ -136,6 +155,51 @@ check-utilization:
 	@python3 scripts/check_utilization.py --port-floorplan $(UTILIZATION_PORT_FLOORPLAN) \
 	  --port-placed $(UTILIZATION_PORT_PLACED) --top-placed $(UTILIZATION_TOP_PLACED) \
 	  --port-lef $(PORT_VIEWS)/vcarb_port.lef
+
+# Spare cells
+# Each level's routed layout holds the spare groups of the scan stage. The check reads the cell abstracts for
+# sizes and pin directions, and traces clocks up to the roots below, which are where the functional constraints
+# create each clock: clk_core at each level's clk_core port, clk_port at the partition's clk_port_in port and
+# clk_ctl at the output of the top's control clock mux. The spares' share of the cell area is reported, and
+# judged only when SPARE_SHARE_MIN or SPARE_SHARE_MAX is set.
+SPARES_PORT_DEF ?= $(BUILD)/vcarb_port/eco/eco.def
+SPARES_TOP_DEF ?= $(BUILD)/vcarb/eco/eco.def
+SPARE_RADIUS ?= 30
+SPARE_SHARE_MIN ?=
+SPARE_SHARE_MAX ?=
+SPARE_OPTIONS = --radius $(SPARE_RADIUS) $(if $(SPARE_SHARE_MIN),--share-min $(SPARE_SHARE_MIN)) \
+  $(if $(SPARE_SHARE_MAX),--share-max $(SPARE_SHARE_MAX)) $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+check-spares-port:
+	@python3 scripts/check_spares.py --level vcarb_port --def $(SPARES_PORT_DEF) $(SPARE_OPTIONS) \
+	  --lef $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef --domain clk_core=clk_core --domain clk_port=clk_port_in
+
+check-spares-top:
+	@python3 scripts/check_spares.py --level vcarb --def $(SPARES_TOP_DEF) $(SPARE_OPTIONS) \
+	  --lef $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef --lef $(PORT_VIEWS)/vcarb_port.lef \
+	  --domain clk_core=clk_core --domain clk_ctl=u_ctl_clock_mux.u_mux/Y
+
+# Digests of the base layouts
+# The base layouts are frozen from release 1.3. base-digest writes the digests of the current grade's routed
+# layouts, and check-base-digest compares them with the committed record. The comparison is left out of
+# CHECKS until the record holds the frozen layouts.
+BASE_DIGEST_RECORD ?= runs/base_digests.txt
+BASE_DIGEST_LEVELS ?= vcarb_port vcarb
+BASE_DIGEST_PORT_DEF ?= $(BUILD)/vcarb_port/eco/eco.def
+BASE_DIGEST_TOP_DEF ?= $(BUILD)/vcarb/eco/eco.def
+base_digest_def = $(if $(filter vcarb_port,$(1)),$(BASE_DIGEST_PORT_DEF),$(BASE_DIGEST_TOP_DEF))
+
+base-digest:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/base_digest.txt
+	@$(foreach level,$(BASE_DIGEST_LEVELS),python3 scripts/layout_digest.py --def $(call base_digest_def,$(level)) \
+	  --key $(level)_$(GRADE) --output $(CHECKS_DIR)/base_digest.txt || exit 1;)
+
+check-base-digest:
+	@status=0; \
+	$(foreach level,$(BASE_DIGEST_LEVELS),python3 scripts/layout_digest.py --def $(call base_digest_def,$(level)) \
+	  --key $(level)_$(GRADE) --record $(BASE_DIGEST_RECORD) || status=1;) \
+	exit $$status
 
 # Design descriptions of the 1.25 GHz grade against the default grade's
 GRADE_DESIGN_DIR ?= designs
@@ -240,7 +304,7 @@ check-flat-timing:
 # All checks
 # Each check runs even when one before it fails, and the summary names every failed check.
 CHECKS = check-grade-designs check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization \
-  check-pins check-clock-tree check-flat-timing
+  check-pins check-spares-port check-spares-top check-rails-port check-rails-top check-clock-tree check-flat-timing
 
 # make -n runs this recipe, because it calls make, and the checks then only list their commands.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -327,6 +391,12 @@ selftest-utilization_notch_cell:
 	  --out $(SELFTEST_DIR)/utilization_notch_cell/layout
 	@$(call expect_failure,utilization_notch_cell,check-utilization,UTILIZATION_TOP_PLACED=$(SELFTEST_DIR)/utilization_notch_cell/layout/place.def,FAIL check-utilization: 1 instances in the notch)
 
+selftest-rails_unfed:
+	@mkdir -p $(SELFTEST_DIR)/rails_unfed
+	@python3 scripts/patch_copy.py --case tests/cases/rails_unfed.json --file $(RAILS_PORT_DEF) \
+	  --out $(SELFTEST_DIR)/rails_unfed/layout
+	@$(call expect_failure,rails_unfed,check-rails-port,RAILS_PORT_DEF=$(SELFTEST_DIR)/rails_unfed/layout/$(notdir $(RAILS_PORT_DEF)),FAIL check-rails vcarb_port: 1 of)
+
 # A partition netlist with a late clock branch
 # The same bad copy serves both flat checks. The open items are left out, so that a listed miss of the real
 # design cannot hide the bad input's.
@@ -370,8 +440,25 @@ selftest-clock_ctl_pair_skew:
 	@mkdir -p $(SELFTEST_DIR)
 	@$(call expect_failure,clock_ctl_pair_skew,check-clock-tree,CLOCK_TREE_CASE=tests/cases/clock_ctl_pair_skew.txt OPEN_ITEMS=/dev/null,FAIL check-clock-tree: func_SS clk_ctl to clk_core skew in top -80.0 ps over 60 ps)
 
+# A spare input off its tie net
+selftest-spares_untied:
+	@mkdir -p $(SELFTEST_DIR)/spares_untied
+	@python3 scripts/patch_copy.py --case tests/cases/spares_untied.json --file $(SPARES_PORT_DEF) \
+	  --out $(SELFTEST_DIR)/spares_untied/layout
+	@$(call expect_failure,spares_untied,check-spares-port,SPARES_PORT_DEF=$(SELFTEST_DIR)/spares_untied/layout/$(notdir $(SPARES_PORT_DEF)),FAIL check-spares vcarb_port: spare_g[0-9]*_nand2: input A is not connected)
+
+# A partition cell moved by one site against a record of the unchanged layout
+selftest-digest_cell_moved:
+	@mkdir -p $(SELFTEST_DIR)/digest_cell_moved
+	@rm -f $(SELFTEST_DIR)/digest_cell_moved/record.txt
+	@python3 scripts/layout_digest.py --def $(BASE_DIGEST_PORT_DEF) --key vcarb_port_$(GRADE) \
+	  --output $(SELFTEST_DIR)/digest_cell_moved/record.txt > /dev/null
+	@python3 scripts/patch_copy.py --case tests/cases/digest_cell_moved.json --file $(BASE_DIGEST_PORT_DEF) \
+	  --out $(SELFTEST_DIR)/digest_cell_moved/layout
+	@$(call expect_failure,digest_cell_moved,check-base-digest,BASE_DIGEST_LEVELS=vcarb_port BASE_DIGEST_RECORD=$(SELFTEST_DIR)/digest_cell_moved/record.txt BASE_DIGEST_PORT_DEF=$(SELFTEST_DIR)/digest_cell_moved/layout/$(notdir $(BASE_DIGEST_PORT_DEF)),FAIL base-digest vcarb_port_$(GRADE): components differ)
+
 # Routed summaries with a miss that the open items do not list
-selftest-route_unlisted_slack selftest-route_unlisted_violations:
+selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_wire_loops:
 	@mkdir -p $(SELFTEST_DIR)
 	@summary=tests/cases/$(@:selftest-%=%).txt; \
 	echo "checks-selftest: $(@:selftest-%=%): flow/check_route.tcl on $$summary"; \
@@ -385,11 +472,11 @@ selftest-route_unlisted_slack selftest-route_unlisted_violations:
 
 SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
   selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
-  selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell selftest-pins_moved \
+  selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell selftest-pins_moved selftest-rails_unfed \
   selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew selftest-clock_ctl_pair_skew \
   selftest-flat_pair_optimistic \
-  selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-stage_gap_missing \
-  selftest-power_split_mismatch
+  selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_wire_loops selftest-stage_gap_missing \
+  selftest-power_split_mismatch selftest-spares_untied selftest-digest_cell_moved
 
 checks-selftest:
 	@failed=""; \
@@ -400,4 +487,5 @@ checks-selftest:
 	echo "PASS checks-selftest: every check failed on its bad input"
 
 .PHONY: port-clock-latency check-grade-designs check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift \
-  check-utilization check-pins check-clock-tree check-flat-timing checks checks-selftest $(SELFTESTS)
+  check-utilization check-pins check-spares-port check-spares-top check-rails-port check-rails-top base-digest check-base-digest \
+  check-clock-tree check-flat-timing checks checks-selftest $(SELFTESTS)

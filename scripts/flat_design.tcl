@@ -97,13 +97,16 @@ foreach instance $port_instances {
 puts "flat: parasitics read, [expr {[clock seconds] - $flat_start}] s"
 
 # Check that the parasitics fit the netlists
-# Matching files leave a few hundred drivers without parasitics (unloaded SRAM outputs and tie cells). A
-# netlist written after its parasitics leaves thousands, and its timing would be optimistic.
-with_output_to_variable text {report_parasitic_annotation}
+# Matching files leave a few hundred drivers without parasitics (unloaded SRAM outputs and tie cells), and
+# the spare cells' open outputs. A netlist written after its parasitics leaves thousands more, and its timing
+# would be optimistic.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {(\d+) unannotated drivers} $text -> unannotated]} {
   error "flat: no count of unannotated drivers in: $text"
 }
-puts "flat: $unannotated drivers without parasitics"
+set spare_outputs [llength [regexp -all -inline -line {^\s*(?:\S+/)?spare_g\d+_\w+/\S+\s*$} $text]]
+set unannotated [expr {$unannotated - $spare_outputs}]
+puts "flat: $unannotated drivers without parasitics, besides $spare_outputs open outputs of spare cells"
 if {$unannotated > 1000} {
   error "flat: $unannotated drivers have no parasitics, so the parasitics do not fit the netlists"
 }

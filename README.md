@@ -228,6 +228,7 @@ Known and not yet handled:
 | `make port-clock-latency` | The clock arrival at each partition instance's clk_core and clk_port_in pins in flat timing, from which the partition's constraints take clk_port_in's latency |
 | `make grade-designs` | The 1.25 GHz grade's design descriptions, written from the default ones |
 | `make frozen-pins FROZEN_PORT_LEF=... FROZEN_TOP_LEF=... FROZEN_SOURCE=...` | The frozen pin lists `flow/pins_vcarb_port.txt` and `flow/pins_vcarb.txt`, written from hand-off LEFs; the floorplan stages draw every signal pin from them, and `make check-pins` (one of the checks) holds the routed layouts to them |
+| `make ir-maps` | A picture of the sign-off IR drop of each level and net, with its worst point marked, in `build/LEVEL/picture/`; `IR_SIGNOFF_DIR=` and `IR_RUN=` draw another run's reports |
 | `make model` | The Murphi protocol models (outside CI; needs the `rumur` package) |
 
 Every target takes `GRADE=1250` for the 1.25 GHz grade, which builds into
