@@ -229,6 +229,24 @@ estimate_parasitics -placement
 align_port_references
 puts [format "flow: after the tree, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
+# Hang the SRAMs' read clocks at the registers' mean
+if {[llength $macro_read_clocks] > 0} {
+  puts "flow: [hang_macro_read_clocks {*}$macro_read_clocks] SRAM read clocks hung at the registers' mean"
+}
+
+# Even out the core tree
+# The tree builder's skew among the top's clk_core sinks came out anywhere from 29 to 75 ps from build to build
+# with the same settings, and routing added up to 8 ps. The router's own tree repair brings it under
+# clock_even_skew, where setup allows. It runs ahead of the port clocks' lag, which it would otherwise undo: at
+# 1.25 GHz, after the lag, it left two partitions' clk_port_in 20 ps later in shift than the other two.
+if {$clock_even_skew ne ""} {
+  flow_even_clock_tree $clock_even_skew
+  reread_timing_scenes
+  estimate_parasitics -placement
+  align_port_references
+  puts [format "flow: after evening out the tree, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
 # Bring the partitions' port clocks to their budget
 foreach lag $port_clock_lags {
   lag_port_clocks {*}$lag
@@ -249,23 +267,6 @@ if {[info exists tree_delay_port]} {
   estimate_parasitics -placement
   align_port_references
   puts [format "flow: after the delay chain, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-}
-
-# Hang the SRAMs' read clocks at the registers' mean
-if {[llength $macro_read_clocks] > 0} {
-  puts "flow: [hang_macro_read_clocks {*}$macro_read_clocks] SRAM read clocks hung at the registers' mean"
-}
-
-# Even out the core tree
-# The tree builder's skew among the top's clk_core sinks came out anywhere from 29 to 75 ps from build to build
-# with the same settings, and routing added up to 8 ps. The router's own tree repair brings it under
-# clock_even_skew, where setup allows, before the repairs below.
-if {$clock_even_skew ne ""} {
-  flow_even_clock_tree $clock_even_skew
-  reread_timing_scenes
-  estimate_parasitics -placement
-  align_port_references
-  puts [format "flow: after evening out the tree, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
 # Bring the divided clocks' registers to the core registers
