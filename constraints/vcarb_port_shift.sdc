@@ -46,12 +46,14 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # Port clock
 # In shift the top's clock mux passes clk_core to clk_port_in from the net of this partition's clk_core pin,
-# lagged to 175 ps at SS as in functional mode. The instances of the routed top got it 157.8 to 158.6 ps later
-# at the early edge and 181.9 to 182.8 ps later at the late one at SS, and 82.2 to 82.8 and 94.2 to 94.9 ps at
-# FF (make port-clock-latency on run r08, trial d). The early and late latencies follow as in functional mode,
-# with 8 ps more at SS and 5 ps at FF, because the lag's stages may fall otherwise in a rebuilt top.
-set port_latency_early [dict get {slow 277 typical 197 fast 144} $role]
-set port_latency_late [dict get {slow 319 typical 228 fast 167} $role]
+# lagged to 175 ps at SS as in functional mode. The instances of the routed tops of both grades got it 153.8 to
+# 176.4 ps later at the early edge and 176.8 to 202.9 ps later at the late one at SS, and 80.7 to 91.6 and 92.4
+# to 104.8 ps at FF (make port-clock-latency on the builds of release 1.3's base before this change): one or two
+# partitions get one buffer stage more than the others in the lag, about 19 ps. The early and late latencies
+# follow as in functional mode, with 8 ps more at SS and 5 ps at FF, because the lag's stages may fall
+# otherwise in a rebuilt top.
+set port_latency_early [dict get {slow 274 typical 195 fast 143} $role]
+set port_latency_late [dict get {slow 339 typical 242 fast 177} $role]
 create_clock -name clk_port -period $shift_period [get_ports clk_port_in]
 set_clock_latency -source -early $port_latency_early [get_clocks clk_port]
 set_clock_latency -source -late $port_latency_late [get_clocks clk_port]
