@@ -13,7 +13,10 @@ each handled in the flow or the documents of release 1.1 (run r07), and row
 T8 a case found while building it. Rows R11 to R14 are the findings on the
 plan's section on the 1.25 GHz grade, and rows U1 to U6 those of a reading of
 release 1.1, both handled in release 1.2 (run r08); rows U7 to U13 are
-cases found while building release 1.2 (runs r08 and r09). Each row
+cases found while building release 1.2 (runs r08 and r09). Rows R15 to R18
+are the findings on the plan's section on spare cells and the first
+metal-only ECO, rows V1 to V5 those of a reading of release 1.2, and rows V6
+to V8 cases found while building release 1.3's base (run r10). Each row
 names the testbench run, model, script or sign-off run that covers it, and
 says whether it has passed and at which commit. Severity is serious unless
 marked minor.
@@ -477,3 +480,100 @@ marked minor.
        was an SRAM's read clock whose delay broke the route stage's floor.
      - check-clock-tree at SS and FF in both modes and grades. Passed at
        both grades in run r09 at ad68991.
+   * - R15
+     - The lock rule read as requiring a locked limits file named after each
+       ECO configuration, so that its lock check would fail (not taken).
+     - minor
+     - None. The ECO configurations include their grade's locked limits and
+       state their own targets as goals.
+     - The lock check of each ECO configuration in release 1.3's release
+       run. Not run yet: the ECO is not built.
+   * - R16
+     - The ECO and its frozen check may start from a base that differs from
+       the one that was signed off, since make rebuilds the base.
+     - serious
+     - ``make base-digest`` writes a digest of each level's routed layout,
+       with the threads pinned (5539312, a2410fc); at the freeze the digests
+       go to ``runs/base_digests.txt`` and ``make check-base-digest`` joins
+       ``make signoff`` and CI.
+     - ``selftest-digest_cell_moved`` (one cell moved by one site fails the
+       comparison) passes. The base is not frozen yet (run r10 left one
+       check open at 1.25 GHz), so no comparison has run.
+   * - R17
+     - A metal-only ECO can add no hold cell, and the new IRQ_FORCE crossing
+       from clk_ctl to clk_core may miss hold.
+     - serious
+     - Every spare group holds the flow's hold-repair delay cell, and the
+       groups around the control logic hold two (b4ea8a0).
+     - check-spares (delay cells by group) passed in run r10 at 2edb293. The
+       new path's hold at SS and FF in the ECO's sign-off is not run yet.
+   * - R18
+     - One author could write both the RTL change and the test that judges
+       it.
+     - minor
+     - The testbench and reference-model part of the patch is written from
+       the specification's part by another author.
+     - The patched testbench's IRQ_FORCE cases and the patched RTL's mutants
+       in the ECO's sign-off. Not written yet.
+   * - V1
+     - The 1.25 GHz top's clk_core skew was bounded by no means of the flow
+       (49.4 ps in run r09 by the tree builder's draw, 29 to 75 ps between
+       builds); its earliest sink was an SRAM read clock.
+     - serious
+     - The tree stage hangs each SRAM read clock within 5 ps of the
+       registers' mean and evens out the tree with the router's repair to
+       30 ps where setup allows, at both grades (5539312, b4ea8a0,
+       0cc7363).
+     - check-clock-tree at both grades. The routed skew is 58.4 and 46.6 ps
+       in run r10 at 2edb293, but the router's repair counts the divider
+       flops as skew and barely acts, so the bound is not the flow's; at
+       1.25 GHz one clk_ctl-to-clk_core pair misses (65.2 ps). Open.
+   * - V2
+     - The partition's router left wire loops on clock nets (7 at 1.25 GHz in
+       run r09) at large clock gates' CLK pins.
+     - minor
+     - The route and ECO stages mend what ``check_wiring`` finds, and
+       check-route fails on an unlisted wiring fault (5539312, b4ea8a0).
+     - ``selftest-route_wire_loops``; check-route at both levels and grades.
+       No wiring fault in run r10 at 2edb293.
+   * - V3
+     - Rails ended past their last strap (up to 4.5 um in both levels).
+     - minor
+     - An M5 strap pair within a quarter pitch of every row end (b4ea8a0).
+     - check-rails (with ``selftest-rails_unfed``) and sign-off's IR check.
+       Passed in run r10 at 2edb293.
+   * - V4
+     - The stage gap and the top's power split were not run on release 1.2's
+       build.
+     - minor
+     - Both run on run r10's layouts.
+     - ``make power-split`` ran on run r10 at both grades (in its record);
+       ``make stage-gap`` was started but is not recorded. Open.
+   * - V5
+     - CI ran no self-test of the project's checks.
+     - minor
+     - CI runs ``make checks-selftest`` at the default grade (a2410fc).
+     - CI of the commit that records run r10.
+   * - V6
+     - A spare flop of every clock in every group put clk_ctl flops all over
+       the top: the clk_ctl tree spanned the die, its registers came 114 ps
+       after the clk_core registers, and setup fell to -57.7 ps at 1.25 GHz.
+     - serious
+     - A group gets the flop of a clock with registers within 50 um at the
+       scan stage (b4ea8a0).
+     - check-spares at both grades, passed in run r10 at 2edb293.
+   * - V7
+     - The tree repair, run after the port clocks' lag, left two partitions'
+       ``clk_port_in`` 20 ps later in shift, and check-flat-timing read the
+       partition alone 10.6 ps better than flat timing.
+     - serious
+     - The repair runs before the lag (0cc7363), and the partition's shift
+       constraints take the measured one-stage spread (2edb293).
+     - check-flat-timing at both grades. Passed in run r10 at 2edb293.
+   * - V8
+     - Placement's repair gave every tied spare input a tie cell of its own
+       (891 cells at both levels of the 1.25 GHz grade).
+     - minor
+     - The group's tie net is kept whole (b4ea8a0).
+     - check-spares (inputs tied to the group's tie cell). Passed in run r10
+       at 2edb293.

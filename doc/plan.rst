@@ -952,8 +952,21 @@ after reset in functional mode.
 
 Count. At the top, the logic lies in channels between the partitions and the
 SRAM columns, so the 30 um reach rather than the share of cells sets the
-number of groups there. The figures of each build are in *make cell-kinds*
-and *make check-spares*, and those of the frozen base in its run record.
+number of groups there, and the spares take about 1.6% of the top's cell area
+against 1.0% in the partition. ``make check-spares-port check-spares-top``
+reports the groups and spares of a build, and the frozen base's run record
+gives its own.
+
+Freezing the base. Once the base is signed off at both grades, ``make
+base-digest`` writes a digest of each level's routed layout: its rows, vias,
+cells with their masters, places and orientations, pins, and every wire and
+via of the signal and supply nets, without dates, paths or comments. At the
+freeze the digests of both grades are committed in ``runs/base_digests.txt``,
+and from then on ``make signoff`` and CI run ``make check-base-digest``,
+which fails when a rebuilt base differs. Synthesis and the layout run on
+seven threads, pinned in the Makefile, so that every build runs alike. From
+the freeze on, the RTL, testbench, constraints and the base's flow scripts and
+settings do not change.
 
 
 Verification
@@ -1031,6 +1044,15 @@ failing on a bad input from ``tests/cases``.
      - Every M1 rail segment of the routed layout has a via up to a strap of
        its net, and no rail runs more than 1.35 um (a quarter of the 5.4 um M5
        strap pitch) past its last via
+   * - ``check-spares-port``, ``check-spares-top``
+     - The spare groups of the routed layout: every kind in each group, every
+       standard cell within 30 um of a group's centre, a spare flop of each
+       clock with five or more registers within 30 um, each spare flop on a
+       scan chain and on its clock's ungated tree, every input tied low
+   * - ``check-base-digest`` (in ``make signoff`` and CI from the freeze on,
+       not in ``checks``)
+     - The routed layouts of both levels have the digests recorded when the
+       base was frozen
    * - ``check-clock-tree``
      - On the routed top with the routed partition in each instance: insertion
        from the clk_core pin (650 ps for clk_core, 765 ps for the divided

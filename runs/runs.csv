@@ -23,3 +23,7 @@ r09,ad68991,vcarb_port,route,clk_core,30.3,0.0,6.9,0,0,23743,3936.9,,r09_frozen_
 r09,ad68991,vcarb,route,clk_core,91.9,0.0,9.6,0,0,23900,3854.8,,r09_frozen_pins_and_flat_outputs.rst
 r09,ad68991,vcarb_port_1250,route,clk_core,16.2,0.0,5.8,0,0,24604,3987.7,,r09_frozen_pins_and_flat_outputs.rst
 r09,ad68991,vcarb_1250,route,clk_core,34.4,0.0,8.3,0,0,25164,3897.3,,r09_frozen_pins_and_flat_outputs.rst
+r10,2edb293,vcarb_port,route,clk_core,19.2,0.0,7.9,0,0,24111,3984.6,,r10_spare_cells_base.rst
+r10,2edb293,vcarb,route,clk_core,98.5,0.0,8.2,0,0,24141,3860.1,,r10_spare_cells_base.rst
+r10,2edb293,vcarb_port_1250,route,clk_core,24.6,0.0,7.8,0,0,24880,4017.0,,r10_spare_cells_base.rst
+r10,2edb293,vcarb_1250,route,clk_core,42.2,0.0,6.1,0,0,25137,3891.9,,r10_spare_cells_base.rst

@@ -8,19 +8,19 @@ vcarb,bench_ordering_overtakes,297
 vcarb,bench_stuck_completion_holdoff_cycles,0
 vcarb,bench_workload_start_ns,314
 vcarb,bench_workload_stop_ns,1405
-vcarb,cell_area_um2,3854.76
+vcarb,cell_area_um2,3860.11
 vcarb,core_area_um2,73276
 vcarb,die_area_um2,74474.4
 vcarb,excepted_endpoints,48
 vcarb,exceptions,14
-vcarb,hold_slack_ns,0.009642
+vcarb,hold_slack_ns,0.00819
 vcarb,max_delays_ns,6.2496
 vcarb,period_ns,0.8928
-vcarb,power_mw,232.456
-vcarb,setup_slack_ns,0.091941
-vcarb,synth_cells,16005
-vcarb,timed_endpoints,30006
-vcarb,wire_length_um,559464
+vcarb,power_mw,232.399
+vcarb,setup_slack_ns,0.098531
+vcarb,synth_cells,16001
+vcarb,timed_endpoints,30116
+vcarb,wire_length_um,555931
 vcarb_1250,bench_cycles,1673
 vcarb_1250,bench_egress_beats_min32,28
 vcarb_1250,bench_iso_reserved_write_wait,351
@@ -30,19 +30,19 @@ vcarb_1250,bench_ordering_overtakes,297
 vcarb_1250,bench_stuck_completion_holdoff_cycles,0
 vcarb_1250,bench_workload_start_ns,282
 vcarb_1250,bench_workload_stop_ns,1258
-vcarb_1250,cell_area_um2,3897.28
+vcarb_1250,cell_area_um2,3891.85
 vcarb_1250,core_area_um2,73276
 vcarb_1250,die_area_um2,74474.4
 vcarb_1250,excepted_endpoints,48
 vcarb_1250,exceptions,14
-vcarb_1250,hold_slack_ns,0.008275
+vcarb_1250,hold_slack_ns,0.006129
 vcarb_1250,max_delays_ns,5.6
 vcarb_1250,period_ns,0.8
-vcarb_1250,power_mw,252.769
-vcarb_1250,setup_slack_ns,0.034408
-vcarb_1250,synth_cells,16321
-vcarb_1250,timed_endpoints,30006
-vcarb_1250,wire_length_um,567003
+vcarb_1250,power_mw,252.67
+vcarb_1250,setup_slack_ns,0.042188
+vcarb_1250,synth_cells,16849
+vcarb_1250,timed_endpoints,30106
+vcarb_1250,wire_length_um,550194
 vcarb_port,bench_cycles,1673
 vcarb_port,bench_egress_beats_min32,28
 vcarb_port,bench_iso_reserved_write_wait,351
@@ -52,19 +52,19 @@ vcarb_port,bench_ordering_overtakes,297
 vcarb_port,bench_stuck_completion_holdoff_cycles,0
 vcarb_port,bench_workload_start_ns,314
 vcarb_port,bench_workload_stop_ns,1405
-vcarb_port,cell_area_um2,3936.89
+vcarb_port,cell_area_um2,3984.6
 vcarb_port,core_area_um2,6774.01
 vcarb_port,die_area_um2,6984.14
 vcarb_port,excepted_endpoints,4
 vcarb_port,exceptions,8
-vcarb_port,hold_slack_ns,0.006878
+vcarb_port,hold_slack_ns,0.007876
 vcarb_port,max_delays_ns,3.5712
 vcarb_port,period_ns,0.8928
-vcarb_port,power_mw,23.0741
-vcarb_port,setup_slack_ns,0.030275
+vcarb_port,power_mw,23.1772
+vcarb_port,setup_slack_ns,0.019166
 vcarb_port,synth_cells,19447
-vcarb_port,timed_endpoints,23794
-vcarb_port,wire_length_um,245940
+vcarb_port,timed_endpoints,23882
+vcarb_port,wire_length_um,246921
 vcarb_port_1250,bench_cycles,1673
 vcarb_port_1250,bench_egress_beats_min32,28
 vcarb_port_1250,bench_iso_reserved_write_wait,351
@@ -74,16 +74,16 @@ vcarb_port_1250,bench_ordering_overtakes,297
 vcarb_port_1250,bench_stuck_completion_holdoff_cycles,0
 vcarb_port_1250,bench_workload_start_ns,282
 vcarb_port_1250,bench_workload_stop_ns,1258
-vcarb_port_1250,cell_area_um2,3987.69
+vcarb_port_1250,cell_area_um2,4017.04
 vcarb_port_1250,core_area_um2,6774.01
 vcarb_port_1250,die_area_um2,6984.14
 vcarb_port_1250,excepted_endpoints,4
 vcarb_port_1250,exceptions,8
-vcarb_port_1250,hold_slack_ns,0.005754
+vcarb_port_1250,hold_slack_ns,0.007776
 vcarb_port_1250,max_delays_ns,3.2
 vcarb_port_1250,period_ns,0.8
-vcarb_port_1250,power_mw,25.1166
-vcarb_port_1250,setup_slack_ns,0.016171
+vcarb_port_1250,power_mw,25.148
+vcarb_port_1250,setup_slack_ns,0.02463
 vcarb_port_1250,synth_cells,19989
-vcarb_port_1250,timed_endpoints,23794
-vcarb_port_1250,wire_length_um,244674
+vcarb_port_1250,timed_endpoints,23886
+vcarb_port_1250,wire_length_um,246054

@@ -1,10 +1,13 @@
-# Top-level power by clock tree and register
+# Top-level power by clock tree, cell class, register and spare cell
 
 # Inputs and outputs
 # The tables come from the top's sign-off folder (POWER_SPLIT_SIGNOFF): its power table, power figures, final
 # netlist and the constraints that it timed with. POWER_SPLIT_BEFORE names an older build's sign-off folder to
 # compare with. The Liberty files give each master's pins and kind; the partition's view stands in for any
 # build's partition, because only its kind is read. Tables go to POWER_SPLIT_DIR as text and CSV.
+# The clock classes are taken from the same cells as the clock group, so the group's check against sign-off
+# covers their sum. The power table books a net's switching power to its driver, so the spare flops' share of
+# the clock nets that they load stays in the tree cells' rows and is not split out.
 POWER_SPLIT_SIGNOFF ?= build/signoff/vcarb$(GRADE_SUFFIX)
 POWER_SPLIT_BEFORE ?=
 POWER_SPLIT_DIR ?= $(BUILD)/power_split

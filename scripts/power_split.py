@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Top-level cell power by group, clock tree and register."""
+"""Top-level cell power by group, clock tree, cell class, register and spare cell."""
 
 import argparse
 import csv
@@ -9,8 +9,11 @@ import math
 import os
 import re
 import sys
+import textwrap
 from collections import defaultdict
 
+SPARE_KINDS = ["inv0", "inv1", "nand2", "nor2", "aoi22", "oai22", "xor2", "buf", "delay0", "delay1", "tie"]
+CLASSES = ["buffers and inverters", "clock gates", "clock muxes", "divider registers", "other cells"]
 GROUPS = [("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
           ("combinational", "combinational_power_mw")]
 POWER_FIELDS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -20,6 +23,8 @@ POWER_FIELDS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "t
 # lag_buf and a number, and the number is dropped to name the chain.
 TREE_BUFFER_NAME = re.compile(r"^(clkbuf_|clkload)")
 CHAIN_NAME = re.compile(r"^(?P<stem>\w+_(root|delay|lag)_buf)\d*$")
+SPARE_NAME = re.compile(r"^spare_g(?P<group>\d+)_(?P<kind>\w+)$")
+DRIVE = re.compile(r"x\d*(p\d+)?(?=[a-z]*_)")
 
 LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)')
 LIBERTY_PIN = re.compile(r'^\s*(pin|bus|bundle)\s*\(\s*"?([^")\s]+)"?\s*\)')
@@ -366,6 +371,14 @@ class Design:
     def is_register(self, name):
         return self.cell(name)["state"] and not self.is_macro(name)
 
+    def is_buffer(self, name):
+        """Whether a cell is a buffer, inverter or delay cell: combinational, one input and one output."""
+        cell = self.cell(name)
+        if cell["state"] or cell["gate"] or self.is_macro(name):
+            return False
+        directions = list(cell["pins"].values())
+        return directions.count("input") == 1 and directions.count("output") == 1 and len(directions) == 2
+
     def outputs(self, name):
         master, pins = self.instances[name]
         directions = self.liberty[master]["pins"]
@@ -466,7 +479,10 @@ class Design:
 # Breakdown
 
 def add(table, key, values, count=1):
-    row = table.setdefault(key, [0, 0.0, 0.0, 0.0, 0.0])
+    accumulate(table.setdefault(key, [0, 0.0, 0.0, 0.0, 0.0]), values, count)
+
+
+def accumulate(row, values, count=1):
     row[0] += count
     for index, value in enumerate(values):
         row[index + 1] += value
@@ -479,6 +495,49 @@ def first_level(name):
 def chain_part(name):
     match = CHAIN_NAME.match(name)
     return match.group("stem") if match else None
+
+
+def family(master):
+    return DRIVE.sub("x*", master, count=1)
+
+
+def clock_class(design, name, outputs):
+    """Class of a clock cell: its function, and the master family of buffers and inverters."""
+    if any((name, pin) in design.sources for pin, _ in outputs):
+        return ("divider registers", "") if design.is_register(name) else ("clock muxes", "")
+    if design.is_register(name):
+        return "divider registers", ""
+    if design.cell(name)["gate"]:
+        return "clock gates", ""
+    if design.is_buffer(name):
+        return "buffers and inverters", family(design.instances[name][0])
+    return "other cells", ""
+
+
+def divider_paths(design, kinds):
+    """Registers that feed a clock mux through buffers and inverters off the clock network, with those cells."""
+    found = []
+    for name, pin in sorted(design.sources):
+        if name not in design.instances or design.is_register(name):
+            continue
+        directions = design.cell(name)["pins"]
+        for input_pin, net in sorted(design.instances[name][1].items()):
+            if net is None or design.trees.get(net) or directions.get(input_pin) != "input":
+                continue
+            path = []
+            while len(design.drivers[net]) == 1:
+                driver, _ = design.drivers[net][0]
+                if driver in path:
+                    break
+                if design.is_register(driver):
+                    found.append((driver, path, f"{name}/{input_pin}", kinds.get(driver)))
+                    break
+                if not design.is_buffer(driver):
+                    break
+                path.append(driver)
+                net = next(net for pin, net in design.instances[driver][1].items()
+                           if net is not None and design.cell(driver)["pins"].get(pin) == "input")
+    return found
 
 
 def analyse(folder, liberty, label):
@@ -536,6 +595,7 @@ def analyse(folder, liberty, label):
     # Clock cells by tree and part
     memo = {}
     clock_parts = {}
+    clock_classes = {}
     clock_cells = []
     for name, group in kinds.items():
         if group != "clock":
@@ -560,6 +620,7 @@ def analyse(folder, liberty, label):
             reached = set().union(*(design.sinks(net, memo) for _, net in outputs))
             part = f"{kind} to {' and '.join(sorted(reached))}" if len(reached) <= 2 else f"{kind}, trunk"
         add(clock_parts, (tree, part), values)
+        add(clock_classes, clock_class(design, name, outputs), values)
         net = outputs[0][1]
         clock_cells.append((name, master, net, tree, part, len(design.loads[net]), values))
 
@@ -589,6 +650,46 @@ def analyse(folder, liberty, label):
                 if load is None or chain_part(load) != stem:
                     row["to"].add(design.owner(load, load_pin))
 
+    # Spare cells by kind
+    spares = {}
+    spare_groups = set()
+    spare_flops = []
+    for name, group in kinds.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        spare_groups.add(match.group("group"))
+        row = spares.setdefault(match.group("kind"), {"group": set(), "values": [0, 0.0, 0.0, 0.0, 0.0]})
+        row["group"].add(group)
+        accumulate(row["values"], power[name][1])
+        if name in instances and design.is_register(name):
+            spare_flops.append(name)
+
+    # Clock nets that the spare flops load
+    # The power table books a net's switching power to its driver, so these nets' power is given whole.
+    spare_clock = {"pins": 0, "nets": set(), "drivers": set(), "loads": 0}
+    for name in spare_flops:
+        for pin, net in instances[name][1].items():
+            if net is not None and design.trees.get(net) and design.cell(name)["pins"].get(pin) == "input":
+                spare_clock["pins"] += 1
+                spare_clock["nets"].add(net)
+    for net in spare_clock["nets"]:
+        spare_clock["drivers"] |= {driver for driver, _ in design.drivers[net] if driver is not None}
+        spare_clock["loads"] += len(design.loads[net])
+    spare_clock["power"] = [0, 0.0, 0.0, 0.0, 0.0]
+    for driver in spare_clock["drivers"]:
+        accumulate(spare_clock["power"], power[driver][1])
+    spare_clock["groups"] = {kinds.get(driver) for driver in spare_clock["drivers"]}
+
+    # Dividers off the clock network
+    dividers = []
+    for register, path, target, group in divider_paths(design, kinds):
+        values = [0, 0.0, 0.0, 0.0, 0.0]
+        for name in [register] + path:
+            accumulate(values, power[name][1])
+        dividers.append({"register": register, "group": group, "path": len(path), "target": target,
+                         "path_groups": {kinds.get(name) for name in path}, "values": values})
+
     # Registers by module and master
     modules = {}
     masters = {}
@@ -598,7 +699,9 @@ def analyse(folder, liberty, label):
             add(masters, instances[name][0], power[name][1])
 
     return {"folder": folder, "figures": figures, "groups": groups, "macros": macros, "physical": physical,
-            "clock_parts": clock_parts, "clock_cells": clock_cells, "chains": chains, "modules": modules,
+            "clock_parts": clock_parts, "clock_classes": clock_classes, "dividers": dividers,
+            "spares": spares, "spare_groups": spare_groups, "spare_clock": spare_clock,
+            "clock_cells": clock_cells, "chains": chains, "modules": modules,
             "masters": masters, "roots": roots, "generated": generated}
 
 
@@ -623,13 +726,13 @@ def micro(values):
     return [values[0]] + [value * 1e6 for value in values[1:]]
 
 
-def format_table(title, header, rows, keys):
+def format_table(title, header, rows, keys, digits=1):
     """A text table, its keys and other names left aligned and its numbers right aligned."""
     left = [column < keys or (not header[column].endswith("%") and all(isinstance(row[column], str) for row in rows))
             for column in range(len(header))]
     cells = [[str(cell) for cell in header]]
     for row in rows:
-        cells.append([f"{cell:,.1f}" if isinstance(cell, float) else f"{cell:,}" if isinstance(cell, int)
+        cells.append([f"{cell:,.{digits}f}" if isinstance(cell, float) else f"{cell:,}" if isinstance(cell, int)
                       else str(cell) for cell in row])
     widths = [max(len(line[column]) for line in cells) for column in range(len(header))]
     lines = [title, ""]
@@ -665,6 +768,14 @@ def report_tables(result):
         add(trees, tree, values[1:], values[0])
     tables.append(("clock_roots", "Clock power by tree", ["tree"] + component_header, 1,
                    value_rows(trees, sorted(trees, key=lambda key: -trees[key][4]))))
+    classes = result["clock_classes"]
+    clock_total = result["groups"].get("clock", [0, 0.0, 0.0, 0.0, 0.0])
+    keys = sorted(classes, key=lambda key: (CLASSES.index(key[0]), -classes[key][4], key[1]))
+    rows = [row + [share(row[6], clock_total[4] * 1e6)] for row in value_rows(classes, keys)]
+    rows.append(["clock group", ""] + micro(clock_total) + [share(1, 1)])
+    tables.append(("clock_classes", "Clock power by cell class", ["class", "family"] + component_header
+                   + ["share %"], 2, rows))
+
     keys = sorted(parts, key=lambda key: (-trees[key[0]][4], key[0], -parts[key][4]))
     tables.append(("clock_trees", "Clock power by tree and part", ["tree", "part"] + component_header, 2,
                    value_rows(parts, keys)))
@@ -689,7 +800,31 @@ def report_tables(result):
     masters = result["masters"]
     tables.append(("sequential_masters", "Register power by master", ["master"] + component_header, 1,
                    value_rows(masters, sorted(masters, key=lambda key: -masters[key][4]))))
+
+    spares = result["spares"]
+    own = sum(values[4] for values in result["groups"].values()) * 1e6
+    rows = []
+    total = [0, 0.0, 0.0, 0.0, 0.0]
+    for kind in sorted(spares, key=spare_order):
+        row = micro(spares[kind]["values"])
+        rows.append([kind, "+".join(sorted(spares[kind]["group"]))] + row + [share(row[4], own)])
+        accumulate(total, spares[kind]["values"][1:], spares[kind]["values"][0])
+    if rows:
+        groups = "+".join(sorted(set().union(*(row["group"] for row in spares.values()))))
+        rows.append(["all spares", groups] + micro(total) + [share(total[4] * 1e6, own)])
+    tables.append(("spare_cells", "Spare cells by kind, against the top's own power (the three groups, "
+                   f"{own:,.1f} uW)", ["kind", "group"] + component_header + ["share %"], 2, rows))
     return tables
+
+
+def share(part, whole):
+    return f"{part / whole * 100:.3f}" if whole else "n/a"
+
+
+def spare_order(kind):
+    if kind in SPARE_KINDS:
+        return (0, SPARE_KINDS.index(kind), kind)
+    return (1 if kind.startswith("flop_") else 2, 0, kind)
 
 
 def write_csv(path, header, rows):
@@ -713,20 +848,70 @@ def summary_lines(result, label):
             f"Generated clocks  {generated or 'none'}", ""]
 
 
+def divider_lines(result):
+    """Where the dividers that feed the clock muxes from off the clock network are counted."""
+    lines = []
+    for divider in result["dividers"]:
+        groups = " and ".join(sorted({divider["group"]} | divider["path_groups"]))
+        lines.append(f"Divider {divider['register']} and the {divider['path']} buffers and inverters from it to "
+                     f"{divider['target']} ({divider['values'][4] * 1e6:.1f} uW) are not in this table. The clock "
+                     f"that they carry is generated at the mux, so they are off the clock network and count in the "
+                     f"{groups} group{'s' if ' and ' in groups else ''}, as in sign-off's figures.")
+    return wrapped(lines) + [""] if lines else []
+
+
+def spare_lines(result):
+    """Spare group count, the clock nets that spare flops load, and the partitions' spares."""
+    clock = result["spare_clock"]
+    lines = []
+    if result["spares"]:
+        lines.append(f"The spare cells form {plural(len(result['spare_groups']), 'group')}.")
+    if clock["pins"]:
+        groups = " and ".join(sorted(group or "no" for group in clock["groups"]))
+        lines.append(f"The spare flops' {plural(clock['pins'], 'clock pin')} are among the {clock['loads']:,} loads "
+                     f"of {plural(len(clock['nets']), 'clock net')}, driven by "
+                     f"{plural(len(clock['drivers']), 'cell')} in the {groups} group "
+                     f"({clock['power'][4] * 1e6:.1f} uW in all). The power table books a net's switching "
+                     f"power, with its pins' load, to the cell that drives it, so the part drawn by the spare "
+                     f"clock pins is in those drivers' power and no figure of its own is given here. The flops' "
+                     f"clock-pin internal power is in their own row.")
+    if result["macros"]:
+        lines.append("Spare cells inside the macros (the partitions' own) are part of the macro power and are "
+                     "not counted here.")
+    return wrapped(lines) + [""] if lines else []
+
+
 CLOCK_CELL_LINES = 25
+SPARE_DIGITS = 3
+NOTE_WIDTH = 116
+
+
+def plural(count, word):
+    return f"{count:,} {word}" if count == 1 else f"{count:,} {word}s"
+
+
+def wrapped(lines):
+    return [part for line in lines for part in (textwrap.wrap(line, NOTE_WIDTH, break_on_hyphens=False) or [""])]
 
 
 def write_report(result, out_dir):
     tables = report_tables(result)
-    lines = ["Top-level cell power by group, clock tree and register", ""] + summary_lines(result, "this build")
+    lines = ["Top-level cell power by group, clock tree, cell class, register and spare cell", ""] + \
+        summary_lines(result, "this build")
     for name, title, header, keys, rows in tables:
         shown = rows[:CLOCK_CELL_LINES] if name == "clock_cells" else rows
         if name == "clock_cells":
             title += f", the largest {len(shown)} of {len(rows)} (all in clock_cells.csv)"
         if name == "clock_chains" and not rows:
             lines += [title, "", "None: every chain that the flow added is on the clock network.", ""]
+        elif name == "spare_cells" and not rows:
+            lines += [title, "", "None: the netlist holds no cell named spare_gNNN_KIND.", ""]
         else:
-            lines += format_table(title, header, shown, keys)
+            lines += format_table(title, header, shown, keys, SPARE_DIGITS if name == "spare_cells" else 1)
+        if name == "clock_classes":
+            lines += divider_lines(result)
+        if name == "spare_cells":
+            lines += spare_lines(result)
         write_csv(os.path.join(out_dir, f"{name}.csv"), header, rows)
     text = "\n".join(lines)
     with open(os.path.join(out_dir, "power_split.txt"), "w") as handle:
@@ -767,13 +952,18 @@ def write_comparison(before, after, out_dir):
         elif name == "clock_chains":
             keys = 1
             rows, old_rows = [[row[0]] + row[4:] for row in rows], [[row[0]] + row[4:] for row in old_rows]
+        elif name == "clock_classes":
+            rows, old_rows = [row[:7] for row in rows], [row[:7] for row in old_rows]
+        elif name == "spare_cells":
+            keys = 1
+            rows, old_rows = [[row[0]] + row[2:7] for row in rows], [[row[0]] + row[2:7] for row in old_rows]
         merged = compare_rows(old_rows, rows, keys)
         compare_header = header[:keys] + ["cells before", "cells after", "uW before", "uW after",
                                           "change uW", "change %"]
         shown = merged[:CLOCK_CELL_LINES] if name == "clock_cells" else merged
         if name == "clock_cells":
             title = f"Clock cells, the largest {len(shown)} changes of {len(merged)} (all in compare_clock_cells.csv)"
-        lines += format_table(title, compare_header, shown, keys)
+        lines += format_table(title, compare_header, shown, keys, SPARE_DIGITS if name == "spare_cells" else 1)
         write_csv(os.path.join(out_dir, f"compare_{name}.csv"), compare_header, merged)
     text = "\n".join(lines)
     with open(os.path.join(out_dir, "compare.txt"), "w") as handle:
@@ -782,10 +972,10 @@ def write_comparison(before, after, out_dir):
 
 
 OUTPUT_NAMES = ["power_split.txt", "compare.txt"] + [f"{prefix}{name}.csv" for prefix in ("", "compare_")
-                                                     for name in ("groups", "clock_roots", "clock_trees",
-                                                                  "clock_cells",
-                                                                  "clock_chains", "sequential_modules",
-                                                                  "sequential_masters")]
+                                                     for name in ("groups", "clock_roots", "clock_classes",
+                                                                  "clock_trees", "clock_cells", "clock_chains",
+                                                                  "sequential_modules", "sequential_masters",
+                                                                  "spare_cells")]
 
 
 def main():

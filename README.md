@@ -11,12 +11,23 @@ the 16 KB payload buffer. It comes in two speed grades from the same RTL,
 outline and constraints: clk_core at 1.12 GHz (892.8 ps, the default)
 and at 1.25 GHz (800 ps, `GRADE=1250`).
 
-![Routed top level: four partitions in the west leg, spine, payload ranks in the south leg, the notch in the north-east](doc/layout.png)
+![Routed top level: four partitions in the west leg, spine, payload ranks in the south leg, the notch in the north-east; the squares are spare cell groups](doc/layout.png)
 
-The picture is the routed top level of the 1.12 GHz grade in run r09, built
-at commit ad68991 by `make signoff` from a clean checkout. The RTL was
+The picture is the routed top level of the 1.12 GHz grade in run r10, built
+at commit 2edb293 by `make signoff` from a clean checkout; each cyan square
+marks one of the top's 47 spare cell groups. The RTL was
 frozen at b49606f and changed since only for the review rows S6 and S7
-(*Liskeard-VCARB design review*); release 1.2 changed no RTL.
+(*Liskeard-VCARB design review*); releases 1.2 and 1.3 change no RTL.
+
+**Release 1.3 is not made yet.** Its base, with spare cells at both levels,
+was built in run r10 at 2edb293 (`runs/r10_spare_cells_base.rst`): the
+sign-off command gave SIGNOFF PASS for `vcarb_port`, `vcarb`,
+`vcarb_port_1250` and `vcarb_1250` with `--record`, and every project check
+passed at 1.12 GHz. At 1.25 GHz check-clock-tree failed on one pair of the
+top's clk_ctl and clk_core registers, 65.2 ps apart against the plan's 60 ps,
+so that base is not frozen, and the item is open in `signoff/pending_1250`.
+The digest of the frozen base and the metal-only ECO of IRQ_FORCE
+(`vcarb_eco1`) are still to come; see *Release 1.3* below.
 
 **Release 1.2** is commit f48f5e4. Both grades are **signed off** at both
 levels: the sign-off command's whole runs with the release bars (`make signoff
@@ -140,11 +151,77 @@ of a rise on the tighter tree's leaf buffers and the SRAM write clocks'
 branches; run r09 adds 22 BUFx16f ahead of the earliest
 leaves).
 
+## Release 1.3
+
+Release 1.3 is a base with spare cells, signed off and frozen at both grades,
+and on it the first metal-only ECO, CTRL[4] IRQ_FORCE. Run r10 built the base
+(commit 2edb293, `make signoff SIGNOFF_FLAGS=--record` at both grades from an
+empty build folder); the spare plan is in *Liskeard-VCARB implementation
+plan*, section *Spare cells*.
+
+| Target | 1.12 GHz grade (r10) | 1.25 GHz grade (r10) | Met |
+|---|---|---|---|
+| Base: SIGNOFF PASS at both levels (recorded run; the release run not made) | PASS, PASS | PASS, PASS | yes, with `--record` |
+| Base: every project check passes | all fourteen | thirteen; check-clock-tree misses one clk_ctl-to-clk_core pair (65.2 ps against 60) | no at 1.25 GHz |
+| Base: spare check (check-spares) | partition 22 groups, 268 spares; top 47 groups, 549 spares | partition 23 groups, 280 spares; top 43 groups, 502 spares | yes |
+| Base: rebuilt base equal to the frozen digest | not frozen | not frozen | no |
+| The top's clk_core skew within 60 ps by the flow's own means (routed, SS) | 58.4 ps | 46.6 ps | within 60 ps, but not bounded by the flow (see below) |
+| No wire loop on a clock net | 0 faults at both levels | 0 faults at both levels | yes |
+| Every rail fed (check-rails, dead end at most 1.35 um) | 0.60 / 1.31 um | 0.60 / 1.31 um | yes |
+| Workload at least 25 beats in 32, no hold-off, `WINDOW_DEPTH` 16 and 10 | 28, 0 at both | 28, 0 at both | yes |
+| ECO `vcarb_eco1` / `vcarb_eco1_1250`: SIGNOFF PASS, frozen check, equivalence | not made | not made | no |
+
+Base figures (sign-off, run r10) beside release 1.2's (run r09):
+
+| Figure | Partition 1.2 / 1.3 base, 1.12 GHz | Partition 1.2 / 1.3 base, 1.25 GHz | Top 1.2 / 1.3 base, 1.12 GHz | Top 1.2 / 1.3 base, 1.25 GHz |
+|---|---|---|---|---|
+| Setup at SS, both modes | +30.3 / +19.2 ps | +16.2 / +24.6 ps | +91.9 / +98.5 ps | +34.4 / +42.2 ps |
+| Hold at SS and FF, both modes | +6.9 / +7.9 ps | +5.8 / +7.8 ps | +9.6 / +8.2 ps | +8.3 / +6.1 ps |
+| Static IR drop, share of 3% | 0.47% / 0.47% | 0.51% / 0.51% | 1.61% / 1.62% | 1.75% / 1.76% |
+| Cells placed (spares included) | 23,743 / 24,111 | 24,604 / 24,880 | 23,900 / 24,141 | 25,164 / 25,137 |
+| Spare cells, groups, cell area, share of cell area (check-spares) | - / 268, 22, 37.8 um2, 0.95% | - / 280, 23, 39.5 um2, 0.98% | - / 549, 47, 67.4 um2, 1.75% | - / 502, 43, 61.5 um2, 1.58% |
+| Cell area | 3,936.9 / 3,984.6 um2 | 3,987.7 / 4,017.0 um2 | 3,854.8 / 3,860.1 um2 | 3,897.3 / 3,891.9 um2 |
+| The top's own power: clock, sequential, combinational |  |  | 3.55, 3.78, 2.14 / 3.06, 3.84, 2.10 mW | 3.65, 4.20, 2.52 / 3.55, 4.27, 2.34 mW |
+| Spares' own power (`make power-split`) |  |  | - / 64.6 uW, 0.72% of the top's own | - / 65.3 uW, 0.64% |
+| Power at the workload, SRAMs included | 23.07 / 23.18 mW | 25.12 / 25.15 mW | 232.46 / 232.40 mW | 252.77 / 252.67 mW |
+
+The spare flops take almost all of the spares' power (54 uW clk_core and
+10 uW clk_ctl at 1.12 GHz); the logic spares only leak. The partitions'
+spares are inside the partitions' power.
+
 ## Open items and known weaknesses
 
-`signoff/pending` and `signoff/pending_1250`, the grades' lists of the
-project's own open items, are empty: every target of release 1.2 is met at
-both grades in run r09.
+`signoff/pending`, the default grade's list of the project's own open items,
+is empty. `signoff/pending_1250` holds one: in run r10's 1.25 GHz base the
+top's clk_ctl register `u_regs.g_ttab[18].u_entry.value_q[1]` and the
+clk_core register `u_regs.slot_entry_q[1]` lie 65.2 ps apart at SS against
+the plan's 60 ps (sign-off passes, hold +6.1 ps). The control clock's lag
+brings its registers to the clk_core mean, while the clk_core tree still
+spans about 55 ps.
+
+Closed in run r10 (`runs/r10_spare_cells_base.rst`): the partition's wire
+loops on clock nets (the router's loops are now mended after routing, review
+row V2), rails ending past their last strap (review row V3), and CI without
+the checks' self-test (row V5).
+
+Open in release 1.3:
+
+- **The frozen base and the ECO.** The base is not frozen (the 1.25 GHz
+  check above), so `runs/base_digests.txt` does not exist yet and `make
+  signoff` and CI do not compare digests; the metal-only ECO of IRQ_FORCE,
+  its patch in `eco/` and the configurations `vcarb_eco1` are not written.
+- **Skew bound.** The top's tree stage hangs the SRAM read clocks at the
+  registers' mean and then evens out the tree with the router's own tree
+  repair to 30 ps. That repair counts the divider flops, which the flow hangs
+  on the clock root on purpose 400 ps early, as skew, so it barely acts
+  (473.7 to 454.8 ps by its own measure at 1.12 GHz), and the routed skew is
+  still the tree builder's draw: 58.4 ps at 1.12 GHz in run r10 against 60.
+  The balance of the flow's own that bounded run r09's trees to 39.7 and
+  38.8 ps took over 20 minutes of the timer with the spare flops and was
+  dropped.
+- **Stage gap.** `make power-split` ran on run r10 at both grades;
+  `make stage-gap` was started on run r10's build but its tables are not in
+  the run record.
 
 Closed in run r09 (`runs/r09_frozen_pins_and_flat_outputs.rst`):
 
@@ -168,16 +245,11 @@ Known and not yet handled:
 - The shift inputs of the port clock muxes (`port_clockN_A1_delay_buf`, 23
   RVT buffers at the 1.12 GHz grade) are clocked by clk_core in functional
   mode too, where the mux does not pass them: 33 uW.
-- The partition's clk_port_in latencies were measured on one lagged top
-  (trial d) and widened by 4 to 8 ps; a top whose lag stages fall otherwise
-  needs them measured again (`make port-clock-latency`), and check-flat-timing
+- The partition's clk_port_in latencies were measured again on run r10's
+  tops, where one or two partitions get one port clock lag stage (about
+  19 ps) more than the others; a top whose lag stages fall otherwise needs
+  them measured again (`make port-clock-latency`), and check-flat-timing
   shows when.
-- The top's tree builder gives 29 to 75 ps of skew among the clk_core
-  sinks from build to build with the same settings. At 1.12 GHz the tree
-  stage delays the sinks more than 50 ps early (review row U13); the 1.25 GHz
-  grade does not, because its early sink was an SRAM's read clock whose
-  delay cost the read paths more than the route stage allows, and its skew
-  (49.4 ps routed in run r09) is not bounded by the flow.
 - The top's clk_core registers come 20 to 50 ps after the hierarchy's mean at
   SS, which the port budgets allow for (review row T1); the top's outputs
   are now timed in the flow as flat timing reads them (review row U7).
@@ -195,14 +267,13 @@ Known and not yet handled:
   order in sign-off's mutant run (one surviving mutant at the top, review row
   S7).
 - Sign-off's drc runs the deck on sampled windows.
-- The partition's router leaves wire loops on clock nets on M1, which it
-  does not count as violations and sign-off passes: 7 at 1.25 GHz and none at 1.12 GHz in run r09
-  (2 in release 1.1).
-- The rails that end beside an SRAM are fed from a strap beside them only
-  where review row U10 put one: the partition's rows west of each SRAM and
-  the top's rows east of each mirrored SRAM column still end about 4 um
-  (partition) and 1.5 um (top) past their last strap, without a hot spot in
-  run r09.
+- Spare flops are given to a group for each clock with a register within
+  50 um at the scan stage; placement moves registers afterwards, and a group
+  may end without the flop of a clock that runs beside it (check-spares
+  judges five or more registers within 30 um).
+- The top's spares take 1.6 to 1.75% of its cell area, above the plan's
+  1%: the 30 um reach over the top's channels, not the share, sets the number
+  of groups there.
 - Release 1.2 took five record builds (run r09): the first three each missed
   a different target, and the fourth was stopped when a trial showed that it
   would. A flow change moves the whole placement, and with it skew and slack
@@ -216,15 +287,16 @@ Known and not yet handled:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: both grades side by side, each with both levels at full size through detailed routing, equivalence of the synthesized and routed netlists, the floorplan and scan check, early sign-off of each level, the project's checks, and the sign-off command's lock, design and bench checks (mutants and coverage at the 1.12 GHz grade, whose RTL and testbench the other grade shares) |
+| `make ci` | The test command: both grades side by side, each with both levels at full size through detailed routing, equivalence of the synthesized and routed netlists, the floorplan and scan check, early sign-off of each level, the project's checks, the checks' self-test (at the 1.12 GHz grade), and the sign-off command's lock, design and bench checks (mutants and coverage at the 1.12 GHz grade, whose RTL and testbench the other grade shares). CI leaves out the GDS, the whole sign-off runs and the hand-off |
 | `make all` | Both levels to GDS, with the partition's LEF and Liberty views (one corner a session) |
 | `make signoff` | Both levels to GDS through the ECO stage, the whole sign-off run on each level, and the project's checks; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare with that record (the two cannot be combined) |
-| `make checks` / `make checks-selftest` | The project's own checks, and each of them seen failing on a bad input |
+| `make checks` / `make checks-selftest` | The project's own checks (among them `check-spares-port`/`-top` and `check-rails-port`/`-top`), and each of them seen failing on a bad input |
+| `make base-digest` / `make check-base-digest` | The digests of both levels' routed layouts, for the frozen base's record `runs/base_digests.txt`, and the comparison with that record |
 | `make bench` | Every testbench run in the simulator |
 | `make handoff RUN=NAME` / `make handoff-readback` | The hand-off views of both levels with a manifest, and the top's view read back against flat timing |
 | `make cell-kinds` / `make repair-classes` | Routed cells of each level by kind, and repair cells by net class and by the stage that added them |
 | `make stage-gap` | Setup and hold of every endpoint as the flow saw it at each stage against sign-off's extraction, by path class |
-| `make power-split` | The top's own power by sign-off's groups, clock tree and register; `POWER_SPLIT_BEFORE=` another sign-off folder compares two builds |
+| `make power-split` | The top's own power by sign-off's groups, clock tree, clock cell class, register and spare cell; `POWER_SPLIT_BEFORE=` another sign-off folder compares two builds |
 | `make port-clock-latency` | The clock arrival at each partition instance's clk_core and clk_port_in pins in flat timing, from which the partition's constraints take clk_port_in's latency |
 | `make grade-designs` | The 1.25 GHz grade's design descriptions, written from the default ones |
 | `make frozen-pins FROZEN_PORT_LEF=... FROZEN_TOP_LEF=... FROZEN_SOURCE=...` | The frozen pin lists `flow/pins_vcarb_port.txt` and `flow/pins_vcarb.txt`, written from hand-off LEFs; the floorplan stages draw every signal pin from them, and `make check-pins` (one of the checks) holds the routed layouts to them |
