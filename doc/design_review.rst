@@ -525,8 +525,9 @@ marked minor.
        30 ps where setup allows, at both grades (5539312, b4ea8a0,
        0cc7363).
      - check-clock-tree at both grades. The routed skew is 58.4 and 46.6 ps
-       in run r10 at 2edb293, but the router's repair counts the divider
-       flops as skew and barely acts, so the bound is not the flow's; at
+       in run r10 at 2edb293, but the router's repair counts sinks that are
+       early on purpose (divider flops, partition pins) as skew and barely
+       acts, so the bound is not the flow's; at
        1.25 GHz one clk_ctl-to-clk_core pair misses (65.2 ps). Open.
    * - V2
      - The partition's router left wire loops on clock nets (7 at 1.25 GHz in

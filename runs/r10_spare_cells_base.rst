@@ -142,11 +142,15 @@ constraints now take the measured spread: late latency 339 ps at SS and
 177 ps at FF (was 319 and 167).
 
 The routed clk_core skew of the top at SS is 58.4 ps at 1.12 GHz and
-46.6 ps at 1.25 GHz. The router's tree repair counts the divider flops,
-which the flow hangs on the clock root on purpose, as skew (473.7 ps by its
-measure at 1.12 GHz, 454.8 ps after its first round), so it barely changes
-the tree: the skew is still the tree builder's draw, and 58.4 ps lies 1.6 ps
-under the plan's 60 ps. This finding is not closed.
+46.6 ps at 1.25 GHz. The router's tree repair counts sinks that are early
+on purpose as skew: the divider flops, which the flow hangs on the clock
+root, and the partitions' clk_core pins (473.7 ps by its measure at
+1.12 GHz, 454.8 ps after its first round). It so barely changes the tree,
+and the skew is still the tree builder's draw: 58.4 ps lies 1.6 ps under the
+plan's 60 ps. A trial after this run called the repair right after the tree,
+before the divider's move and without timing (``-no_timing``): its measure
+went from 386.0 to 373.5 ps, and the 1.25 GHz tree stage ended at 58.2 ps
+against 46.6 ps routed in this run. This finding is not closed.
 
 At 1.25 GHz check-clock-tree read one pair of the top's clk_ctl and clk_core
 registers 65.2 ps apart at SS, against the plan's 60 ps:

@@ -212,10 +212,12 @@ Open in release 1.3:
   its patch in `eco/` and the configurations `vcarb_eco1` are not written.
 - **Skew bound.** The top's tree stage hangs the SRAM read clocks at the
   registers' mean and then evens out the tree with the router's own tree
-  repair to 30 ps. That repair counts the divider flops, which the flow hangs
-  on the clock root on purpose 400 ps early, as skew, so it barely acts
-  (473.7 to 454.8 ps by its own measure at 1.12 GHz), and the routed skew is
-  still the tree builder's draw: 58.4 ps at 1.12 GHz in run r10 against 60.
+  repair to 30 ps. That repair counts sinks that are early on purpose (the
+  divider flops on the clock root, and the partitions' clk_core pins) as
+  skew, so it barely acts (473.7 to 454.8 ps by its own measure at 1.12 GHz;
+  called right after the tree in a 1.25 GHz trial, 386.0 to 373.5 ps, and
+  58.2 ps at the end of the tree stage), and the routed skew is still the
+  tree builder's draw: 58.4 ps at 1.12 GHz in run r10 against 60.
   The balance of the flow's own that bounded run r09's trees to 39.7 and
   38.8 ps took over 20 minutes of the timer with the spare flops and was
   dropped.
