@@ -374,6 +374,8 @@ CI_GRADES = 1120 1250
 CI_THREADS = $(THREADS)
 CI_SIGNOFF_CHECKS = lock,design,bench$(if $(GRADE_SUFFIX),,$(comma)mutants$(comma)coverage)
 CI_SIGNOFF_CORES = 3
+# The power split's self-test reads a whole sign-off run's reports, which CI does not make.
+CI_SELFTESTS_LEFT_OUT = selftest-power_split_mismatch
 CI_FLOW = equiv-port place-port check-floorplan-port early-port eco-port check-route-port equiv-layout-port views-port \
   equiv-top place-top check-floorplan-top early-top eco-top check-route-top equiv-layout-top checks \
   $(if $(GRADE_SUFFIX),,checks-selftest)
@@ -400,7 +402,7 @@ ci-grade: synth-port synth-top
 	mkdir -p $(BUILD); \
 	$(CI_SIGNOFF) run $(PORT_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > $(BUILD)/ci_signoff_port.log 2>&1 & port_job=$$!; \
 	$(CI_SIGNOFF) run $(TOP_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > $(BUILD)/ci_signoff_top.log 2>&1 & top_job=$$!; \
-	flow_status=0; $(MAKE) $(CI_FLOW) || flow_status=$$?; \
+	flow_status=0; $(MAKE) $(CI_FLOW) SELFTESTS_LEFT_OUT="$(CI_SELFTESTS_LEFT_OUT)" || flow_status=$$?; \
 	port_status=0; wait $$port_job || port_status=$$?; \
 	top_status=0; wait $$top_job || top_status=$$?; \
 	cat $(BUILD)/ci_signoff_port.log $(BUILD)/ci_signoff_top.log; \

@@ -478,9 +478,13 @@ SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-di
   selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_wire_loops selftest-stage_gap_missing \
   selftest-power_split_mismatch selftest-spares_untied selftest-digest_cell_moved
 
+# SELFTESTS_LEFT_OUT names self-tests that a run leaves out, each reported; CI leaves out those that need a
+# whole sign-off run's reports.
+SELFTESTS_LEFT_OUT ?=
 checks-selftest:
 	@failed=""; \
-	for selftest in $(SELFTESTS); do \
+	for selftest in $(SELFTESTS_LEFT_OUT); do echo "checks-selftest: $$selftest left out of this run"; done; \
+	for selftest in $(filter-out $(SELFTESTS_LEFT_OUT),$(SELFTESTS)); do \
 	  $(MAKE) --no-print-directory $$selftest || failed="$$failed $$selftest"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks-selftest:$$failed"; exit 1; fi; \

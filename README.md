@@ -289,7 +289,7 @@ Known and not yet handled:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: both grades side by side, each with both levels at full size through detailed routing, equivalence of the synthesized and routed netlists, the floorplan and scan check, early sign-off of each level, the project's checks, the checks' self-test (at the 1.12 GHz grade), and the sign-off command's lock, design and bench checks (mutants and coverage at the 1.12 GHz grade, whose RTL and testbench the other grade shares). CI leaves out the GDS, the whole sign-off runs and the hand-off |
+| `make ci` | The test command: both grades side by side, each with both levels at full size through detailed routing, equivalence of the synthesized and routed netlists, the floorplan and scan check, early sign-off of each level, the project's checks, the checks' self-test (at the 1.12 GHz grade), and the sign-off command's lock, design and bench checks (mutants and coverage at the 1.12 GHz grade, whose RTL and testbench the other grade shares). CI leaves out the GDS, the whole sign-off runs, the hand-off and the power split's self-test, which needs a whole sign-off run's reports |
 | `make all` | Both levels to GDS, with the partition's LEF and Liberty views (one corner a session) |
 | `make signoff` | Both levels to GDS through the ECO stage, the whole sign-off run on each level, and the project's checks; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare with that record (the two cannot be combined) |
 | `make checks` / `make checks-selftest` | The project's own checks (among them `check-spares-port`/`-top` and `check-rails-port`/`-top`), and each of them seen failing on a bad input |
