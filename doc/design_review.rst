@@ -553,8 +553,11 @@ marked minor.
    * - V5
      - CI ran no self-test of the project's checks.
      - minor
-     - CI runs ``make checks-selftest`` at the default grade (a2410fc).
-     - CI of the commit that records run r10.
+     - CI runs ``make checks-selftest`` at the default grade (a2410fc); its
+       first run found the two divider cases stale since row S7's change, and
+       both were brought to the RTL (5bc4660). The power split's self-test
+       needs a whole sign-off run and is left out of CI.
+     - CI of 5bc4660.
    * - V6
      - A spare flop of every clock in every group put clk_ctl flops all over
        the top: the clk_ctl tree spanned the die, its registers came 114 ps

@@ -202,7 +202,8 @@ spans about 55 ps.
 Closed in run r10 (`runs/r10_spare_cells_base.rst`): the partition's wire
 loops on clock nets (the router's loops are now mended after routing, review
 row V2), rails ending past their last strap (review row V3), and CI without
-the checks' self-test (row V5).
+the checks' self-test (row V5; its first run in CI found the two divider
+cases stale since review row S7's change, and both now fail as meant).
 
 Open in release 1.3:
 
