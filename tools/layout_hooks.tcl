@@ -47,3 +47,10 @@ proc flow_routed_repair {setup_margin hold_margin extract_options} {
 proc flow_even_clock_tree {skew} {
   repair_clock_tree -max_skew $skew -judge_by worst_slack
 }
+
+# Keep nets to a range of routing layers
+# laypnr's set_net_routing holds the named nets there in global and detailed routing, beside the design's own
+# range. A metal-only ECO uses it to keep the nets that it routes again off the masks that it must not change.
+proc flow_net_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
