@@ -80,6 +80,27 @@ detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
+
+# Bring the divided clocks' registers to their partners again on the global routes
+# The tree stage times the divided clock's own way, from the divider flop to its clock mux, as signal wire on
+# the lower layers, and the routed way is faster: in run r10 the control clock's source latency fell by about
+# 30 ps from the tree stage to routing, its registers came 42 ps before the middle of the core registers that
+# they exchange data with at 1.25 GHz (12 ps at 1.12 GHz), and one pair of u_regs lay 65.2 ps apart against
+# 60. The lag is measured again on the global routes here, and stages are added where it falls short, each
+# placed and routed before the next is judged.
+if {[llength $lag_divided_clocks] > 0} {
+  global_route -start_incremental
+  set added [lag_divided_clock {*}$lag_divided_clocks {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "flow: $added more stages of the divided clock's lag on the global routes"
+}
+
 report_scene_timing [stage_dir route/global]
 
 # Stop before detailed routing if timing is far off

@@ -204,8 +204,9 @@ set port_clock_lags {
 set macro_launch_pins {fakeregfile_128x64 wclk wdata_in* 3}
 # The control clock's registers came about 100 ps before the core registers (flat timing of run r07: 410
 # against 524 ps at SS, 117.9 ps of skew between the pairs that exchange data, against 120). Buffers before the
-# functional input of its clock mux bring them to the core registers' mean at SS (lag_divided_clock): mux, pin,
-# clock, target clock, buffer, most stages and the scene.
+# functional input of its clock mux bring the middle of their span to that of the core registers with which
+# they exchange data, at SS (lag_divided_clock): mux, pin, clock, target clock, buffer, most stages and the
+# scene. Aimed at the mean of every core register, they left one pair 65.2 ps apart at 1.25 GHz (run r10).
 set lag_divided_clocks {u_ctl_clock_mux.u_mux B1 clk_ctl clk_core BUFx2_ASAP7_75t_R 12 func_SS}
 # Hold is repaired after the tree with a small margin, and again by the ECO stage on the routed parasitics, but
 # not on the global routes: there the top's clock nets read 10 to 20 ps slower at FF than the same tree after

@@ -30,6 +30,9 @@ proc flow_extraction_options {} { return {} }
 proc flow_wiring_faults {} { return "" }
 proc flow_open_wire_loops {violations} { return $violations }
 proc flow_even_clock_tree {skew} {}
+proc flow_net_layers {nets layers} {
+  error "flow: this router cannot hold single nets to layers $layers"
+}
 
 # Repair setup and hold on the routed parasitics, then route the changed nets again
 proc flow_routed_repair {setup_margin hold_margin extract_options} {
@@ -1467,19 +1470,68 @@ proc lag_port_clocks {master core port mux pin budget cell most scene tap} {
   return $added
 }
 
-# Delay a divided clock's way into its clock mux to another clock's registers
-# In SCENE, while the mean arrival at CLOCK's registers is more than half a stage short of that at TARGET's,
+# Clock pins of a clock's registers that exchange data with another clock's registers
+# The registers of TARGET in the fan-out of CLOCK's registers' outputs or in the fan-in of their data pins, in
+# SCENE; SRAMs, partitions and the divider flops on the root are left out.
+proc partner_clock_pins {clock target scene} {
+  set_scene $scene
+  set target_pins [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks $target] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [root_clocked $cell]} { continue }
+    dict set target_pins [get_full_name $cell] $pin
+  }
+  set outputs [all_registers -rise_clock [get_clocks $clock] -edge_triggered -output_pins]
+  set inputs [all_registers -rise_clock [get_clocks $clock] -edge_triggered -data_pins]
+  set partners [dict create]
+  foreach pin [concat [get_fanout -from $outputs -endpoints_only -flat] [get_fanin -to $inputs -startpoints_only -flat]] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $target_pins $name]} {
+      dict set partners $name [dict get $target_pins $name]
+    }
+  }
+  return [dict values $partners]
+}
+
+# Middle of the earliest and latest rising arrival at clock pins in a scene
+proc arrival_middle {pins clock scene} {
+  set times {}
+  foreach pin $pins {
+    set time [rise_arrival $pin [get_clocks $clock] $scene]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {[llength $times] == 0} {
+    error "flow: no clock pin of $clock has an arrival in $scene"
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Delay a divided clock's way into its clock mux to the registers of another clock with which it exchanges data
+# The checks bound the largest difference between two registers that exchange data, so the aim is the middle of
+# the span of TARGET's registers that exchange data with CLOCK's (partner_clock_pins), not the mean of all of
+# TARGET's: in run r10 at 1.25 GHz the control clock's registers came to the mean of every core register, and a
+# late core register that takes data from the time table lay 65.2 ps after an early control register. In
+# SCENE, while the middle of the span of CLOCK's registers is more than half a stage short of that middle,
 # buffers of the master CELL go one at a time before PIN of the clock mux MUX, the input that passes CLOCK in
 # the functional mode, up to MOST. The other mode's way through the mux is left as it is. The buffers are kept
-# from repairs. Returns the number of buffers inserted.
-proc lag_divided_clock {mux pin clock target cell most scene} {
+# from repairs. After each buffer, ESTIMATE brings the parasitics up to date (placement estimates by default).
+# Returns the number of buffers inserted.
+proc lag_divided_clock {mux pin clock target cell most scene {estimate {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set mux_inst [$block findInst $mux]
   if {$mux_inst eq "NULL"} {
     error "flow: no clock mux $mux"
   }
-  set goal [register_mean_arrival $target $scene]
-  set start [register_mean_arrival $clock $scene]
+  set partners [partner_clock_pins $clock $target $scene]
+  set own {}
+  foreach clock_pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set register [get_cells -of_objects $clock_pin]
+    if {[get_property $register is_macro] || [root_clocked $register]} { continue }
+    lappend own $clock_pin
+  }
+  set goal [arrival_middle $partners $target $scene]
+  set start [arrival_middle $own $clock $scene]
+  puts [format "flow: %d %s registers exchange data with %d %s registers" [llength $own] $clock [llength $partners] $target]
   set kept [$mux_inst isDoNotTouch]
   $mux_inst setDoNotTouch 0
   set load_pins [list [get_pins $mux/$pin]]
@@ -1493,15 +1545,15 @@ proc lag_divided_clock {mux pin clock target cell most scene} {
       -net_name ${clock}_lag]
     lappend chain [$block findInst [get_full_name $buffer]]
     set load_pins [list [get_pins [get_full_name $buffer]/A]]
-    estimate_parasitics -placement
+    uplevel #0 $estimate
     set last $now
-    set now [register_mean_arrival $clock $scene]
+    set now [arrival_middle $own $clock $scene]
   }
   foreach inst $chain {
     $inst setDoNotTouch 1
   }
   $mux_inst setDoNotTouch $kept
-  puts [format "flow: %s registers at %.1f ps, %s registers at %.1f ps in %s; %d stages before %s/%s bring %s to %.1f ps" \
+  puts [format "flow: %s registers' span centred at %.1f ps, their %s partners' at %.1f ps in %s; %d stages before %s/%s bring %s to %.1f ps" \
     $clock $start $target $goal $scene [llength $chain] $mux $pin $clock $now]
   return [llength $chain]
 }
