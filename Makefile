@@ -360,6 +360,7 @@ signoff: gds-port views-port gds-top picture-port picture-top
 	signoff run $(PORT_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
 	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) || echo 1 > $(SIGNOFF_STATUS))
+	$(MAKE) check-base-digest || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
 # Continuous integration
@@ -377,7 +378,7 @@ CI_SIGNOFF_CORES = 3
 # The power split's self-test reads a whole sign-off run's reports, which CI does not make.
 CI_SELFTESTS_LEFT_OUT = selftest-power_split_mismatch
 CI_FLOW = equiv-port place-port check-floorplan-port early-port eco-port check-route-port equiv-layout-port views-port \
-  equiv-top place-top check-floorplan-top early-top eco-top check-route-top equiv-layout-top checks \
+  equiv-top place-top check-floorplan-top early-top eco-top check-route-top equiv-layout-top checks check-base-digest \
   $(if $(GRADE_SUFFIX),,checks-selftest)
 comma = ,
 # Under make -n the recipe lines that call make run, so the sign-off command is only echoed then.

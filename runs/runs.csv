@@ -27,3 +27,7 @@ r10,2edb293,vcarb_port,route,clk_core,19.2,0.0,7.9,0,0,24111,3984.6,,r10_spare_c
 r10,2edb293,vcarb,route,clk_core,98.5,0.0,8.2,0,0,24141,3860.1,,r10_spare_cells_base.rst
 r10,2edb293,vcarb_port_1250,route,clk_core,24.6,0.0,7.8,0,0,24880,4017.0,,r10_spare_cells_base.rst
 r10,2edb293,vcarb_1250,route,clk_core,42.2,0.0,6.1,0,0,25137,3891.9,,r10_spare_cells_base.rst
+r11,88a2b61,vcarb_port,route,clk_core,19.2,0.0,7.9,0,0,24111,3984.6,,r11_frozen_base.rst
+r11,88a2b61,vcarb,route,clk_core,95.2,0.0,7.5,0,0,24257,3872.9,,r11_frozen_base.rst
+r11,88a2b61,vcarb_port_1250,route,clk_core,24.6,0.0,7.8,0,0,24880,4017.0,,r11_frozen_base.rst
+r11,88a2b61,vcarb_1250,route,clk_core,24.9,0.0,7.0,0,0,25014,3884.2,,r11_frozen_base.rst

@@ -181,8 +181,8 @@ check-spares-top:
 
 # Digests of the base layouts
 # The base layouts are frozen from release 1.3. base-digest writes the digests of the current grade's routed
-# layouts, and check-base-digest compares them with the committed record. The comparison is left out of
-# CHECKS until the record holds the frozen layouts.
+# layouts, and check-base-digest compares them with the committed record; make signoff and CI run it after
+# the checks.
 BASE_DIGEST_RECORD ?= runs/base_digests.txt
 BASE_DIGEST_LEVELS ?= vcarb_port vcarb
 BASE_DIGEST_PORT_DEF ?= $(BUILD)/vcarb_port/eco/eco.def
