@@ -340,8 +340,9 @@ early-port: place-port
 early-top: place-top
 	signoff run $(TOP_SIGNOFF) --early $(BUILD)/vcarb/place/place.def
 
-# The whole runs judge the routed layouts and their GDS. make signoff builds both levels to GDS first, then
-# runs the command on each level and the project's own checks.
+# The whole runs judge the routed layouts and their GDS. make signoff builds both levels and the ECO's top to
+# GDS first, then runs the command on each level and on the ECO, the project's own checks on the base and on
+# the ECO, and the comparison of the rebuilt base with its frozen digests.
 signoff-port: gds-port views-port
 	signoff run $(PORT_SIGNOFF) $(SIGNOFF_FLAGS)
 
@@ -355,11 +356,13 @@ SIGNOFF_FLAGS ?=
 # its own, with the failures kept in a file, because make -n runs every line that calls make: the line of the
 # project's checks would otherwise have run the sign-off command too.
 SIGNOFF_STATUS = $(BUILD)/signoff_status.txt
-signoff: gds-port views-port gds-top picture-port picture-top
+signoff: gds-port views-port gds-top picture-port picture-top gds-eco synth-eco
 	@mkdir -p $(dir $(SIGNOFF_STATUS)) && echo 0 > $(SIGNOFF_STATUS)
 	signoff run $(PORT_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
 	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) || echo 1 > $(SIGNOFF_STATUS))
+	$(if $(SIGNOFF_CHECKS),$(MAKE) checks-eco || echo 1 > $(SIGNOFF_STATUS))
 	$(MAKE) check-base-digest || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
@@ -381,6 +384,13 @@ CI_FLOW = equiv-port place-port check-floorplan-port early-port eco-port check-r
   equiv-top place-top check-floorplan-top early-top eco-top check-route-top equiv-layout-top checks check-base-digest \
   $(if $(GRADE_SUFFIX),,checks-selftest)
 comma = ,
+# The ECO runs at the default grade only, after that grade's flow: the patch, the ECO's layout edit on the
+# rebuilt base, its equivalence with the patched RTL, and the sign-off command's quick checks, the frozen
+# layers and the RTL comparison on the ECO. Its whole sign-off, its project checks and its hand-off are left
+# to make signoff.
+CI_ECO = $(if $(GRADE_SUFFIX),,yes)
+CI_ECO_FLOW = eco-sources synth-eco eco-layout equiv-layout-eco
+CI_ECO_SIGNOFF_CHECKS = lock,design,bench,frozen,rtl
 # Under make -n the recipe lines that call make run, so the sign-off command is only echoed then.
 CI_SIGNOFF = $(if $(DRY_RUN),echo signoff,signoff)
 
@@ -404,11 +414,18 @@ ci-grade: synth-port synth-top
 	$(CI_SIGNOFF) run $(PORT_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > $(BUILD)/ci_signoff_port.log 2>&1 & port_job=$$!; \
 	$(CI_SIGNOFF) run $(TOP_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > $(BUILD)/ci_signoff_top.log 2>&1 & top_job=$$!; \
 	flow_status=0; $(MAKE) $(CI_FLOW) SELFTESTS_LEFT_OUT="$(CI_SELFTESTS_LEFT_OUT)" || flow_status=$$?; \
+	eco_status=0; \
+	if [ -n "$(CI_ECO)" ]; then \
+	  $(MAKE) $(CI_ECO_FLOW) || eco_status=$$?; \
+	  if [ $$eco_status -eq 0 ]; then \
+	    $(CI_SIGNOFF) run $(ECO_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_ECO_SIGNOFF_CHECKS) || eco_status=$$?; \
+	  fi; \
+	fi; \
 	port_status=0; wait $$port_job || port_status=$$?; \
 	top_status=0; wait $$top_job || top_status=$$?; \
 	cat $(BUILD)/ci_signoff_port.log $(BUILD)/ci_signoff_top.log; \
-	echo "ci: grade $(GRADE): flow and project checks $$flow_status, sign-off vcarb_port$(GRADE_SUFFIX) $$port_status, sign-off vcarb$(GRADE_SUFFIX) $$top_status"; \
-	test $$flow_status -eq 0 && test $$port_status -eq 0 && test $$top_status -eq 0
+	echo "ci: grade $(GRADE): flow and project checks $$flow_status, ECO $(if $(CI_ECO),$$eco_status,not run at this grade), sign-off vcarb_port$(GRADE_SUFFIX) $$port_status, sign-off vcarb$(GRADE_SUFFIX) $$top_status"; \
+	test $$flow_status -eq 0 && test $$eco_status -eq 0 && test $$port_status -eq 0 && test $$top_status -eq 0
 
 all: gds-port views-port gds-top
 
@@ -425,3 +442,4 @@ include scripts/cell_kinds.mk
 include scripts/handoff.mk
 include scripts/stage_gap.mk
 include scripts/power_split.mk
+include scripts/eco.mk

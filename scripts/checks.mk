@@ -470,13 +470,18 @@ selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_
 	  echo "FAIL checks-selftest: flow/check_route.tcl stopped on $$summary without an unlisted miss, see $(SELFTEST_DIR)/$(@:selftest-%=%).log"; exit 1; \
 	fi
 
+# A connection point that no net of the base top carries: a three-input AND of write data bits
+selftest-eco_point_missing:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,eco_point_missing,check-eco-points,ECO_POINTS_FILE=tests/cases/eco_point_missing.txt,eco_points: FAIL no net carries absent)
+
 SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
   selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
   selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell selftest-pins_moved selftest-rails_unfed \
   selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew selftest-clock_ctl_pair_skew \
   selftest-flat_pair_optimistic \
   selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_wire_loops selftest-stage_gap_missing \
-  selftest-power_split_mismatch selftest-spares_untied selftest-digest_cell_moved
+  selftest-power_split_mismatch selftest-spares_untied selftest-digest_cell_moved selftest-eco_point_missing
 
 # SELFTESTS_LEFT_OUT names self-tests that a run leaves out, each reported; CI leaves out those that need a
 # whole sign-off run's reports.

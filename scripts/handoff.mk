@@ -36,7 +36,7 @@ HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_PROGRESS = grep --line-buffered -E '^(handoff|liberty_finish|lef_outline):|^\[ERROR|^Error'
 
 # Refuse a hand-off without its run's name before anything is built
-ifneq ($(filter handoff handoff-doc,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff handoff-doc handoff-eco,$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
 $(error handoff: name the run that built the databases, as in make handoff RUN=r05)
 endif
@@ -122,7 +122,9 @@ handoff-doc: $(HANDOFF_DIR)/vcarb/vcarb.lef
 # compared. The flat session also gives the clock arrivals that the integration notes quote. A group whose
 # view slack is better than flat timing's by more than READBACK_TOLERANCE ps fails. Each corner's flat timing
 # has a session of its own, so that its constraints pick their reference registers as sign-off does.
+# READBACK_LIB_DIR names another hand-off's Liberty, such as the base's against an ECO's netlists.
 READBACK_DIR = $(HANDOFF_DIR)/readback
+READBACK_LIB_DIR ?= $(HANDOFF_DIR)
 READBACK_CORNERS ?= SS FF
 READBACK_FLAT_CORNERS ?= SS TT FF
 READBACK_TOLERANCE ?= 0
@@ -147,7 +149,7 @@ handoff-readback: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(le
 	@cat $(foreach corner,$(READBACK_FLAT_CORNERS),$(READBACK_DIR)/flat_$(corner).txt) > $(READBACK_DIR)/flat.txt
 	@for corner in $(READBACK_CORNERS); do \
 	  echo "handoff-readback: the top's view at $$corner, log in $(READBACK_DIR)/view_$$corner.log"; \
-	  if ! CORNER=$$corner VIEW_LIB=$(HANDOFF_DIR)/vcarb/vcarb_$$corner.lib TOP_NETLIST=$(HANDOFF_DIR)/vcarb/vcarb.v \
+	  if ! CORNER=$$corner VIEW_LIB=$(READBACK_LIB_DIR)/vcarb/vcarb_$$corner.lib TOP_NETLIST=$(HANDOFF_DIR)/vcarb/vcarb.v \
 	    READBACK_FLAT=$(READBACK_DIR)/flat.txt READBACK_VIEW=$(READBACK_DIR)/view_$$corner.txt READBACK_GROUPS='$(READBACK_GROUPS)' \
 	    $(call place_and_route,scripts/readback_view.tcl,$(READBACK_DIR)/view_$$corner.log) | $(READBACK_PROGRESS); then \
 	    echo "FAIL handoff-readback: the view session at $$corner stopped, see $(READBACK_DIR)/view_$$corner.log"; exit 1; \
