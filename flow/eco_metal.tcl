@@ -27,6 +27,7 @@ set eco_changed_nets {}
 set eco_used_spares {}
 set eco_new_ends {}
 set eco_new_registers {}
+set eco_base_layers {}
 
 # Highest routing level of a net's wire
 proc eco_top_level {net} {
@@ -45,6 +46,25 @@ proc eco_top_level {net} {
     set top [expr {max($top, [$layer getRoutingLevel])}]
   }
   return $top
+}
+
+# Layers of a net's wire, vias by their cut (V1 between M1 and M2)
+proc eco_wire_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  set layers {}
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set name V[[[$shape getTechVia] getBottomLayer] getRoutingLevel]
+    } else {
+      set name [[$shape getTechLayer] getName]
+    }
+    if {$name ni $layers} { lappend layers $name }
+  }
+  return $layers
 }
 
 # Centre of an instance in dbu
@@ -209,75 +229,94 @@ proc eco_route {} {
 }
 
 # Make the change
+# The trial phase routes the change in place, where the router moves other nets to make way on any layer, so
+# its routes serve only the hold check and give the list of delay spares. The edit phase makes the same change
+# on a fresh copy of the base, with those delay spares, and hands the changed nets, unrouted, to the scratch
+# route (flow/eco_scratch.tcl), which routes them among every other net held as fixed metal.
+set eco_phase [flow_env ECO_PHASE trial]
 global_route -start_incremental
 source $eco_change/layout.tcl
-set router_violations [eco_route]
 
-# Pad hold on the new paths with delay spares
-# The new ends are timed on the flow's extraction at FF with the ECO stage's hold margin; a delay spare goes
-# before each end that misses it, and the changed nets are routed again.
-for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]
-  align_port_references
-  set short {}
-  foreach end $eco_new_ends {
-    lassign $end inst pin
-    set slack ""
-    foreach scene [get_scenes] {
-      if {![string match *_FF [get_name $scene]]} { continue }
-      set scene_slack [eco_slack min [get_name $scene] [$inst getName]/$pin]
-      if {$slack eq "" || $scene_slack < $slack} { set slack $scene_slack }
-    }
-    puts [format "flow: hold at %s/%s %.1f ps at FF" [$inst getName] $pin $slack]
-    if {$slack < $eco_hold_margin} { lappend short $end }
-  }
-  if {[llength $short] == 0} { break }
-  if {$round == $eco_hold_rounds} {
-    error "flow: [llength $short] new ends still short of the hold margin after $eco_hold_rounds rounds"
-  }
-  global_route -start_incremental
-  foreach end $short {
-    eco_delay {*}$end
-  }
+if {$eco_phase eq "trial"} {
   set router_violations [eco_route]
+
+  # Pad hold on the new paths with delay spares
+  # The new ends are timed on the flow's extraction at FF with the ECO stage's hold margin; a delay spare goes
+  # before each end that misses it, and the changed nets are routed again.
+  set eco_delays {}
+  for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]
+    align_port_references
+    set short {}
+    foreach end $eco_new_ends {
+      lassign $end inst pin
+      set slack ""
+      foreach scene [get_scenes] {
+        if {![string match *_FF [get_name $scene]]} { continue }
+        set scene_slack [eco_slack min [get_name $scene] [$inst getName]/$pin]
+        if {$slack eq "" || $scene_slack < $slack} { set slack $scene_slack }
+      }
+      puts [format "flow: hold at %s/%s %.1f ps at FF on the trial route" [$inst getName] $pin $slack]
+      if {$slack < $eco_hold_margin} { lappend short $end }
+    }
+    if {[llength $short] == 0} { break }
+    if {$round == $eco_hold_rounds} {
+      error "flow: [llength $short] new ends still short of the hold margin after $eco_hold_rounds rounds"
+    }
+    global_route -start_incremental
+    foreach end $short {
+      lassign $end inst pin
+      eco_delay $inst $pin
+      lappend eco_delays [list [$inst getName] $pin]
+    }
+    set router_violations [eco_route]
+  }
+  set channel [open $report_dir/delays.txt w]
+  foreach delay $eco_delays {
+    puts $channel $delay
+  }
+  close $channel
+  puts "flow: trial route with [llength $eco_delays] delay spares, $router_violations router violations"
+  exit
 }
 
-# Record the change
-write_stage $stage $stage
-write_verilog $report_dir/$stage.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[flow_extraction_options]
-write_spef $report_dir/$stage.spef
-foreach scene [get_scenes] {
-  read_spef -corner [get_name $scene] $report_dir/$stage.spef
+# Add the trial's delay spares, in its order
+set channel [open $report_dir/delays.txt]
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} { continue }
+  lassign $line name pin
+  eco_delay [$block findInst $name] $pin
 }
-align_port_references
-report_scene_timing $report_dir
-report_clock_tree $report_dir
+close $channel
+
+# Hand the changed nets to the scratch route
+foreach name $eco_changed_nets {
+  set net [$block findNet $name]
+  foreach layer [eco_wire_layers $net] {
+    if {$layer ni $eco_base_layers} { lappend eco_base_layers $layer }
+  }
+  if {[$net getWire] ne "NULL"} {
+    if {[eco_top_level $net] > $eco_top_level} {
+      error "flow: changed net $name has wire above routing level $eco_top_level"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_def $report_dir/patched.def
 set channel [open $report_dir/changed_nets.txt w]
 puts $channel [join [lsort $eco_changed_nets] \n]
 close $channel
-set channel [open $report_dir/new_paths.txt w]
-puts $channel [format "%-10s %-44s %-44s %9s %9s" scene from to setup hold]
-foreach scene [lsort [lmap scene [get_scenes] {get_name $scene}]] {
-  foreach end $eco_new_ends {
-    lassign $end inst pin
-    set to [$inst getName]/$pin
-    puts $channel [format "%-10s %-44s %-44s %9.1f %9.1f" $scene "(any)" $to \
-      [eco_slack max $scene $to] [eco_slack min $scene $to]]
-    foreach register $eco_new_registers {
-      set from [$register getName]/CLK
-      if {[catch {list [eco_slack max $scene $to $from] [eco_slack min $scene $to $from]} slacks]} {
-        puts $channel [format "%-10s %-44s %-44s %9s %9s" $scene $from $to "no path" ""]
-        continue
-      }
-      puts $channel [format "%-10s %-44s %-44s %9.1f %9.1f" $scene $from $to {*}$slacks]
-    }
-  }
+set channel [open $report_dir/new_ends.txt w]
+foreach end $eco_new_ends {
+  lassign $end inst pin
+  puts $channel "[$inst getName] $pin"
 }
 close $channel
-set summary [open $report_dir/summary.txt a]
-puts $summary "router_violations $router_violations"
-puts $summary "spares_used [llength $eco_used_spares]"
-puts $summary "nets_changed [llength $eco_changed_nets]"
-close $summary
+set channel [open $report_dir/edit.txt w]
+puts $channel "spares_used [llength $eco_used_spares]"
+puts $channel "spares [lsort $eco_used_spares]"
+puts $channel "new_registers [lmap register $eco_new_registers {$register getName}]"
+puts $channel "nets_changed [llength $eco_changed_nets]"
+puts $channel "base_layers [lsort -dictionary $eco_base_layers]"
+close $channel
 puts "flow: ECO used [llength $eco_used_spares] spares ([join $eco_used_spares {, }]) and changed [llength $eco_changed_nets] nets"

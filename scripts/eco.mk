@@ -14,14 +14,15 @@ ECO_SIGNOFF = signoff/vcarb_$(ECO_NAME)$(GRADE_SUFFIX).toml
 
 # Patched sources
 # The copy holds rtl/, tb/, doc/ and models/ with the change's patches applied, and each grade's design
-# description with its files and bench pointing into it. A patch that does not apply stops the build.
-$(ECO_SRC)/stamp: $(ECO_PATCHES) $(ECO_CHANGE)/bench.txt designs/vcarb.json designs/vcarb_1250.json scripts/eco_design.py $(TOP_RTL) $(wildcard tb/*.sv doc/*.rst)
+# description with its files and bench pointing into it. The bench keeps its runs: the patched regs run
+# also tests the change. A patch that does not apply stops the build.
+$(ECO_SRC)/stamp: $(ECO_PATCHES) designs/vcarb.json designs/vcarb_1250.json scripts/eco_design.py $(TOP_RTL) $(wildcard tb/*.sv doc/*.rst)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/designs
 	cp -r rtl tb doc models $(ECO_SRC)/
 	for patch_file in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s -i $(CURDIR)/$$patch_file; done
 	for suffix in "" _1250; do \
-	  python3 scripts/eco_design.py --design designs/vcarb$$suffix.json --root $(ECO_SRC) --bench $(ECO_CHANGE)/bench.txt \
+	  python3 scripts/eco_design.py --design designs/vcarb$$suffix.json --root $(ECO_SRC) \
 	    --out $(ECO_SRC)/designs/vcarb_$(ECO_NAME)$$suffix.json; \
 	done
 	touch $@
@@ -61,15 +62,30 @@ check-eco-points:
 	  --points $(ECO_POINTS_FILE) --out $(CHECKS_DIR)/eco_points/points.tcl
 
 # The layout edit
+# Five steps: a trial of the change routed in place, for the hold check and its delay spares; the change made
+# again on a fresh copy of the base, its changed nets unrouted; a copy of that layout with every other net held
+# as special wiring; the changed nets routed in it below the held layers; and their wires spliced into the
+# edited layout, which is then extracted, timed and written.
+ECO_TECH_LEF = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
+ECO_SESSION = LEVEL=vcarb STAGE=layout BUILD_DIR=$(BUILD)/vcarb ECO_BUILD=$(ECO_BUILD) NETLIST=$(BUILD)/vcarb/synth/vcarb.v \
+  SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) ECO_CHANGE=$(ECO_CHANGE) ECO_POINTS=$(ECO_BUILD)/points/points.tcl
+
 $(ECO_BUILD)/stamps/layout.stamp: $(ECO_BUILD)/points/points.tcl $(BUILD)/vcarb/eco/eco.odb FORCE
 	$(call stamp,$(ECO_BUILD)/points/points.tcl $(BUILD)/vcarb/eco/eco.def $(ECO_CHANGE)/layout.tcl flow/eco_metal.tcl \
+	  flow/eco_scratch.tcl flow/eco_finish.tcl scripts/eco_hold_nets.py scripts/eco_splice.py scripts/def_wiring.py \
 	  flow/setup.tcl flow/settings_top.tcl $(LAYOUT_HOOKS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PORT_VIEW_FILES),$(LAYOUT_SETTINGS) $(CORNER))
 
 $(ECO_BUILD)/layout/layout.odb: $(ECO_BUILD)/stamps/layout.stamp
-	mkdir -p $(dir $@)
-	LEVEL=vcarb STAGE=layout BUILD_DIR=$(BUILD)/vcarb ECO_BUILD=$(ECO_BUILD) NETLIST=$(BUILD)/vcarb/synth/vcarb.v \
-	  SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) ECO_CHANGE=$(ECO_CHANGE) ECO_POINTS=$(ECO_BUILD)/points/points.tcl \
-	  $(call place_and_route,flow/eco_metal.tcl,$(ECO_BUILD)/layout/layout.log)
+	rm -rf $(ECO_BUILD)/layout
+	mkdir -p $(ECO_BUILD)/layout
+	$(ECO_SESSION) ECO_PHASE=trial $(call place_and_route,flow/eco_metal.tcl,$(ECO_BUILD)/layout/trial.log)
+	$(ECO_SESSION) ECO_PHASE=edit $(call place_and_route,flow/eco_metal.tcl,$(ECO_BUILD)/layout/edit.log)
+	python3 scripts/eco_hold_nets.py --def $(ECO_BUILD)/layout/patched.def --nets $(ECO_BUILD)/layout/changed_nets.txt \
+	  --lef $(ECO_TECH_LEF) --out $(ECO_BUILD)/layout/held.def
+	$(ECO_SESSION) $(call place_and_route,flow/eco_scratch.tcl,$(ECO_BUILD)/layout/scratch.log)
+	python3 scripts/eco_splice.py --patched $(ECO_BUILD)/layout/patched.def --routed $(ECO_BUILD)/layout/routed.def \
+	  --nets $(ECO_BUILD)/layout/changed_nets.txt --lef $(ECO_TECH_LEF) --out $(ECO_BUILD)/layout/spliced.def
+	$(ECO_SESSION) $(call place_and_route,flow/eco_finish.tcl,$(ECO_BUILD)/layout/layout.log)
 
 eco-layout: $(ECO_BUILD)/layout/layout.odb
 

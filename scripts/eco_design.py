@@ -17,7 +17,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="the base's design description")
     parser.add_argument("--root", required=True, help="folder of the patched copy")
-    parser.add_argument("--bench", required=True, help="bench runs that the change adds, one plusarg line each")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -32,13 +31,6 @@ def main():
     missing = [path for path in design["files"] + design["bench"]["files"] if not os.path.exists(path)]
     if missing:
         raise SystemExit(f"eco_design: FAIL missing in the copy: {' '.join(missing)}")
-
-    # Add the change's bench runs
-    with open(args.bench) as handle:
-        added = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    if not added:
-        raise SystemExit(f"eco_design: FAIL {args.bench} adds no bench run")
-    design["bench"]["plusargs"] += [line for line in added if line not in design["bench"]["plusargs"]]
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
