@@ -960,13 +960,75 @@ gives its own.
 Freezing the base. Once the base is signed off at both grades, ``make
 base-digest`` writes a digest of each level's routed layout: its rows, vias,
 cells with their masters, places and orientations, pins, and every wire and
-via of the signal and supply nets, without dates, paths or comments. At the
-freeze the digests of both grades are committed in ``runs/base_digests.txt``,
-and from then on ``make signoff`` and CI run ``make check-base-digest``,
-which fails when a rebuilt base differs. Synthesis and the layout run on
-seven threads, pinned in the Makefile, so that every build runs alike. From
-the freeze on, the RTL, testbench, constraints and the base's flow scripts and
-settings do not change.
+via of the signal and supply nets, without dates, paths or comments. The
+base was frozen at commit a5e9e98 with the digests of run r11's layouts in
+``runs/base_digests.txt``, and from then on ``make signoff`` and CI run
+``make check-base-digest``, which fails when a rebuilt base differs.
+Synthesis and the layout run on seven threads, pinned in the Makefile, so
+that every build runs alike. From the freeze on, the RTL, testbench,
+constraints and the base's flow scripts and settings do not change.
+
+The first metal-only ECO
+========================
+
+ECO 1 adds CTRL[4] IRQ_FORCE (see the patched *Liskeard-VCARB interface*,
+section *Interrupt*). It is kept in ``eco/irq_force`` as patches of the specification,
+RTL and testbench (``spec.patch``, ``rtl.patch``, ``tb.patch``), the
+connection points that it needs in the base's netlist (``points.txt``) and its
+layout edit (``layout.tcl``). The bench keeps its twelve runs, the most that
+the sign-off command's design check allows: the patched ``regs`` run tests
+IRQ_FORCE after the register map. The committed sources stay as they are:
+``make eco-sources`` applies the patches to a copy under ``build/eco1_src``,
+with a design description for each grade whose files and bench point into
+the copy.
+
+``make eco-layout`` reads the frozen base top (``eco/eco.odb``) and writes
+the ECO's top to ``vcarb_eco1/layout``. Its steps:
+
+1. ``scripts/eco_points.py`` finds the nets of the base's routed netlist that
+   carry each point's function, written over registers by their RTL names,
+   ports and pins. Every net that no cell drives takes random values, the
+   cells' Liberty functions give the rest, and each candidate is then proved
+   over every value of the point's own inputs (at most 20 of them). Decodes
+   of many address bits get patterns biased towards their value.
+2. ``layout.tcl`` takes the nearest unused spare of each kind, nearest to the
+   cell that it serves, and connects it to the nearest candidate net whose
+   wire stays on M4 or below. A spare flop is taken only where its scan link
+   also stays on M4 or below, because the change loads that link. No cell is
+   added, moved, removed or resized.
+3. A trial routes the changed nets in the base's own database, held to M2 to
+   M4 by the router's per-net layer range, and times each new end on the
+   flow's extraction at FF. Where hold is short of the ECO stage's 10 ps
+   margin, a spare delay cell is put before that end, for up to three rounds.
+   The router moves other nets to make way there, on any layer (at both
+   grades in the first trial on run r11's base, up to M7), so the trial only
+   chooses the delay cells.
+4. The change is made again on a fresh copy of the base with those delay
+   cells, and the changed nets lose their wires. In a copy of that layout
+   every other net is special wiring, which the router takes as fixed metal
+   (``scripts/eco_hold_nets.py``); the changed nets are routed there on M2 to
+   M4 (``flow/eco_scratch.tcl``), and their wires are spliced into the edited
+   layout (``scripts/eco_splice.py``).
+5. The spliced layout is extracted and timed (``flow/eco_finish.tcl``). The
+   stage fails if a new end misses the hold margin at FF there.
+
+IRQ_FORCE's register is a spare clk_ctl flop on the ungated tree. The control
+register's clock gate drives a clock net routed on M5 to M7, which the ECO
+must not touch, so the flop holds its value through an AOI22 loop and loads
+while the gate's enable is high, as the gate would open. Its output meets
+``irq_q``'s old next state and the core reset in an OAI22, and the read data
+register's bit 4 takes it through a NOR2 with CTRL's decoded address, an AOI22
+with the load enable and an inverter.
+
+``signoff/vcarb_eco1.toml`` and ``signoff/vcarb_eco1_1250.toml`` include their
+grade's locked limits and the top's sign-off parts, read the patched RTL and
+testbench, and hold a ``[frozen]`` table: the base's ports, pins, pin order,
+outline and base layers are kept, and the wires, vias and fill of V4 and above
+are held. Their goals are no cell added, removed, moved or resized, and at
+most 30 nets routed again, set from an estimate of 20 before the first ECO
+run. ``make checks-eco`` runs the project's checks on the ECO's top with the
+base's partition, and ``make equiv-layout-eco`` proves its netlist equal to
+the patched RTL.
 
 
 Verification
