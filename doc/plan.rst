@@ -978,9 +978,9 @@ connection points that it needs in the base's netlist (``points.txt``) and its
 layout edit (``layout.tcl``). The bench keeps its twelve runs, the most that
 the sign-off command's design check allows: the patched ``regs`` run tests
 IRQ_FORCE after the register map. The committed sources stay as they are:
-``make eco-sources`` applies the patches to a copy under ``build/eco1_src``,
-with a design description for each grade whose files and bench point into
-the copy.
+``make eco-sources`` applies the patches to a copy in the grade's build
+folder (``build/eco1_src``, ``build/1250/eco1_src``), with a design
+description whose files and bench point into the copy.
 
 ``make eco-layout`` reads the frozen base top (``eco/eco.odb``) and writes
 the ECO's top to ``vcarb_eco1/layout``. Its steps:

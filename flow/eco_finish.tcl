@@ -129,10 +129,13 @@ close $channel
 set summary [open $report_dir/summary.txt a]
 puts $summary [string trim $scratch]
 puts $summary "wiring_faults [flow_wiring_faults]"
-puts $summary "spares_used [dict get $edit spares_used]"
-puts $summary "nets_changed [llength $changed_nets]"
-puts $summary "layers_changed [lsort -dictionary $layers]"
 close $summary
+set channel [open $report_dir/eco.txt w]
+puts $channel "spares_used [dict get $edit spares_used]"
+puts $channel "spares [dict get $edit spares]"
+puts $channel "nets_changed [llength $changed_nets]"
+puts $channel "layers_changed [lsort -dictionary $layers]"
+close $channel
 puts "flow: ECO used [dict get $edit spares_used] spares and changed [llength $changed_nets] nets, whose old and new wires lie on [join [lsort -dictionary $layers] {, }]"
 if {[llength $short] > 0} {
   error "flow: new ends short of the ECO stage's $eco_hold_margin ps hold margin at FF: [join $short {; }]"

@@ -5,7 +5,7 @@
 # with spare cells, routing only the changed nets below the held layers.
 ECO_CHANGE ?= eco/irq_force
 ECO_NAME ?= eco1
-ECO_SRC = build/$(ECO_NAME)_src
+ECO_SRC = $(BUILD)/$(ECO_NAME)_src
 ECO_PATCHES = $(ECO_CHANGE)/spec.patch $(ECO_CHANGE)/rtl.patch $(ECO_CHANGE)/tb.patch
 ECO_TOP_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 ECO_BUILD = $(BUILD)/vcarb_$(ECO_NAME)
@@ -13,18 +13,17 @@ ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc
 ECO_SIGNOFF = signoff/vcarb_$(ECO_NAME)$(GRADE_SUFFIX).toml
 
 # Patched sources
-# The copy holds rtl/, tb/, doc/ and models/ with the change's patches applied, and each grade's design
-# description with its files and bench pointing into it. The bench keeps its runs: the patched regs run
+# Each grade's build folder holds its own copy, so that both grades can build side by side: rtl/, tb/, doc/ and
+# models/ with the change's patches applied, and the grade's design description with its files and bench
+# pointing into it. The bench keeps its runs: the patched regs run
 # also tests the change. A patch that does not apply stops the build.
-$(ECO_SRC)/stamp: $(ECO_PATCHES) designs/vcarb.json designs/vcarb_1250.json scripts/eco_design.py $(TOP_RTL) $(wildcard tb/*.sv doc/*.rst)
+$(ECO_SRC)/stamp: $(ECO_PATCHES) designs/vcarb$(GRADE_SUFFIX).json scripts/eco_design.py $(TOP_RTL) $(wildcard tb/*.sv doc/*.rst)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/designs
 	cp -r rtl tb doc models $(ECO_SRC)/
 	for patch_file in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s -i $(CURDIR)/$$patch_file; done
-	for suffix in "" _1250; do \
-	  python3 scripts/eco_design.py --design designs/vcarb$$suffix.json --root $(ECO_SRC) \
-	    --out $(ECO_SRC)/designs/vcarb_$(ECO_NAME)$$suffix.json; \
-	done
+	python3 scripts/eco_design.py --design designs/vcarb$(GRADE_SUFFIX).json --root $(ECO_SRC) \
+	  --out $(ECO_SRC)/designs/vcarb_$(ECO_NAME)$(GRADE_SUFFIX).json
 	touch $@
 
 eco-sources: $(ECO_SRC)/stamp
@@ -117,7 +116,6 @@ equiv-layout-eco: $(ECO_BUILD)/layout_equivalence/verdict.txt
 ECO_VIEW = $(ECO_BUILD)/view
 ECO_CHECKS = check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-pins \
   check-rails-top check-clock-tree check-flat-timing
-ECO_SWAPS = $(foreach file,$(TOP_RTL) $(wildcard tb/*.sv),$(file)=$(ECO_SRC)/$(file))
 
 eco-view: $(ECO_BUILD)/layout/layout.odb $(ECO_BUILD)/synth/vcarb.v $(ECO_BUILD)/gds/vcarb.gds
 	rm -rf $(ECO_VIEW)
@@ -132,9 +130,13 @@ eco-view: $(ECO_BUILD)/layout/layout.odb $(ECO_BUILD)/synth/vcarb.v $(ECO_BUILD)
 	  ln -s $(abspath $(ECO_BUILD)/layout)/$$file $(ECO_VIEW)/vcarb/eco/$${file/#layout./eco.}; \
 	done
 
+# The simulations swap in the patched copies of the files that the change touches.
 checks-eco: eco-view
+	rtl_swaps=$$(for file in $(TOP_RTL); do cmp -s $$file $(ECO_SRC)/$$file || echo $$file=$(ECO_SRC)/$$file; done); \
+	tb_swaps=$$(for file in tb/*.sv; do cmp -s $$file $(ECO_SRC)/$$file || echo $$file=$(ECO_SRC)/$$file; done); \
+	echo "checks-eco: patched files" $$rtl_swaps $$tb_swaps; \
 	$(MAKE) checks BUILD=$(ECO_VIEW) CHECKS_DIR=$(ECO_BUILD)/checks 'CHECKS=$(ECO_CHECKS)' \
-	  'DIVIDER_SWAP=$(ECO_SWAPS)' 'RESET_X_SWAP=$(ECO_SWAPS)' 'WORKLOAD_SWAP=$(ECO_SWAPS)'
+	  "DIVIDER_SWAP=$$(echo $$rtl_swaps)" "RESET_X_SWAP=$$(echo $$rtl_swaps)" "WORKLOAD_SWAP=$$(echo $$rtl_swaps $$tb_swaps)"
 
 # Hand-off views of the ECO's top
 # They are written from the view folder as the base's are. The base's own hand-off (make handoff) comes first:

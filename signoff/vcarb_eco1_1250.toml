@@ -1,6 +1,6 @@
 # Liskeard-VCARB top after ECO 1 (CTRL[4] IRQ_FORCE in spare cells), 1.25 GHz grade
 include = ["signoff/vcarb_1250.limits.toml", "signoff/parts/vcarb.toml"]
-design = "build/eco1_src/designs/vcarb_eco1_1250.json"
+design = "build/1250/eco1_src/designs/vcarb_eco1_1250.json"
 patience = 4
 
 [files]
