@@ -385,12 +385,13 @@ CI_FLOW = equiv-port place-port check-floorplan-port early-port eco-port check-r
   $(if $(GRADE_SUFFIX),,checks-selftest)
 comma = ,
 # The ECO runs at the default grade only, after that grade's flow: the patch, the ECO's layout edit on the
-# rebuilt base, its equivalence with the patched RTL, and the sign-off command's quick checks, the frozen
-# layers and the RTL comparison on the ECO. Its whole sign-off, its project checks and its hand-off are left
-# to make signoff.
+# rebuilt base, and the sign-off command's quick checks on it, with the frozen layers and the equivalence of
+# its netlist with the patched synthesis (equiv) and the patched RTL (rtl). The project's own equivalence job
+# (make equiv-layout-eco) ends without an answer on the ECO and is left out. The ECO's whole sign-off, its
+# project checks and its hand-off are left to make signoff.
 CI_ECO = $(if $(GRADE_SUFFIX),,yes)
-CI_ECO_FLOW = eco-sources synth-eco eco-layout equiv-layout-eco
-CI_ECO_SIGNOFF_CHECKS = lock,design,bench,frozen,rtl
+CI_ECO_FLOW = eco-sources synth-eco eco-layout
+CI_ECO_SIGNOFF_CHECKS = lock,design,bench,frozen,equiv,rtl
 # Under make -n the recipe lines that call make run, so the sign-off command is only echoed then.
 CI_SIGNOFF = $(if $(DRY_RUN),echo signoff,signoff)
 

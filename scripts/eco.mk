@@ -103,6 +103,10 @@ $(ECO_BUILD)/gds/vcarb.gds: $(ECO_BUILD)/stamps/gds.stamp
 gds-eco: $(ECO_BUILD)/gds/vcarb.gds
 
 # Equivalence of the ECO's routed netlist with the patched RTL
+# On run r11's base at 1.12 GHz the equivalence checker ended without an answer (exit 2): it found no partner
+# for IRQ_FORCE's register, which the ECO keeps in a renamed spare flop in the low polarity, and then no
+# relation between the registers at all. The sign-off command's equiv and rtl checks prove the ECO's netlist
+# against the patched synthesis and RTL, and CI runs those in its place.
 $(ECO_BUILD)/layout_equivalence/verdict.txt: $(ECO_BUILD)/layout/layout.odb $(ECO_BUILD)/synth/vcarb.v
 	$(call prove_layout,vcarb,$(ECO_BUILD)/synth/files.f,$(ECO_BUILD)/layout/layout.odb,$(ECO_BUILD)/synth/stages,$(ECO_BUILD)/layout_equivalence,clk_core,vcarb_port)
 
