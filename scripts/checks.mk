@@ -470,6 +470,11 @@ selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_
 	  echo "FAIL checks-selftest: flow/check_route.tcl stopped on $$summary without an unlisted miss, see $(SELFTEST_DIR)/$(@:selftest-%=%).log"; exit 1; \
 	fi
 
+# An abstract whose pins are reordered and one of them moved by one track
+selftest-lef_pin_moved:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,lef_pin_moved,check-lef-same,LEF_SAME_FIRST=tests/cases/lef_same_base.lef LEF_SAME_SECOND=tests/cases/lef_pin_moved.lef,FAIL lef_same: .* in 1 places: PIN y)
+
 # A connection point that no net of the base top carries: a three-input AND of write data bits
 selftest-eco_point_missing:
 	@mkdir -p $(SELFTEST_DIR)
@@ -481,7 +486,7 @@ SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-di
   selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew selftest-clock_ctl_pair_skew \
   selftest-flat_pair_optimistic \
   selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_wire_loops selftest-stage_gap_missing \
-  selftest-power_split_mismatch selftest-spares_untied selftest-digest_cell_moved selftest-eco_point_missing
+  selftest-power_split_mismatch selftest-spares_untied selftest-digest_cell_moved selftest-eco_point_missing selftest-lef_pin_moved
 
 # SELFTESTS_LEFT_OUT names self-tests that a run leaves out, each reported; CI leaves out those that need a
 # whole sign-off run's reports.

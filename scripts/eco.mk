@@ -151,16 +151,19 @@ ECO_HANDOFF = $(ECO_BUILD)/handoff
 handoff-eco: eco-view
 	@test -f $(HANDOFF_DIR)/vcarb/vcarb.lef || { echo "FAIL handoff-eco: the base's views are missing, run make handoff first"; exit 1; }
 	$(MAKE) handoff RUN='$(RUN)' HANDOFF_BUILD=$(ECO_VIEW) HANDOFF_GDS_BUILD=$(ECO_VIEW) HANDOFF_DIR=$(ECO_HANDOFF)
-	@if cmp -s $(HANDOFF_DIR)/vcarb/vcarb.lef $(ECO_HANDOFF)/vcarb/vcarb.lef; then \
-	  echo "PASS handoff-eco: the ECO's LEF equals the base's"; \
-	else \
-	  diff $(HANDOFF_DIR)/vcarb/vcarb.lef $(ECO_HANDOFF)/vcarb/vcarb.lef | head -20; \
-	  echo "FAIL handoff-eco: the ECO's LEF differs from the base's"; exit 1; \
-	fi
+	$(MAKE) check-lef-same LEF_SAME_FIRST=$(HANDOFF_DIR)/vcarb/vcarb.lef LEF_SAME_SECOND=$(ECO_HANDOFF)/vcarb/vcarb.lef
 	$(MAKE) handoff-readback RUN='$(RUN)' HANDOFF_DIR=$(ECO_HANDOFF) READBACK_LIB_DIR=$(HANDOFF_DIR)
+
+# Two abstracts of one macro compared whatever the order of their pins
+# The ECO's top is read from its spliced DEF, so the abstract lists the pins in another order than the base's.
+LEF_SAME_FIRST ?= $(HANDOFF_DIR)/vcarb/vcarb.lef
+LEF_SAME_SECOND ?= $(ECO_HANDOFF)/vcarb/vcarb.lef
+
+check-lef-same:
+	@python3 scripts/lef_same.py $(LEF_SAME_FIRST) $(LEF_SAME_SECOND)
 
 # Sign-off of the ECO's top
 signoff-eco: gds-eco synth-eco
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
 
-.PHONY: eco-sources synth-eco eco-points check-eco-points eco-layout gds-eco equiv-layout-eco eco-view checks-eco handoff-eco signoff-eco
+.PHONY: eco-sources synth-eco eco-points check-eco-points check-lef-same eco-layout gds-eco equiv-layout-eco eco-view checks-eco handoff-eco signoff-eco
