@@ -15,8 +15,10 @@ plan's section on the 1.25 GHz grade, and rows U1 to U6 those of a reading of
 release 1.1, both handled in release 1.2 (run r08); rows U7 to U13 are
 cases found while building release 1.2 (runs r08 and r09). Rows R15 to R18
 are the findings on the plan's section on spare cells and the first
-metal-only ECO, rows V1 to V5 those of a reading of release 1.2, and rows V6
-to V8 cases found while building release 1.3's base (run r10). Each row
+metal-only ECO, rows V1 to V5 those of a reading of release 1.2, rows V6
+to V8 cases found while building release 1.3's base (run r10), and rows W1 to
+W5 cases found while freezing it and building ECO 1 on it (runs r11 and r12).
+Each row
 names the testbench run, model, script or sign-off run that covers it, and
 says whether it has passed and at which commit. Severity is serious unless
 marked minor.
@@ -485,9 +487,9 @@ marked minor.
        ECO configuration, so that its lock check would fail (not taken).
      - minor
      - None. The ECO configurations include their grade's locked limits and
-       state their own targets as goals.
-     - The lock check of each ECO configuration in release 1.3's release
-       run. Not run yet: the ECO is not built.
+       state their own targets as goals (1a73277).
+     - The lock check of ``vcarb_eco1`` and ``vcarb_eco1_1250``. Passed in
+       run r12 at ce1e3cc.
    * - R16
      - The ECO and its frozen check may start from a base that differs from
        the one that was signed off, since make rebuilds the base.
@@ -497,24 +499,30 @@ marked minor.
        go to ``runs/base_digests.txt`` and ``make check-base-digest`` joins
        ``make signoff`` and CI.
      - ``selftest-digest_cell_moved`` (one cell moved by one site fails the
-       comparison) passes. The base is not frozen yet (run r10 left one
-       check open at 1.25 GHz), so no comparison has run.
+       comparison) passes. The base was frozen at a5e9e98 with run r11's
+       digests; run r12 rebuilt it from an empty build folder at ce1e3cc,
+       and ``make check-base-digest`` compared it at both grades.
    * - R17
      - A metal-only ECO can add no hold cell, and the new IRQ_FORCE crossing
        from clk_ctl to clk_core may miss hold.
      - serious
      - Every spare group holds the flow's hold-repair delay cell, and the
-       groups around the control logic hold two (b4ea8a0).
-     - check-spares (delay cells by group) passed in run r10 at 2edb293. The
-       new path's hold at SS and FF in the ECO's sign-off is not run yet.
+       groups around the control logic hold two (b4ea8a0). The ECO's trial
+       route puts a delay spare before each new end under 10 ps of hold at FF
+       on the flow's extraction, and its last step fails under it (30553f5).
+     - On run r11's base at 1.12 GHz the read-back bit's new end read 5.2 ps
+       on the trial and took one delay spare. Hold of ``vcarb_eco1`` and
+       ``vcarb_eco1_1250`` at SS and FF in run r12 at ce1e3cc.
    * - R18
      - One author could write both the RTL change and the test that judges
        it.
      - minor
-     - The testbench and reference-model part of the patch is written from
-       the specification's part by another author.
-     - The patched testbench's IRQ_FORCE cases and the patched RTL's mutants
-       in the ECO's sign-off. Not written yet.
+     - The testbench and reference-model part of the patch (60fe1fc) was
+       written from the specification's part by another author than the RTL
+       part's.
+     - The patched regs run's IRQ_FORCE test; ten hand-made faults of the
+       IRQ_FORCE logic each fail it. The sign-off command's mutants of the
+       patched RTL in run r12 at ce1e3cc.
    * - V1
      - The 1.25 GHz top's clk_core skew was bounded by no means of the flow
        (49.4 ps in run r09 by the tree builder's draw, 29 to 75 ps between
@@ -525,10 +533,15 @@ marked minor.
        30 ps where setup allows, at both grades (5539312, b4ea8a0,
        0cc7363).
      - check-clock-tree at both grades. The routed skew is 58.4 and 46.6 ps
-       in run r10 at 2edb293, but the router's repair counts sinks that are
-       early on purpose (divider flops, partition pins) as skew and barely
-       acts, so the bound is not the flow's; at
-       1.25 GHz one clk_ctl-to-clk_core pair misses (65.2 ps). Open.
+       in run r10 at 2edb293 and 55.5 and 47.3 ps in run r11 at 88a2b61, but
+       the router's repair counts sinks that are early on purpose (divider
+       flops, partition pins) as skew and barely acts, so the bound is not
+       the flow's. Open after three attempts (the leaf trim of run r09, a
+       balance of the flow's own, the router's repair). The 1.25 GHz
+       clk_ctl-to-clk_core pair that missed in run r10 (65.2 ps) reads
+       40.6 ps in run r11, once the control clock's lag aims at the
+       registers that it exchanges data with and is measured again on the
+       global routes (88a2b61).
    * - V2
      - The partition's router left wire loops on clock nets (7 at 1.25 GHz in
        run r09) at large clock gates' CLK pins.
@@ -548,8 +561,9 @@ marked minor.
        build.
      - minor
      - Both run on run r10's layouts.
-     - ``make power-split`` ran on run r10 at both grades (in its record);
-       ``make stage-gap`` was started but is not recorded. Open.
+     - ``make power-split`` ran on run r10 at both grades (in its record),
+       and both ran on run r11's build at a5e9e98, whose base layouts are the
+       frozen ones (in run r12's record).
    * - V5
      - CI ran no self-test of the project's checks.
      - minor
@@ -557,7 +571,7 @@ marked minor.
        first run found the two divider cases stale since row S7's change, and
        both were brought to the RTL (5bc4660). The power split's self-test
        needs a whole sign-off run and is left out of CI.
-     - CI of 5bc4660.
+     - CI of 5bc4660, and of the release commit of release 1.3.
    * - V6
      - A spare flop of every clock in every group put clk_ctl flops all over
        the top: the clk_ctl tree spanned the die, its registers came 114 ps
@@ -581,3 +595,47 @@ marked minor.
      - The group's tie net is kept whole (b4ea8a0).
      - check-spares (inputs tied to the group's tie cell). Passed in run r10
        at 2edb293.
+   * - W1
+     - Routed in the base's own database, the ECO's changed nets made the
+       router move other nets out of their way, up to M7 (the frozen check
+       passed 11 and 15 of 17 items on run r11's base), although the changed
+       nets kept to M2 to M4.
+     - serious
+     - The in-place route is only a trial for the hold check; the changed
+       nets are routed again in a copy where every other net is special
+       wiring, and spliced back (30553f5).
+     - The frozen check of both ECO configurations passed 17 of 17 on run
+       r11's base, and in run r12 at ce1e3cc.
+   * - W2
+     - A thirteenth bench run for IRQ_FORCE would break the sign-off
+       command's limit of twelve runs.
+     - minor
+     - The patched regs run tests IRQ_FORCE after its register test, after a
+       core reset that it checks (60fe1fc).
+     - The design and bench checks of both ECO configurations in run r12 at
+       ce1e3cc.
+   * - W3
+     - The control register's clock gate drives a clock net routed on M5 to
+       M7, so IRQ_FORCE cannot share it in metal below M5.
+     - minor
+     - IRQ_FORCE is a spare flop on the ungated clk_ctl tree with a hold loop
+       that loads while the gate's enable is high (1a73277).
+     - The equiv and rtl checks of both ECO configurations, and the patched
+       regs run in gate-level simulation, in run r12 at ce1e3cc.
+   * - W4
+     - The project's checks on the ECO handed the simulations swaps of files
+       that they do not read, and the ECO's own figures in the layout's
+       summary stopped check-flat-timing's reader.
+     - minor
+     - Only the files that the patches change are swapped, and the ECO's
+       figures go to a file of their own (ce1e3cc).
+     - ``make checks-eco`` on run r11's base at 1.12 GHz, and at both grades
+       in run r12 at ce1e3cc.
+   * - W5
+     - The first specification part was cut from a working copy of the plan
+       that held notes on the ECO itself, so one of its hunks did not apply
+       to the committed plan.
+     - minor
+     - Cut again from the committed documents (96b3abc).
+     - ``make eco-sources`` applies the three patches in turn at both grades
+       in run r12 at ce1e3cc.

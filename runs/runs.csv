@@ -31,3 +31,9 @@ r11,88a2b61,vcarb_port,route,clk_core,19.2,0.0,7.9,0,0,24111,3984.6,,r11_frozen_
 r11,88a2b61,vcarb,route,clk_core,95.2,0.0,7.5,0,0,24257,3872.9,,r11_frozen_base.rst
 r11,88a2b61,vcarb_port_1250,route,clk_core,24.6,0.0,7.8,0,0,24880,4017.0,,r11_frozen_base.rst
 r11,88a2b61,vcarb_1250,route,clk_core,24.9,0.0,7.0,0,0,25014,3884.2,,r11_frozen_base.rst
+r12,ce1e3cc,vcarb_port,route,clk_core,19.2,0.0,7.9,0,0,24111,3984.6,,r12_release_1_3.rst
+r12,ce1e3cc,vcarb,route,clk_core,95.2,0.0,7.5,0,0,24257,3872.9,,r12_release_1_3.rst
+r12,ce1e3cc,vcarb_eco1,eco,clk_core,95.2,0.0,7.5,0,0,24257,3872.9,,r12_release_1_3.rst
+r12,ce1e3cc,vcarb_port_1250,route,clk_core,24.6,0.0,7.8,0,0,24880,4017.0,,r12_release_1_3.rst
+r12,ce1e3cc,vcarb_1250,route,clk_core,24.9,0.0,7.0,0,0,25014,3884.2,,r12_release_1_3.rst
+r12,ce1e3cc,vcarb_eco1_1250,eco,clk_core,24.9,0.0,7.0,0,0,25014,3884.2,,r12_release_1_3.rst

@@ -43,6 +43,50 @@ vcarb_1250,setup_slack_ns,0.024871
 vcarb_1250,synth_cells,16849
 vcarb_1250,timed_endpoints,30106
 vcarb_1250,wire_length_um,551587
+vcarb_eco1,bench_cycles,1673
+vcarb_eco1,bench_egress_beats_min32,28
+vcarb_eco1,bench_iso_reserved_write_wait,351
+vcarb_eco1,bench_large_write_wait_max,55
+vcarb_eco1,bench_link_holdoff_cycles,0
+vcarb_eco1,bench_ordering_overtakes,297
+vcarb_eco1,bench_stuck_completion_holdoff_cycles,0
+vcarb_eco1,bench_workload_start_ns,314
+vcarb_eco1,bench_workload_stop_ns,1405
+vcarb_eco1,cell_area_um2,3872.9
+vcarb_eco1,core_area_um2,73276
+vcarb_eco1,die_area_um2,74474.4
+vcarb_eco1,excepted_endpoints,48
+vcarb_eco1,exceptions,14
+vcarb_eco1,hold_slack_ns,0.00751
+vcarb_eco1,max_delays_ns,6.2496
+vcarb_eco1,period_ns,0.8928
+vcarb_eco1,power_mw,232.407
+vcarb_eco1,setup_slack_ns,0.095236
+vcarb_eco1,synth_cells,16167
+vcarb_eco1,timed_endpoints,30118
+vcarb_eco1,wire_length_um,558777
+vcarb_eco1_1250,bench_cycles,1673
+vcarb_eco1_1250,bench_egress_beats_min32,28
+vcarb_eco1_1250,bench_iso_reserved_write_wait,351
+vcarb_eco1_1250,bench_large_write_wait_max,55
+vcarb_eco1_1250,bench_link_holdoff_cycles,0
+vcarb_eco1_1250,bench_ordering_overtakes,297
+vcarb_eco1_1250,bench_stuck_completion_holdoff_cycles,0
+vcarb_eco1_1250,bench_workload_start_ns,282
+vcarb_eco1_1250,bench_workload_stop_ns,1258
+vcarb_eco1_1250,cell_area_um2,3884.16
+vcarb_eco1_1250,core_area_um2,73276
+vcarb_eco1_1250,die_area_um2,74474.4
+vcarb_eco1_1250,excepted_endpoints,48
+vcarb_eco1_1250,exceptions,14
+vcarb_eco1_1250,hold_slack_ns,0.006975
+vcarb_eco1_1250,max_delays_ns,5.6
+vcarb_eco1_1250,period_ns,0.8
+vcarb_eco1_1250,power_mw,252.669
+vcarb_eco1_1250,setup_slack_ns,0.024874
+vcarb_eco1_1250,synth_cells,16476
+vcarb_eco1_1250,timed_endpoints,30108
+vcarb_eco1_1250,wire_length_um,551764
 vcarb_port,bench_cycles,1673
 vcarb_port,bench_egress_beats_min32,28
 vcarb_port,bench_iso_reserved_write_wait,351

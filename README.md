@@ -13,21 +13,28 @@ and at 1.25 GHz (800 ps, `GRADE=1250`).
 
 ![Routed top level: four partitions in the west leg, spine, payload ranks in the south leg, the notch in the north-east; the squares are spare cell groups](doc/layout.png)
 
-The picture is the routed top level of the 1.12 GHz grade in run r10, built
-at commit 2edb293 by `make signoff` from a clean checkout; each cyan square
-marks one of the top's 47 spare cell groups. The RTL was
+The picture is the routed top level of the 1.12 GHz grade's frozen base in
+run r12, built at commit ce1e3cc by `make signoff` from a clean checkout;
+each cyan square marks one of the top's 47 spare cell groups. The RTL was
 frozen at b49606f and changed since only for the review rows S6 and S7
-(*Liskeard-VCARB design review*); releases 1.2 and 1.3 change no RTL.
+(*Liskeard-VCARB design review*); releases 1.2 and 1.3 change no committed
+RTL, and ECO 1 changes it only as a patch in `eco/`.
 
-**Release 1.3 is not made yet.** Its base, with spare cells at both levels,
-was built in run r10 at 2edb293 (`runs/r10_spare_cells_base.rst`): the
-sign-off command gave SIGNOFF PASS for `vcarb_port`, `vcarb`,
-`vcarb_port_1250` and `vcarb_1250` with `--record`, and every project check
-passed at 1.12 GHz. At 1.25 GHz check-clock-tree failed on one pair of the
-top's clk_ctl and clk_core registers, 65.2 ps apart against the plan's 60 ps,
-so that base is not frozen, and the item is open in `signoff/pending_1250`.
-The digest of the frozen base and the metal-only ECO of IRQ_FORCE
-(`vcarb_eco1`) are still to come; see *Release 1.3* below.
+**Release 1.3** is the commit that records run r12 with this paragraph. It
+is a base with spare cells, frozen at a5e9e98 with the digests of run r11,
+and on it ECO 1, which adds CTRL[4] IRQ_FORCE in spare cells and metal below
+M5 only. Run r12 (`runs/r12_release_1_3.rst`) built both grades from a clean
+checkout with an empty build folder at ce1e3cc (`make signoff
+SIGNOFF_FLAGS=--record`) and gave SIGNOFF PASS for `vcarb_port`, `vcarb`,
+`vcarb_eco1`, `vcarb_port_1250`, `vcarb_1250` and `vcarb_eco1_1250`; the
+rebuilt base equals the frozen digests at both levels and grades. The runs
+with the release bars (`signoff run ... --release`) on the same layouts
+follow at the release commit; until the run record names their verdicts,
+release 1.3 is recorded but not released. The commits between ce1e3cc and
+the release commit change the CI recipe, the hand-off's comparison of
+abstracts, the run record and documents only. What stays open is listed
+below; the largest item is that the top's clk_core skew (55.5 ps at
+1.12 GHz) is still the tree builder's draw and not bounded by the flow.
 
 **Release 1.2** is commit f48f5e4. Both grades are **signed off** at both
 levels: the sign-off command's whole runs with the release bars (`make signoff
@@ -153,78 +160,107 @@ leaves).
 
 ## Release 1.3
 
-Release 1.3 is a base with spare cells, signed off and frozen at both grades,
-and on it the first metal-only ECO, CTRL[4] IRQ_FORCE. Run r10 built the base
-(commit 2edb293, `make signoff SIGNOFF_FLAGS=--record` at both grades from an
-empty build folder); the spare plan is in *Liskeard-VCARB implementation
-plan*, section *Spare cells*.
+Release 1.3 is a base with spare cells, frozen at both grades, and on it the
+first metal-only ECO, CTRL[4] IRQ_FORCE. Run r10 built the first base with
+spares, run r11 (88a2b61) the frozen one, and run r12 (ce1e3cc) rebuilt it
+from an empty build folder with ECO 1 and signed all six configurations off.
+The spare plan is in *Liskeard-VCARB implementation plan*, section *Spare
+cells*, and the ECO's method in its section *The first metal-only ECO*.
 
-| Target | 1.12 GHz grade (r10) | 1.25 GHz grade (r10) | Met |
+| Target | 1.12 GHz grade (r12) | 1.25 GHz grade (r12) | Met |
 |---|---|---|---|
-| Base: SIGNOFF PASS at both levels (recorded run; the release run not made) | PASS, PASS | PASS, PASS | yes, with `--record` |
-| Base: every project check passes | all fourteen | thirteen; check-clock-tree misses one clk_ctl-to-clk_core pair (65.2 ps against 60) | no at 1.25 GHz |
-| Base: spare check (check-spares) | partition 22 groups, 268 spares; top 47 groups, 549 spares | partition 23 groups, 280 spares; top 43 groups, 502 spares | yes |
-| Base: rebuilt base equal to the frozen digest | not frozen | not frozen | no |
-| The top's clk_core skew within 60 ps by the flow's own means (routed, SS) | 58.4 ps | 46.6 ps | within 60 ps, but not bounded by the flow (see below) |
-| No wire loop on a clock net | 0 faults at both levels | 0 faults at both levels | yes |
+| Base: SIGNOFF PASS with the release bars at both levels | PASS, PASS | PASS, PASS | yes |
+| Base: every project check passes | all fourteen | not finished at this commit | yes at 1.12 GHz |
+| Base: spare check (check-spares): groups, spares | partition 22, 268; top 47, 549 | partition 23, 280; top 43, 502 | yes |
+| Base: rebuilt base equal to the frozen digest (check-base-digest) | equal at both levels | equal at both levels | yes |
+| ECO: SIGNOFF PASS with the release bars (`vcarb_eco1`, `vcarb_eco1_1250`) | PASS | PASS | yes |
+| ECO: frozen check (ports, pins, pin order, outline, base layers, V4 to Pad held) and goals | 17 of 17; 0 cells added, removed, moved, resized; 21 nets rerouted, bound 30 | 17 of 17; 0 cells changed; 20 nets rerouted | yes |
+| ECO: equivalence of the final netlist with the patched RTL (sign-off's equiv and rtl) | proved | proved | yes; the project's own equivalence job ends without an answer (below) |
+| ECO: every project check on the ECO's layout (nine, with the base's partition) | not finished at this commit | not finished at this commit | not yet known |
+| ECO: the new path IRQ_FORCE to `irq_q`, hold at FF with the 10 ps margin (flow's extraction) | +34.1 ps | +19.3 ps | yes |
+| The top's clk_core skew within 60 ps by the flow's own means (routed, SS) | 55.5 ps | 47.3 ps | within 60 ps, but not bounded by the flow (open) |
+| No wire loop on a clock net | 0 faults | 0 faults | yes |
 | Every rail fed (check-rails, dead end at most 1.35 um) | 0.60 / 1.31 um | 0.60 / 1.31 um | yes |
-| Workload at least 25 beats in 32, no hold-off, `WINDOW_DEPTH` 16 and 10 | 28, 0 at both | 28, 0 at both | yes |
-| ECO `vcarb_eco1` / `vcarb_eco1_1250`: SIGNOFF PASS, frozen check, equivalence | not made | not made | no |
+| Workload at least 25 beats in 32, no hold-off, `WINDOW_DEPTH` 16 and 10, base and ECO | 28, 0 | 28, 0 | yes |
+| Locked testbench unchanged (the ECO's testbench is a patch in `eco/`) | yes | yes | yes |
 
-Base figures (sign-off, run r10) beside release 1.2's (run r09):
+Figures of the top (sign-off) for release 1.2 (run r09), the frozen base of
+1.3 (run r11, equal to run r12's by digest) and ECO 1 (run r12). The
+partition is the same in the base and the ECO, and its layout has not
+changed since run r10.
 
-| Figure | Partition 1.2 / 1.3 base, 1.12 GHz | Partition 1.2 / 1.3 base, 1.25 GHz | Top 1.2 / 1.3 base, 1.12 GHz | Top 1.2 / 1.3 base, 1.25 GHz |
-|---|---|---|---|---|
-| Setup at SS, both modes | +30.3 / +19.2 ps | +16.2 / +24.6 ps | +91.9 / +98.5 ps | +34.4 / +42.2 ps |
-| Hold at SS and FF, both modes | +6.9 / +7.9 ps | +5.8 / +7.8 ps | +9.6 / +8.2 ps | +8.3 / +6.1 ps |
-| Static IR drop, share of 3% | 0.47% / 0.47% | 0.51% / 0.51% | 1.61% / 1.62% | 1.75% / 1.76% |
-| Cells placed (spares included) | 23,743 / 24,111 | 24,604 / 24,880 | 23,900 / 24,141 | 25,164 / 25,137 |
-| Spare cells, groups, cell area, share of cell area (check-spares) | - / 268, 22, 37.8 um2, 0.95% | - / 280, 23, 39.5 um2, 0.98% | - / 549, 47, 67.4 um2, 1.75% | - / 502, 43, 61.5 um2, 1.58% |
-| Cell area | 3,936.9 / 3,984.6 um2 | 3,987.7 / 4,017.0 um2 | 3,854.8 / 3,860.1 um2 | 3,897.3 / 3,891.9 um2 |
-| The top's own power: clock, sequential, combinational |  |  | 3.55, 3.78, 2.14 / 3.06, 3.84, 2.10 mW | 3.65, 4.20, 2.52 / 3.55, 4.27, 2.34 mW |
-| Spares' own power (`make power-split`) |  |  | - / 64.6 uW, 0.72% of the top's own | - / 65.3 uW, 0.64% |
-| Power at the workload, SRAMs included | 23.07 / 23.18 mW | 25.12 / 25.15 mW | 232.46 / 232.40 mW | 252.77 / 252.67 mW |
+| Figure | 1.12 GHz: 1.2 / base / ECO | 1.25 GHz: 1.2 / base / ECO |
+|---|---|---|
+| Setup at SS, both modes | +91.9 / +95.2 / +95.2 ps | +34.4 / +24.9 / +24.9 ps |
+| Hold at SS and FF, both modes | +9.6 / +7.5 / +7.5 ps | +8.3 / +7.0 / +7.0 ps |
+| Static IR drop, share of 3% | 1.61% / 1.62% / 1.62% | 1.75% / 1.76% / 1.76% |
+| Cells placed, spares included | 23,900 / 24,257 / 24,257 | 25,164 / 25,014 / 25,014 |
+| Cell area | 3,854.8 / 3,872.9 / 3,872.9 um2 | 3,897.3 / 3,884.2 / 3,884.2 um2 |
+| The top's own power: clock, sequential, combinational | 3.55, 3.78, 2.14 / 3.06, 3.86, 2.10 / 3.06, 3.86, 2.10 mW | 3.65, 4.20, 2.52 / 3.55, 4.26, 2.34 / 3.55, 4.26, 2.34 mW |
+| Spares' own power (`make power-split`, base) | - / 64.6 uW, 0.72% | - / 65.3 uW, 0.64% |
+| Power at the workload, partitions and SRAMs included | 232.46 / 232.41 / 232.41 mW | 252.77 / 252.67 / 252.67 mW |
+| Partition: setup, hold, IR drop (1.2 / 1.3) | +30.3, +6.9 ps, 0.47% / +19.2, +7.9 ps, 0.47% | +16.2, +5.8 ps, 0.51% / +24.6, +7.8 ps, 0.51% |
+| Partition: cells placed, spares (268 and 280) included | 23,743 / 24,111 | 24,604 / 24,880 |
+| IR drop, top and partition together | 2.08% / 2.09% | 2.26% / 2.27% |
 
-The spare flops take almost all of the spares' power (54 uW clk_core and
-10 uW clk_ctl at 1.12 GHz); the logic spares only leak. The partitions'
-spares are inside the partitions' power.
+ECO 1 (run r12):
+
+| Figure | 1.12 GHz | 1.25 GHz |
+|---|---|---|
+| Spares used | 10: one clk_ctl flop, two NOR2, three INVx2, two AOI22, one OAI22, one HB1xp67 delay cell | 9: the same without the delay cell |
+| Nets changed (the flow) / rerouted (sign-off's frozen check) | 21 / 21 | 20 / 20 |
+| Layers of the changed nets' old and new wires | M2, M3, M4, V1, V2, V3 | M2, M3, M4, V1, V2, V3 |
+| IRQ_FORCE to `irq_q`: setup at SS, hold at FF (flow's extraction, func mode) | +563.4, +34.1 ps | +492.9, +19.3 ps |
+| IRQ_FORCE to the read data register's bit 4: setup at SS, hold at FF | +1,376.7, +98.7 ps | +1,237.8, +72.5 ps |
+
+At 1.12 GHz the trial route read the read-back bit's new end at +5.2 ps of
+hold at FF, under the 10 ps margin, and the stage put a spare delay cell
+before it; the final route, among the held wires, is longer. `make
+stage-gap` and `make power-split` ran on run r11's build at both grades; the
+stage gap's tables and the clock power by cell class are in run r12's
+record.
 
 ## Open items and known weaknesses
 
-`signoff/pending`, the default grade's list of the project's own open items,
-is empty. `signoff/pending_1250` holds one: in run r10's 1.25 GHz base the
-top's clk_ctl register `u_regs.g_ttab[18].u_entry.value_q[1]` and the
-clk_core register `u_regs.slot_entry_q[1]` lie 65.2 ps apart at SS against
-the plan's 60 ps (sign-off passes, hold +6.1 ps). The control clock's lag
-brings its registers to the clk_core mean, while the clk_core tree still
-spans about 55 ps.
+`signoff/pending` and `signoff/pending_1250`, the lists of the project's own
+open items, are empty.
 
-Closed in run r10 (`runs/r10_spare_cells_base.rst`): the partition's wire
-loops on clock nets (the router's loops are now mended after routing, review
-row V2), rails ending past their last strap (review row V3), and CI without
-the checks' self-test (row V5; its first run in CI found the two divider
-cases stale since review row S7's change, and both now fail as meant).
+Closed in runs r11 and r12 (`runs/r11_frozen_base.rst`,
+`runs/r12_release_1_3.rst`): the 1.25 GHz clk_ctl-to-clk_core pair of the
+top (65.2 ps in run r10, 40.6 ps now, review row V1), the freeze of the base
+and its digest comparison in `make signoff` and CI (row R16), the ECO's hold
+with spare delay cells (row R17), the testbench part by another author (row
+R18), the stage gap and power split on the release's base (row V4), and the
+cases found while building ECO 1 (rows W1 to W5).
 
 Open in release 1.3:
 
-- **The frozen base and the ECO.** The base is not frozen (the 1.25 GHz
-  check above), so `runs/base_digests.txt` does not exist yet and `make
-  signoff` and CI do not compare digests; the metal-only ECO of IRQ_FORCE,
-  its patch in `eco/` and the configurations `vcarb_eco1` are not written.
-- **Skew bound.** The top's tree stage hangs the SRAM read clocks at the
-  registers' mean and then evens out the tree with the router's own tree
-  repair to 30 ps. That repair counts sinks that are early on purpose (the
-  divider flops on the clock root, and the partitions' clk_core pins) as
-  skew, so it barely acts (473.7 to 454.8 ps by its own measure at 1.12 GHz;
-  called right after the tree in a 1.25 GHz trial, 386.0 to 373.5 ps, and
-  58.2 ps at the end of the tree stage), and the routed skew is still the
-  tree builder's draw: 58.4 ps at 1.12 GHz in run r10 against 60.
-  The balance of the flow's own that bounded run r09's trees to 39.7 and
-  38.8 ps took over 20 minutes of the timer with the spare flops and was
-  dropped.
-- **Stage gap.** `make power-split` ran on run r10 at both grades;
-  `make stage-gap` was started on run r10's build but its tables are not in
-  the run record.
+- **Skew bound (finding 1, review row V1).** The top's clk_core skew is
+  within 60 ps at both grades (55.5 and 47.3 ps), but by the tree builder's
+  draw: the router's tree repair counts sinks that are early on purpose (the
+  divider flops on the clock root, the partitions' clk_core pins) as skew and
+  barely acts. Three attempts have missed a bound of the flow's own: the leaf
+  trim of run r09 (at 1.12 GHz only, since the 1.25 GHz grade's early sink
+  was an SRAM read clock), a balance of the flow's own that bounded run r09's
+  trees to 39.7 and 38.8 ps but took over 20 minutes of the timer with the
+  spare flops, and the router's repair.
+- **The project's own equivalence job on the ECO** (`make
+  equiv-layout-eco`) ends without an answer (exit 2): the checker finds no
+  partner for IRQ_FORCE's register, which the ECO keeps in a renamed spare
+  flop in the low polarity, and then relates no register at all. The
+  sign-off command's equiv and rtl checks prove the ECO's netlist against the
+  patched synthesis and RTL at both grades, and CI runs those instead.
+- **The ECO's own mutants.** The sign-off command's mutants of the patched RTL
+  are caught to the same bars as the base's (26 of 30, 19 of 20 in control
+  logic), but none of the 50 that it draws falls in the IRQ_FORCE logic; ten
+  hand-made faults of that logic each fail the patched regs run (run r12's
+  record).
+- **Bench time.** The twelve runs take 32 to 36 s together in Verilator on a
+  loaded machine, against the sign-off command's 40 s; the regs run grew by
+  5,233 cycles with the IRQ_FORCE test.
+- **CI and the ECO.** CI runs the ECO at the 1.12 GHz grade only, and leaves
+  out its whole sign-off, its project checks and its hand-off, which `make
+  signoff` and `make handoff-eco` run.
 
 Closed in run r09 (`runs/r09_frozen_pins_and_flat_outputs.rst`):
 
@@ -290,12 +326,14 @@ Known and not yet handled:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: both grades side by side, each with both levels at full size through detailed routing, equivalence of the synthesized and routed netlists, the floorplan and scan check, early sign-off of each level, the project's checks, the checks' self-test (at the 1.12 GHz grade), and the sign-off command's lock, design and bench checks (mutants and coverage at the 1.12 GHz grade, whose RTL and testbench the other grade shares). CI leaves out the GDS, the whole sign-off runs, the hand-off and the power split's self-test, which needs a whole sign-off run's reports |
+| `make ci` | The test command: both grades side by side, each with both levels at full size through detailed routing, equivalence of the synthesized and routed netlists, the floorplan and scan check, early sign-off of each level, the project's checks, the comparison of the rebuilt base with its frozen digests, the checks' self-test (at the 1.12 GHz grade), and the sign-off command's lock, design and bench checks (mutants and coverage at the 1.12 GHz grade, whose RTL and testbench the other grade shares); then, at the 1.12 GHz grade, ECO 1 (the patches, the layout edit on the rebuilt base, and the sign-off command's lock, design, bench, frozen, equiv and rtl checks on it). CI leaves out the GDS, the whole sign-off runs, the ECO at 1.25 GHz and the ECO's project checks, the hand-off, the project's own equivalence job on the ECO (which ends without an answer there) and the power split's self-test, which needs a whole sign-off run's reports |
 | `make all` | Both levels to GDS, with the partition's LEF and Liberty views (one corner a session) |
-| `make signoff` | Both levels to GDS through the ECO stage, the whole sign-off run on each level, and the project's checks; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare with that record (the two cannot be combined) |
+| `make signoff` | Both levels to GDS through the routed repair stage, ECO 1's top to GDS, the whole sign-off run on each level and on the ECO, the project's checks on the base and on the ECO, and the comparison of the rebuilt base with its frozen digests; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare with that record (the two cannot be combined) |
 | `make checks` / `make checks-selftest` | The project's own checks (among them `check-spares-port`/`-top` and `check-rails-port`/`-top`), and each of them seen failing on a bad input |
 | `make base-digest` / `make check-base-digest` | The digests of both levels' routed layouts, for the frozen base's record `runs/base_digests.txt`, and the comparison with that record |
 | `make bench` | Every testbench run in the simulator |
+| `make eco-sources` / `synth-eco` / `eco-layout` / `gds-eco` | ECO 1 (`eco/irq_force`): the patched copy of the sources, its top's synthesis, the metal-only layout edit on the frozen top, and its GDS |
+| `make signoff-eco` / `checks-eco` / `handoff-eco RUN=NAME` | The sign-off run on the ECO (`signoff/vcarb_eco1.toml`), the project's checks on its top with the base's partition, and its hand-off views with the base's LEF and Liberty read back |
 | `make handoff RUN=NAME` / `make handoff-readback` | The hand-off views of both levels with a manifest, and the top's view read back against flat timing |
 | `make cell-kinds` / `make repair-classes` | Routed cells of each level by kind, and repair cells by net class and by the stage that added them |
 | `make stage-gap` | Setup and hold of every endpoint as the flow saw it at each stage against sign-off's extraction, by path class |
@@ -308,7 +346,8 @@ Known and not yet handled:
 
 Every target takes `GRADE=1250` for the 1.25 GHz grade, which builds into
 `build/1250` and signs off with `signoff/vcarb_port_1250.toml` and
-`signoff/vcarb_1250.toml`; without it the 1.12 GHz grade is built into
+`signoff/vcarb_1250.toml` (the ECO with `signoff/vcarb_eco1_1250.toml`);
+without it the 1.12 GHz grade is built into
 `build/`. The project needs the machine's `signoff` command (the sign-off),
 the four tools named in [tools/README.rst](tools/README.rst), OpenROAD,
 KLayout, Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
@@ -322,8 +361,9 @@ Build outputs go to `build/`, which may be a link to a larger disk.
 | `rtl/` | SystemVerilog: package, partition units (`rtl/port`), top units (`rtl/top`), wrappers (`rtl/lib`) |
 | `models/` | Behavioural models of the SRAMs and kit cells for simulation, Murphi models |
 | `tb/` | Top-level testbench and reference model |
+| `eco/` | ECO 1: patches of the specification, RTL and testbench, its connection points and its layout edit |
 | `constraints/` | SDC of both levels, modes `func` and `shift`, and the partition's view constraints; the speed grade picks the periods |
-| `flow/` | Layout scripts, one per stage, and each level's settings |
+| `flow/` | Layout scripts, one per stage, each level's settings, and the ECO's layout steps (`eco_metal.tcl`, `eco_scratch.tcl`, `eco_finish.tcl`) |
 | `tools/` | The tool layer: synthesis script, make include, layout hooks, equivalence jobs |
 | `scripts/`, `tests/` | The project's own checks and their test inputs |
 | `signoff/`, `designs/` | Sign-off configurations of both grades with their shared parts (`signoff/parts/`), open items and the locked limits; design descriptions, the 1.25 GHz grade's written by `scripts/grade_design.py` |
