@@ -1,13 +1,13 @@
 Release 1.3: the frozen base and ECO 1, CTRL[4] IRQ_FORCE in metal
 ===================================================================
 
-:Commit: ce1e3cc for the layouts and the recorded sign-off runs of both grades; the commit that adds this
-  record and ``runs/signoff.csv`` for the release runs, whose stage inputs are those of ce1e3cc (the commits
-  between change the CI recipe, the hand-off's comparison of abstracts and documents only)
+:Commit: ce1e3cc for the layouts and the recorded sign-off runs of both grades; 7bbb097 (release 1.3) for the
+  release runs, whose stage inputs are those of ce1e3cc (the commits between change the CI recipe, the
+  hand-off's comparison of abstracts, ``runs/signoff.csv`` and documents only)
 :Command: ``make signoff GRADE=1120 SIGNOFF_FLAGS=--record`` and ``make signoff GRADE=1250
   SIGNOFF_FLAGS=--record``, side by side, from a clean checkout with an empty build folder at ce1e3cc (seven
   threads, pinned); then ``signoff run signoff/NAME.toml --release`` for each of the six configurations on
-  the same build at the commit that adds this record
+  the same build at 7bbb097, each into a folder of its own; ``make handoff handoff-eco RUN=r12`` at each grade
 :Stage reached: GDS of both levels and of ECO 1's top at both grades, the whole sign-off of all six
   configurations, the project's checks on the base and on the ECO, and the comparison of the rebuilt base
   with its frozen digests
@@ -145,16 +145,59 @@ of 30 and 19 of 20 in control logic, as for the base, and the bench's twelve
 runs passed on the patched RTL and, in gate-level simulation, on the ECO's
 netlist.
 
-The runs with the release bars are added to this record when they are made.
+Release runs at 7bbb097 (``--release``), on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``vcarb_port``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``vcarb``
+     - SIGNOFF PASS, 30 checks passed
+   * - ``vcarb_eco1``
+     - SIGNOFF PASS, 31 checks passed (frozen and goals among them)
+   * - ``vcarb_port_1250``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``vcarb_1250``
+     - SIGNOFF PASS, 30 checks passed
+   * - ``vcarb_eco1_1250``
+     - SIGNOFF PASS, 31 checks passed
+
+.. code-block:: text
+
+   SIGNOFF PASS vcarb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vcarb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vcarb_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS vcarb_port_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vcarb_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vcarb_eco1_1250: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's first release run at 1.12 GHz was stopped by the kernel for want of
+memory (three release runs beside the record build's checks) and was made
+again; the verdict above is the second run's.
+
+The hand-off views of both levels and of the ECO's top were written at each
+grade (``make handoff handoff-eco RUN=r12``). The ECO's abstract holds the
+same 2,223 pins and obstructions as the base's, and the base's top Liberty
+read back against flat timing of the ECO's netlists was nowhere more
+optimistic, at either grade.
 
 The project's checks on the base (``make checks``, fourteen checks) and on
 the ECO (``make checks-eco``: divider phase and reset X on the patched RTL
 and the ECO's netlists, SLVT, the workload at ``WINDOW_DEPTH`` 10 on the
 patched RTL and testbench, scan shift through every chain, pins, rails,
-clock tree and flat timing with the unchanged partitions) run after the
-sign-off runs. At the commit that adds this record the base's checks had
-passed at 1.12 GHz, and the others were still running; their results are
-added with the release runs.
+clock tree and flat timing with the unchanged partitions) passed at both
+grades. Three of them were run again by hand with the same make targets:
+while the record build ran its checks, release runs were started beside it
+and the machine ran out of memory, and the kernel stopped the flat-timing
+session of the base's check-flat-timing at 1.25 GHz and of the ECO's
+check-clock-tree at 1.12 GHz (the ECO's checks at 1.25 GHz were stopped by
+hand before their clock-tree and flat-timing checks). ``make
+check-flat-timing GRADE=1250``, ``make checks-eco`` and ``make checks-eco
+GRADE=1250 ECO_CHECKS="check-clock-tree check-flat-timing"`` then passed, as
+did ``make check-base-digest`` at both grades.
 
 The stage gap and the power split
 ---------------------------------

@@ -20,21 +20,22 @@ frozen at b49606f and changed since only for the review rows S6 and S7
 (*Liskeard-VCARB design review*); releases 1.2 and 1.3 change no committed
 RTL, and ECO 1 changes it only as a patch in `eco/`.
 
-**Release 1.3** is the commit that records run r12 with this paragraph. It
-is a base with spare cells, frozen at a5e9e98 with the digests of run r11,
-and on it ECO 1, which adds CTRL[4] IRQ_FORCE in spare cells and metal below
-M5 only. Run r12 (`runs/r12_release_1_3.rst`) built both grades from a clean
-checkout with an empty build folder at ce1e3cc (`make signoff
-SIGNOFF_FLAGS=--record`) and gave SIGNOFF PASS for `vcarb_port`, `vcarb`,
-`vcarb_eco1`, `vcarb_port_1250`, `vcarb_1250` and `vcarb_eco1_1250`; the
-rebuilt base equals the frozen digests at both levels and grades. The runs
-with the release bars (`signoff run ... --release`) on the same layouts
-follow at the release commit; until the run record names their verdicts,
-release 1.3 is recorded but not released. The commits between ce1e3cc and
-the release commit change the CI recipe, the hand-off's comparison of
-abstracts, the run record and documents only. What stays open is listed
-below; the largest item is that the top's clk_core skew (55.5 ps at
-1.12 GHz) is still the tree builder's draw and not bounded by the flow.
+**Release 1.3 is commit 7bbb097.** It is a base with spare cells, frozen
+at a5e9e98 with the digests of run r11, and on it ECO 1, which adds CTRL[4]
+IRQ_FORCE in spare cells and metal below M5 only. Both grades are **signed
+off** at all six configurations: the sign-off command's whole runs with the
+release bars (`signoff run signoff/NAME.toml --release`) gave SIGNOFF PASS
+for `vcarb_port`, `vcarb`, `vcarb_eco1`, `vcarb_port_1250`, `vcarb_1250` and
+`vcarb_eco1_1250` at that commit, on the layouts of the record build at
+ce1e3cc (run r12, `runs/r12_release_1_3.rst`: `make signoff
+SIGNOFF_FLAGS=--record` at both grades from a clean checkout with an empty
+build folder). The rebuilt base equals the frozen digests at both levels and
+grades, and every project check passed on the base and on the ECO at both
+grades. The commits between ce1e3cc and 7bbb097 change the CI recipe, the
+hand-off's comparison of abstracts, the run record and documents only, and
+later commits change documents only. What stays open is listed below; the
+largest item is that the top's clk_core skew (55.5 ps at 1.12 GHz) is still
+the tree builder's draw and not bounded by the flow.
 
 **Release 1.2** is commit f48f5e4. Both grades are **signed off** at both
 levels: the sign-off command's whole runs with the release bars (`make signoff
@@ -170,13 +171,13 @@ cells*, and the ECO's method in its section *The first metal-only ECO*.
 | Target | 1.12 GHz grade (r12) | 1.25 GHz grade (r12) | Met |
 |---|---|---|---|
 | Base: SIGNOFF PASS with the release bars at both levels | PASS, PASS | PASS, PASS | yes |
-| Base: every project check passes | all fourteen | not finished at this commit | yes at 1.12 GHz |
+| Base: every project check passes | all fourteen | all fourteen | yes |
 | Base: spare check (check-spares): groups, spares | partition 22, 268; top 47, 549 | partition 23, 280; top 43, 502 | yes |
 | Base: rebuilt base equal to the frozen digest (check-base-digest) | equal at both levels | equal at both levels | yes |
 | ECO: SIGNOFF PASS with the release bars (`vcarb_eco1`, `vcarb_eco1_1250`) | PASS | PASS | yes |
 | ECO: frozen check (ports, pins, pin order, outline, base layers, V4 to Pad held) and goals | 17 of 17; 0 cells added, removed, moved, resized; 21 nets rerouted, bound 30 | 17 of 17; 0 cells changed; 20 nets rerouted | yes |
 | ECO: equivalence of the final netlist with the patched RTL (sign-off's equiv and rtl) | proved | proved | yes; the project's own equivalence job ends without an answer (below) |
-| ECO: every project check on the ECO's layout (nine, with the base's partition) | not finished at this commit | not finished at this commit | not yet known |
+| ECO: every project check on the ECO's layout (nine, with the base's partition) | all nine | all nine | yes |
 | ECO: the new path IRQ_FORCE to `irq_q`, hold at FF with the 10 ps margin (flow's extraction) | +34.1 ps | +19.3 ps | yes |
 | The top's clk_core skew within 60 ps by the flow's own means (routed, SS) | 55.5 ps | 47.3 ps | within 60 ps, but not bounded by the flow (open) |
 | No wire loop on a clock net | 0 faults | 0 faults | yes |
@@ -223,7 +224,7 @@ record.
 ## Open items and known weaknesses
 
 `signoff/pending` and `signoff/pending_1250`, the lists of the project's own
-open items, are empty.
+open items, hold one row each, the skew bound below (`flow_bound/clock_tree/top/clk_core`).
 
 Closed in runs r11 and r12 (`runs/r11_frozen_base.rst`,
 `runs/r12_release_1_3.rst`): the 1.25 GHz clk_ctl-to-clk_core pair of the
@@ -261,6 +262,12 @@ Open in release 1.3:
 - **CI and the ECO.** CI runs the ECO at the 1.12 GHz grade only, and leaves
   out its whole sign-off, its project checks and its hand-off, which `make
   signoff` and `make handoff-eco` run.
+- **Memory.** While run r12's record build was still running its checks, three
+  release runs were started beside it, and the machine ran out of its 47 GB:
+  the kernel stopped the top's first release run and the flat-timing
+  sessions of two checks. Those were run again with at most four sign-off
+  runs and one check at a time, and passed. `make signoff` itself runs one
+  sign-off run at a time a grade, and both grades side by side fit.
 
 Closed in run r09 (`runs/r09_frozen_pins_and_flat_outputs.rst`):
 
