@@ -33,7 +33,7 @@ build folder). The rebuilt base equals the frozen digests at both levels and
 grades, and every project check passed on the base and on the ECO at both
 grades. The commits between ce1e3cc and 7bbb097 change the CI recipe, the
 hand-off's comparison of abstracts, the run record and documents only, and
-later commits change documents only. What stays open is listed below; the
+later commits change documents and the lists of open items only. What stays open is listed below; the
 largest item is that the top's clk_core skew (55.5 ps at 1.12 GHz) is still
 the tree builder's draw and not bounded by the flow.
 
