@@ -166,6 +166,7 @@ module vcarb (
   logic [3:0]        late_count_clear;
   logic [3:0]        iso_maxlat_clear;
   logic [3:0]        irq_enable;
+  logic              irq_force;
   logic [2:0][7:0]   weight;
   logic [3:0][15:0]  bound;
   logic [3:0][15:0]  tcmap;
@@ -529,6 +530,7 @@ module vcarb (
     .late_count_clear(late_count_clear),
     .iso_maxlat_clear(iso_maxlat_clear),
     .irq_enable(irq_enable),
+    .irq_force(irq_force),
     .weight(weight),
     .bound(bound),
     .tcmap(tcmap),
@@ -549,6 +551,7 @@ module vcarb (
     .late_count_clear(late_count_clear),
     .iso_maxlat_clear(iso_maxlat_clear),
     .irq_enable(irq_enable),
+    .irq_force(irq_force),
     .late_flag(late_flag),
     .late_count(late_count),
     .iso_maxlat(iso_maxlat),

@@ -16,6 +16,7 @@ module vcarb_deadline
   input  logic [3:0]       late_count_clear,
   input  logic [3:0]       iso_maxlat_clear,
   input  logic [3:0]       irq_enable,
+  input  logic             irq_force,
 
   output logic [3:0]       late_flag,
   output logic [3:0][15:0] late_count,
@@ -97,7 +98,7 @@ module vcarb_deadline
     if (!rst_n) begin
       irq_q <= 1'b0;
     end else begin
-      irq_q <= |(late_flag_q & irq_enable);
+      irq_q <= |(late_flag_q & irq_enable) || irq_force;
     end
   end
 
