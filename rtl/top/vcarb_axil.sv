@@ -60,9 +60,11 @@ module vcarb_axil (
   logic        aw_have;
   logic        w_have;
 
-  assign aw_take = axi_awvalid && awready_q;
-  assign w_take = axi_wvalid && wready_q;
-  assign ar_take = axi_arvalid && arready_q;
+  // A transaction that has left IDLE takes no beat while the core reset holds
+  // the registers, and goes on once it is released
+  assign aw_take = axi_awvalid && awready_q && !hold;
+  assign w_take = axi_wvalid && wready_q && !hold;
+  assign ar_take = axi_arvalid && arready_q && !hold;
   assign aw_have = aw_done_q || aw_take;
   assign w_have = w_done_q || w_take;
 
@@ -161,10 +163,11 @@ module vcarb_axil (
   end
 
   // Close the handshakes as soon as the synchronized reset asserts, one
-  // edge before the registers behind them clear
-  assign axi_awready = awready_q && rst_n;
-  assign axi_wready = wready_q && rst_n;
-  assign axi_arready = arready_q && rst_n;
+  // edge before the registers behind them clear, and while the core reset
+  // holds the registers
+  assign axi_awready = awready_q && rst_n && !hold;
+  assign axi_wready = wready_q && rst_n && !hold;
+  assign axi_arready = arready_q && rst_n && !hold;
   assign axi_bvalid = bvalid_q && rst_n;
   assign axi_bresp = 2'b00;
   assign axi_rvalid = rvalid_q && rst_n;
