@@ -214,12 +214,20 @@ module vcarb_regs
     end
   end
 
-  // Follow the port maps every core cycle
+  // Follow the port maps every core cycle. A map write is taken from the
+  // write bus at the first core edge after the write response rises, one
+  // control cycle before the register holds it, so that the receive path
+  // holds a moved class's headers from the response on.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       tcmap_core_q <= '0;
     end else begin
-      tcmap_core_q <= tcmap_q;
+      for (int n = 0; n < NUM_PORT; n++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          tcmap_core_q[n][8*lane +: 8] <= (tcmap_hit[n] && reg_wstrb[lane]) ? reg_wdata[8*lane +: 8]
+                                                                             : tcmap_q[n][8*lane +: 8];
+        end
+      end
     end
   end
 
