@@ -60,7 +60,8 @@ module vcarb_sched
   logic [3:0][11:0][4:0] cand_dcred_q;
   logic [3:0][11:0]      open_q;
   logic [3:0][11:0]      credit_ok_q;
-  logic [11:0]           credit_spare_q;
+  logic [11:0]           hdr_spare_q;
+  logic [11:0][5:0]      data_after_q;
 
   // Masks of granted candidates
   logic [3:0][11:0]      mask_q;
@@ -93,6 +94,7 @@ module vcarb_sched
   logic                  last_valid;
   logic [3:0][11:0]      request;
   logic [3:0][11:0]      credit_ok;
+  logic [3:0][11:0][5:0] data_after;
   logic                  room;
   logic [3:0]            slot_port_hot;
 
@@ -153,7 +155,7 @@ module vcarb_sched
       cand_valid_q <= '0;
       open_q <= '0;
       credit_ok_q <= '0;
-      credit_spare_q <= '0;
+      hdr_spare_q <= '0;
     end else begin
       cand_valid_q <= cand_valid;
       for (int p = 0; p < NUM_PORT; p++) begin
@@ -165,7 +167,7 @@ module vcarb_sched
         end
       end
       for (int c = 0; c < 12; c++) begin
-        credit_spare_q[c] <= !credit_cleared && credit_hdr_left[c] >= 2'd2 && credit_data_left[c] >= 6'd32;
+        hdr_spare_q[c] <= !credit_cleared && credit_hdr_left[c] >= 2'd2;
       end
     end
   end
@@ -175,11 +177,23 @@ module vcarb_sched
     cand_dcred_q <= cand_dcred;
   end
 
+  // The data credit that each candidate would leave in its lane if granted
+  // now. The grant registers the one of the granted candidate.
+  for (genvar p = 0; p < NUM_PORT; p++) begin : g_after
+    for (genvar c = 0; c < 12; c++) begin : g_cand
+      assign data_after[p][c] = credit_data_left[c] - {1'b0, cand_dcred_q[p][c]};
+    end
+  end
+
   // Close the candidate granted last cycle. Its lane has not yet spent that
-  // grant in the counters, so it must hold credit for two of the largest.
+  // grant in the counters, so a candidate of that lane needs a second header
+  // credit and its own data credits out of what the grant leaves.
   for (genvar p = 0; p < NUM_PORT; p++) begin : g_qualify
     assign request[p] = open_q[p] & ~last_q[p];
-    assign credit_ok[p] = (credit_ok_q[p] & ~last_lane) | (credit_spare_q & last_lane);
+    for (genvar c = 0; c < 12; c++) begin : g_credit
+      assign credit_ok[p][c] = last_lane[c] ? hdr_spare_q[c] && data_after_q[c] >= {1'b0, cand_dcred_q[p][c]}
+                                            : credit_ok_q[p][c];
+    end
   end
 
   assign room = outstanding_q + COUNT_W'(last_valid) < COUNT_W'(QUEUE_DEPTH);
@@ -273,6 +287,19 @@ module vcarb_sched
         spend_lane_q[c] <= lane;
         spend_dcred_q[c] <= dcred;
       end
+    end
+  end
+
+  // Register the data credit that the grant leaves in its lane, for the
+  // credit check of the next cycle
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 12; c++) begin
+      logic [5:0] after;
+      after = '0;
+      for (int p = 0; p < NUM_PORT; p++) begin
+        after = after | (grant[p][c] ? data_after[p][c] : 6'd0);
+      end
+      data_after_q[c] <= after;
     end
   end
 
