@@ -526,7 +526,7 @@ most 0xFFFE when enabled, so the bit sets before the age wraps, and 0xFFFF
 disables the check. Each entry is counted once. The partition pulses
 ``iso_late`` at most once per cycle, and further late entries follow in later
 cycles. The top counts the pulses in ``LATE_COUNT_N``, sets ``LATE_FLAG[N]``
-and drives ``irq`` high while any enabled flag is set. The 16-bit time wraps
+and drives ``irq`` high while any enabled flag or IRQ_FORCE is set. The 16-bit time wraps
 every 65,536 core cycles (58.5 us), and the sticky bit keeps an entry held past
 a wrap from being counted twice.
 
@@ -1059,7 +1059,10 @@ and 40 s together:
      - Time-table slots, VC3 credit reservation, deadlines, a VC3 entry held
        past a wrap of the time base
    * - ``+test=regs``
-     - Register map, same-cycle meetings, TC remap under traffic
+     - Register map, same-cycle meetings, TC remap under traffic, then
+       IRQ_FORCE set, read back and cleared with ``irq`` checked every core
+       cycle, its meetings with an enabled flag, and each reset alone while
+       it is set
    * - ``+test=resets``
      - Each reset alone in mid-traffic, together, at minimum length, from a
        random start state, and an access in the first cycle after each reset
