@@ -165,6 +165,10 @@ module vcarb (
   logic [3:0]        late_flag_clear;
   logic [3:0]        late_count_clear;
   logic [3:0]        iso_maxlat_clear;
+  logic              reg_write_now;
+  logic [11:0]       reg_waddr_now;
+  logic [31:0]       reg_wdata_now;
+  logic [3:0]        reg_wstrb_now;
   logic [3:0]        irq_enable;
   logic              irq_force;
   logic [2:0][7:0]   weight;
@@ -505,7 +509,11 @@ module vcarb (
     .reg_wdata(reg_wdata),
     .reg_wstrb(reg_wstrb),
     .reg_raddr(reg_raddr),
-    .reg_rdata(reg_rdata)
+    .reg_rdata(reg_rdata),
+    .reg_write_now(reg_write_now),
+    .reg_waddr_now(reg_waddr_now),
+    .reg_wdata_now(reg_wdata_now),
+    .reg_wstrb_now(reg_wstrb_now)
   );
 
   vcarb_regs u_regs (
@@ -521,6 +529,10 @@ module vcarb (
     .reg_wstrb(reg_wstrb),
     .reg_raddr(reg_raddr),
     .reg_rdata(reg_rdata),
+    .reg_write_now(reg_write_now),
+    .reg_waddr_now(reg_waddr_now),
+    .reg_wdata_now(reg_wdata_now),
+    .reg_wstrb_now(reg_wstrb_now),
     .slot_load(slot_load),
     .next_slot(next_slot),
     .late_flag(late_flag),

@@ -28,7 +28,12 @@ module vcarb_axil (
   output logic [31:0] reg_wdata,
   output logic [3:0]  reg_wstrb,
   output logic [11:0] reg_raddr,
-  input  logic [31:0] reg_rdata
+  input  logic [31:0] reg_rdata,
+
+  output logic        reg_write_now,
+  output logic [11:0] reg_waddr_now,
+  output logic [31:0] reg_wdata_now,
+  output logic [3:0]  reg_wstrb_now
 );
 
   typedef enum logic [2:0] {
@@ -179,5 +184,12 @@ module vcarb_axil (
   assign reg_wdata = wdata_q;
   assign reg_wstrb = wstrb_q;
   assign reg_raddr = raddr_q;
+
+  // Offer the write at the edge at which its last half transfers, for the
+  // registers that must hold it when axi_bvalid rises
+  assign reg_write_now = (state_q == WRITE) && aw_have && w_have;
+  assign reg_waddr_now = aw_take ? axi_awaddr : waddr_q;
+  assign reg_wdata_now = w_take ? axi_wdata : wdata_q;
+  assign reg_wstrb_now = w_take ? axi_wstrb : wstrb_q;
 
 endmodule

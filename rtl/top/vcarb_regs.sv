@@ -19,6 +19,12 @@ module vcarb_regs
   input  logic [3:0]       reg_wstrb,
   input  logic [11:0]      reg_raddr,
   output logic [31:0]      reg_rdata,
+  input  logic             reg_write_now,
+  input  logic [11:0]      reg_waddr_now,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]      reg_wdata_now,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]       reg_wstrb_now,
 
   input  logic             slot_load,
   input  logic [7:0]       next_slot,
@@ -61,7 +67,6 @@ module vcarb_regs
   logic                       shadow_clk;
   logic [2:0][7:0]            weight_core_q;
   logic [3:0][15:0]           bound_core_q;
-  logic [3:0][15:0]           tcmap_core_q;
   logic [2:0]                 slot_entry_q;
 
   // Decode writes
@@ -72,7 +77,7 @@ module vcarb_regs
   assign ttab_hit = reg_write && write_aligned && reg_waddr[11:10] == 2'b01;
 
   for (genvar n = 0; n < NUM_PORT; n++) begin : g_port_hit
-    assign tcmap_hit[n] = reg_write && reg_waddr == 12'h010 + 12'(4 * n);
+    assign tcmap_hit[n] = reg_write_now && reg_waddr_now == 12'h010 + 12'(4 * n);
     assign bound_hit[n] = reg_write && reg_waddr == 12'h020 + 12'(4 * n);
     assign late_count_clear[n] = reg_write && wstrb_any && reg_waddr == 12'h040 + 12'(4 * n);
     assign iso_maxlat_clear[n] = reg_write && wstrb_any && reg_waddr == 12'h050 + 12'(4 * n);
@@ -104,14 +109,18 @@ module vcarb_regs
   end
 
   // Port maps and bounds, two byte lanes each
+  // A map is written at the edge at which axi_bvalid rises and goes to the
+  // partitions from its own register, so that a receive path holds the new
+  // map two core edges later, before any header that the link sends after the
+  // response can transfer.
   for (genvar n = 0; n < NUM_PORT; n++) begin : g_port_reg
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       vcarb_gated_reg #(.WIDTH(8), .RESET_VALUE(8'h00)) u_tcmap (
         .clk(clk_ctl),
         .rst_n(ctl_rst_n),
         .scan_en(scan_en),
-        .write(tcmap_hit[n] && reg_wstrb[lane]),
-        .data(reg_wdata[8*lane +: 8]),
+        .write(tcmap_hit[n] && reg_wstrb_now[lane]),
+        .data(reg_wdata_now[8*lane +: 8]),
         .value(tcmap_q[n][8*lane +: 8])
       );
 
@@ -214,28 +223,11 @@ module vcarb_regs
     end
   end
 
-  // Follow the port maps every core cycle. A map write is taken from the
-  // write bus at the first core edge after the write response rises, one
-  // control cycle before the register holds it, so that the receive path
-  // holds a moved class's headers from the response on.
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      tcmap_core_q <= '0;
-    end else begin
-      for (int n = 0; n < NUM_PORT; n++) begin
-        for (int lane = 0; lane < 2; lane++) begin
-          tcmap_core_q[n][8*lane +: 8] <= (tcmap_hit[n] && reg_wstrb[lane]) ? reg_wdata[8*lane +: 8]
-                                                                             : tcmap_q[n][8*lane +: 8];
-        end
-      end
-    end
-  end
-
   assign irq_enable = ctrl_q[3:0];
   assign irq_force = ctrl_q[4];
   assign weight = weight_core_q;
   assign bound = bound_core_q;
-  assign tcmap = tcmap_core_q;
+  assign tcmap = tcmap_q;
   assign slot_valid = slot_entry_q[2];
   assign slot_port = slot_entry_q[1:0];
 
