@@ -94,7 +94,8 @@ module vcarb_sched
   logic                  last_valid;
   logic [3:0][11:0]      request;
   logic [3:0][11:0]      credit_ok;
-  logic [3:0][11:0][5:0] data_after;
+  logic [11:0][4:0]      pick_dcred;
+  logic [11:0][5:0]      data_after;
   logic                  room;
   logic [3:0]            slot_port_hot;
 
@@ -175,14 +176,6 @@ module vcarb_sched
   always_ff @(posedge clk_core) begin
     cand_slot_q <= cand_slot;
     cand_dcred_q <= cand_dcred;
-  end
-
-  // The data credit that each candidate would leave in its lane if granted
-  // now. The grant registers the one of the granted candidate.
-  for (genvar p = 0; p < NUM_PORT; p++) begin : g_after
-    for (genvar c = 0; c < 12; c++) begin : g_cand
-      assign data_after[p][c] = credit_data_left[c] - {1'b0, cand_dcred_q[p][c]};
-    end
   end
 
   // Close the candidate granted last cycle. Its lane has not yet spent that
@@ -290,17 +283,30 @@ module vcarb_sched
     end
   end
 
-  // Register the data credit that the grant leaves in its lane, for the
-  // credit check of the next cycle
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < 12; c++) begin
-      logic [5:0] after;
-      after = '0;
-      for (int p = 0; p < NUM_PORT; p++) begin
-        after = after | (grant[p][c] ? data_after[p][c] : 6'd0);
-      end
-      data_after_q[c] <= after;
+  // Register the data credit that each lane keeps if its picked candidate is
+  // granted, for the credit check of the next cycle. A grant of a lane always
+  // goes to the port that its pick names, so this needs no grant.
+  for (genvar c = 0; c < 12; c++) begin : g_after
+    logic [3:0] pick;
+
+    if (c < 9) begin : g_wrr
+      assign pick = lane_pick[c];
+    end else begin : g_isochronous
+      assign pick = slot_port_hot;
     end
+
+    always_comb begin
+      pick_dcred[c] = '0;
+      for (int p = 0; p < NUM_PORT; p++) begin
+        pick_dcred[c] = pick_dcred[c] | (pick[p] ? cand_dcred_q[p][c] : 5'd0);
+      end
+    end
+
+    assign data_after[c] = credit_data_left[c] - {1'b0, pick_dcred[c]};
+  end
+
+  always_ff @(posedge clk_core) begin
+    data_after_q <= data_after;
   end
 
   always_ff @(posedge clk_core) begin
