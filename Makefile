@@ -295,17 +295,42 @@ model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C models/murphi
 
+# Testbench with the added tests
+# The committed testbench is locked, so the tests added since are patches in tests/bench, applied in the order
+# of its series file to a copy in each grade's build folder. The bench, the workload check and the sign-off
+# command run the copy, through design descriptions whose bench files point into it. A patch that does not
+# apply stops the build.
+BENCH_SRC = $(BUILD)/bench_src
+BENCH_PATCHES = $(addprefix tests/bench/,$(shell cat tests/bench/series))
+BENCH_DESIGN = $(BENCH_SRC)/designs/vcarb$(GRADE_SUFFIX).json
+
+$(BENCH_SRC)/stamp: tests/bench/series $(BENCH_PATCHES) $(wildcard tb/*.sv) designs/vcarb$(GRADE_SUFFIX).json \
+  designs/vcarb_port$(GRADE_SUFFIX).json scripts/bench_design.py
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)/designs
+	cp -r tb $(BENCH_SRC)/
+	for patch_file in $(BENCH_PATCHES); do \
+	  echo "bench-sources: applying $$patch_file"; \
+	  patch -d $(BENCH_SRC) -p1 --no-backup-if-mismatch -s -i $(CURDIR)/$$patch_file; \
+	done
+	for design in vcarb vcarb_port; do \
+	  python3 scripts/bench_design.py --design designs/$${design}$(GRADE_SUFFIX).json --root $(BENCH_SRC) \
+	    --out $(BENCH_SRC)/designs/$${design}$(GRADE_SUFFIX).json; \
+	done
+	touch $@
+
+bench-sources: $(BENCH_SRC)/stamp
+
 # Testbench runs in the simulator
 # Each entry of the bench's plusargs is one run; every run goes ahead, and the summary counts the misses.
-BENCH_DIR = build/bench
-bench:
-	@test -f designs/vcarb.json || { echo "bench: designs/vcarb.json is missing"; exit 1; }
+BENCH_DIR = $(BUILD)/bench
+bench: bench-sources
 	mkdir -p $(BENCH_DIR)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
-	  designs/vcarb.json $(wildcard models/cells/*.sv models/sram/*.sv) > $(BENCH_DIR)/files.f
+	  $(BENCH_DESIGN) $(wildcard models/cells/*.sv models/sram/*.sv) > $(BENCH_DIR)/files.f
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-	  designs/vcarb.json > $(BENCH_DIR)/runs.txt
-	top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/vcarb.json); \
+	  $(BENCH_DESIGN) > $(BENCH_DIR)/runs.txt
+	top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN)); \
 	passed=0; failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -c 'A-Za-z0-9_=\n' '_'); \
@@ -334,19 +359,19 @@ check-floorplan-top: place-top
 # Sign-off
 # The command judges each level's last build; the partition comes first, because the top reads its views.
 # The early runs hold each level's constraints to its limits on the placed layout.
-early-port: place-port
+early-port: place-port bench-sources
 	signoff run $(PORT_SIGNOFF) --early $(BUILD)/vcarb_port/place/place.def
 
-early-top: place-top
+early-top: place-top bench-sources
 	signoff run $(TOP_SIGNOFF) --early $(BUILD)/vcarb/place/place.def
 
-# The whole runs judge the routed layouts and their GDS. make signoff builds both levels and the ECO's top to
-# GDS first, then runs the command on each level and on the ECO, the project's own checks on the base and on
-# the ECO, and the comparison of the rebuilt base with its frozen digests.
-signoff-port: gds-port views-port
+# The whole runs judge the routed layouts and their GDS. make signoff builds both levels to GDS first, then runs
+# the command on each level, the project's own checks, and the comparison of the rebuilt base with its frozen
+# digests.
+signoff-port: gds-port views-port bench-sources
 	signoff run $(PORT_SIGNOFF) $(SIGNOFF_FLAGS)
 
-signoff-top: gds-top
+signoff-top: gds-top bench-sources
 	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # SIGNOFF_FLAGS passes options to both runs, such as --record, or --release for a release.
@@ -356,13 +381,11 @@ SIGNOFF_FLAGS ?=
 # its own, with the failures kept in a file, because make -n runs every line that calls make: the line of the
 # project's checks would otherwise have run the sign-off command too.
 SIGNOFF_STATUS = $(BUILD)/signoff_status.txt
-signoff: gds-port views-port gds-top picture-port picture-top gds-eco synth-eco
+signoff: gds-port views-port gds-top picture-port picture-top bench-sources
 	@mkdir -p $(dir $(SIGNOFF_STATUS)) && echo 0 > $(SIGNOFF_STATUS)
 	signoff run $(PORT_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
 	signoff run $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || echo 1 > $(SIGNOFF_STATUS)
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS) || echo 1 > $(SIGNOFF_STATUS))
-	$(if $(SIGNOFF_CHECKS),$(MAKE) checks-eco || echo 1 > $(SIGNOFF_STATUS))
 	$(MAKE) check-base-digest || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
@@ -384,14 +407,6 @@ CI_FLOW = equiv-port place-port check-floorplan-port early-port eco-port check-r
   equiv-top place-top check-floorplan-top early-top eco-top check-route-top equiv-layout-top checks check-base-digest \
   $(if $(GRADE_SUFFIX),,checks-selftest)
 comma = ,
-# The ECO runs at the default grade only, after that grade's flow: the patch, the ECO's layout edit on the
-# rebuilt base, and the sign-off command's quick checks on it, with the frozen layers and the equivalence of
-# its netlist with the patched synthesis (equiv) and the patched RTL (rtl). The project's own equivalence job
-# (make equiv-layout-eco) ends without an answer on the ECO and is left out. The ECO's whole sign-off, its
-# project checks and its hand-off are left to make signoff.
-CI_ECO = $(if $(GRADE_SUFFIX),,yes)
-CI_ECO_FLOW = eco-sources synth-eco eco-layout
-CI_ECO_SIGNOFF_CHECKS = lock,design,bench,frozen,equiv,rtl
 # Under make -n the recipe lines that call make run, so the sign-off command is only echoed then.
 CI_SIGNOFF = $(if $(DRY_RUN),echo signoff,signoff)
 
@@ -410,31 +425,24 @@ ci:
 	if [ -n "$$failed" ]; then echo "FAIL ci: grades$$failed"; exit 1; fi; \
 	echo "PASS ci: grades $(CI_GRADES)"
 
-ci-grade: synth-port synth-top
+ci-grade: synth-port synth-top bench-sources
 	mkdir -p $(BUILD); \
 	$(CI_SIGNOFF) run $(PORT_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > $(BUILD)/ci_signoff_port.log 2>&1 & port_job=$$!; \
 	$(CI_SIGNOFF) run $(TOP_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) > $(BUILD)/ci_signoff_top.log 2>&1 & top_job=$$!; \
 	flow_status=0; $(MAKE) $(CI_FLOW) SELFTESTS_LEFT_OUT="$(CI_SELFTESTS_LEFT_OUT)" || flow_status=$$?; \
-	eco_status=0; \
-	if [ -n "$(CI_ECO)" ]; then \
-	  $(MAKE) $(CI_ECO_FLOW) || eco_status=$$?; \
-	  if [ $$eco_status -eq 0 ]; then \
-	    $(CI_SIGNOFF) run $(ECO_SIGNOFF) -j $(CI_SIGNOFF_CORES) --only $(CI_ECO_SIGNOFF_CHECKS) || eco_status=$$?; \
-	  fi; \
-	fi; \
 	port_status=0; wait $$port_job || port_status=$$?; \
 	top_status=0; wait $$top_job || top_status=$$?; \
 	cat $(BUILD)/ci_signoff_port.log $(BUILD)/ci_signoff_top.log; \
-	echo "ci: grade $(GRADE): flow and project checks $$flow_status, ECO $(if $(CI_ECO),$$eco_status,not run at this grade), sign-off vcarb_port$(GRADE_SUFFIX) $$port_status, sign-off vcarb$(GRADE_SUFFIX) $$top_status"; \
-	test $$flow_status -eq 0 && test $$eco_status -eq 0 && test $$port_status -eq 0 && test $$top_status -eq 0
+	echo "ci: grade $(GRADE): flow and project checks $$flow_status, sign-off vcarb_port$(GRADE_SUFFIX) $$port_status, sign-off vcarb$(GRADE_SUFFIX) $$top_status"; \
+	test $$flow_status -eq 0 && test $$port_status -eq 0 && test $$top_status -eq 0
 
 all: gds-port views-port gds-top
 
 clean:
-	rm -rf $(BUILD)/vcarb_port $(BUILD)/vcarb $(BENCH_DIR)
+	rm -rf $(BUILD)/vcarb_port $(BUILD)/vcarb $(BENCH_DIR) $(BENCH_SRC)
 
 .DEFAULT_GOAL := all
-.PHONY: grade-designs frozen-pins synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench check-floorplan-port \
+.PHONY: grade-designs frozen-pins synth-port synth-top equiv-port equiv-top equiv-layout-port equiv-layout-top views-port model bench-sources bench check-floorplan-port \
   check-floorplan-top early-port early-top check-route-port check-route-top gds-port gds-top picture-port picture-top ir-maps \
   signoff-port signoff-top signoff ci ci-grade all clean
 
@@ -443,4 +451,3 @@ include scripts/cell_kinds.mk
 include scripts/handoff.mk
 include scripts/stage_gap.mk
 include scripts/power_split.mk
-include scripts/eco.mk

@@ -101,14 +101,15 @@ check-slvt: $(if $(filter yes,$(CHECK_LAYOUT)),check-layout-netlists)
 	@python3 scripts/check_slvt.py $(foreach netlist,$(SLVT_NETLISTS),--netlist $(netlist))
 
 # Throughput at the smallest window
-check-workload-depth10:
+# It runs the testbench copy with the added tests, as the bench does.
+check-workload-depth10: bench-sources
 	@mkdir -p $(CHECKS_DIR)/depth10
 	@python3 scripts/patch_copy.py --file rtl/vcarb_pkg.sv --regex 'WINDOW_DEPTH = \d+;' --replace 'WINDOW_DEPTH = 10;' \
 	  --out $(CHECKS_DIR)/depth10/rtl
-	@python3 scripts/sim_files.py rtl --bench --output $(CHECKS_DIR)/depth10/files.f \
+	@python3 scripts/sim_files.py rtl --bench --design $(BENCH_DESIGN) --output $(CHECKS_DIR)/depth10/files.f \
 	  --swap rtl/vcarb_pkg.sv=$(CHECKS_DIR)/depth10/rtl/vcarb_pkg.sv $(foreach swap,$(WORKLOAD_SWAP),--swap $(swap))
 	@echo "check-workload-depth10: simulating +test=workload at WINDOW_DEPTH 10, log in $(CHECKS_DIR)/depth10/workload.log"
-	@top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/vcarb.json); \
+	@top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN)); \
 	if ! $(call simulate,$(CHECKS_DIR)/depth10/files.f,$$top,$(CHECK_SIM_OPTIONS) +test=workload,$(CHECKS_DIR)/depth10/workload.log) > /dev/null; then \
 	  echo "FAIL check-workload-depth10: the simulation stopped, see $(CHECKS_DIR)/depth10/workload.log"; exit 1; \
 	fi
@@ -470,23 +471,13 @@ selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_
 	  echo "FAIL checks-selftest: flow/check_route.tcl stopped on $$summary without an unlisted miss, see $(SELFTEST_DIR)/$(@:selftest-%=%).log"; exit 1; \
 	fi
 
-# An abstract whose pins are reordered and one of them moved by one track
-selftest-lef_pin_moved:
-	@mkdir -p $(SELFTEST_DIR)
-	@$(call expect_failure,lef_pin_moved,check-lef-same,LEF_SAME_FIRST=tests/cases/lef_same_base.lef LEF_SAME_SECOND=tests/cases/lef_pin_moved.lef,FAIL lef_same: .* in 1 places: PIN y)
-
-# A connection point that no net of the base top carries: a three-input AND of write data bits
-selftest-eco_point_missing:
-	@mkdir -p $(SELFTEST_DIR)
-	@$(call expect_failure,eco_point_missing,check-eco-points,ECO_POINTS_FILE=tests/cases/eco_point_missing.txt,eco_points: FAIL no net carries absent)
-
 SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
   selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
   selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell selftest-pins_moved selftest-rails_unfed \
   selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew selftest-clock_ctl_pair_skew \
   selftest-flat_pair_optimistic \
   selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_wire_loops selftest-stage_gap_missing \
-  selftest-power_split_mismatch selftest-spares_untied selftest-digest_cell_moved selftest-eco_point_missing selftest-lef_pin_moved
+  selftest-power_split_mismatch selftest-spares_untied selftest-digest_cell_moved
 
 # SELFTESTS_LEFT_OUT names self-tests that a run leaves out, each reported; CI leaves out those that need a
 # whole sign-off run's reports.

@@ -1,4 +1,6 @@
 # Metal-only ECO on the frozen base
+# The Makefile does not include this file. ECO 1 was made on release 1.3's base, on whose RTL its patches
+# apply, and runs from commit 34cf187; release 1.4 carries its change in the RTL of a new base.
 # A change lives in eco/NAME as patches of the specification, RTL and testbench (spec.patch, rtl.patch,
 # tb.patch), its connection points (points.txt) and its layout edit (layout.tcl). make applies the patches to a
 # copy of the sources, synthesizes the copy's top for equivalence, and edits the base top's routed database
@@ -167,3 +169,14 @@ signoff-eco: gds-eco synth-eco
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
 
 .PHONY: eco-sources synth-eco eco-points check-eco-points check-lef-same eco-layout gds-eco equiv-layout-eco eco-view checks-eco handoff-eco signoff-eco
+
+# Self-tests of the ECO's own checks
+# An abstract whose pins are reordered and one of them moved by one track
+selftest-lef_pin_moved:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,lef_pin_moved,check-lef-same,LEF_SAME_FIRST=tests/cases/lef_same_base.lef LEF_SAME_SECOND=tests/cases/lef_pin_moved.lef,FAIL lef_same: .* in 1 places: PIN y)
+
+# A connection point that no net of the base top carries: a three-input AND of write data bits
+selftest-eco_point_missing:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,eco_point_missing,check-eco-points,ECO_POINTS_FILE=tests/cases/eco_point_missing.txt,eco_points: FAIL no net carries absent)

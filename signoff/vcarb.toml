@@ -1,6 +1,6 @@
 # Liskeard-VCARB top, 1.12 GHz grade
 include = ["signoff/vcarb.limits.toml", "signoff/parts/vcarb.toml"]
-design = "designs/vcarb.json"
+design = "build/bench_src/designs/vcarb.json"
 patience = 4
 
 [files]

@@ -1,6 +1,6 @@
 # Liskeard-VCARB top, 1.25 GHz grade
 include = ["signoff/vcarb_1250.limits.toml", "signoff/parts/vcarb.toml"]
-design = "designs/vcarb_1250.json"
+design = "build/1250/bench_src/designs/vcarb_1250.json"
 patience = 4
 
 [files]

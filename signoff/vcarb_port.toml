@@ -1,6 +1,6 @@
 # Port partition, 1.12 GHz grade
 include = ["signoff/vcarb_port.limits.toml", "signoff/parts/vcarb_port.toml"]
-design = "designs/vcarb_port.json"
+design = "build/bench_src/designs/vcarb_port.json"
 patience = 3
 
 [files]

@@ -1,6 +1,6 @@
 # Port partition, 1.25 GHz grade
 include = ["signoff/vcarb_port_1250.limits.toml", "signoff/parts/vcarb_port.toml"]
-design = "designs/vcarb_port_1250.json"
+design = "build/1250/bench_src/designs/vcarb_port_1250.json"
 patience = 3
 
 [files]
