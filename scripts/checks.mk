@@ -181,7 +181,7 @@ check-spares-top:
 	  --domain clk_core=clk_core --domain clk_ctl=u_ctl_clock_mux.u_mux/Y
 
 # Digests of the base layouts
-# The base layouts are frozen from release 1.3. base-digest writes the digests of the current grade's routed
+# The base layouts are frozen from release 1.4. base-digest writes the digests of the current grade's routed
 # layouts, and check-base-digest compares them with the committed record; make signoff and CI run it after
 # the checks.
 BASE_DIGEST_RECORD ?= runs/base_digests.txt
