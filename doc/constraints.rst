@@ -107,8 +107,8 @@ Exceptions
      - partition, both modes
      - ``set_clock_latency -source`` on clk_core (128, 91, 67 ps at SS, TT,
        FF), and on clk_port an early and a late latency: 276 to 332, 202 to
-       243 and 152 to 184 ps in functional mode, 277 to 319, 197 to 228 and
-       144 to 167 ps in shift
+       243 and 152 to 184 ps in functional mode, 274 to 339, 195 to 242 and
+       143 to 177 ps in shift
      - clk_core's is the top's trunk. clk_port's are clk_core's plus the least
        early and the largest late difference between the two pins that flat
        timing of a routed top reads over the four instances, with its

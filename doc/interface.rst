@@ -343,9 +343,10 @@ the egress:
    * - Transaction ID of a completion (requester ID, tag)
      - DW2[31:16], DW2[15:8]
 
-A TLP carries data when Fmt[1] (DW0[30]) is 1. Its payload is 4 x Length
-bytes, at most 256 (Length 1 to 64), and at most 32 bytes for an NP TLP. The
-link never sends a longer payload, nor Length 0. Classes:
+A TLP carries data when Fmt[1] (DW0[30]) is 1. Its payload is 4 x Length bytes,
+at most 256 (Length 1 to 64), and at most 32 bytes for an NP TLP. The link
+never sends a longer payload, nor Length 0. The block does not read Length in a
+TLP without data, which may hold any value. Classes:
 
 .. list-table::
    :header-rows: 1
@@ -402,10 +403,12 @@ When a write moves a TC to another VC, the block moves it only when port N's
 windows hold no entry of that TC. A header of that TC arriving before then
 waits with ``rxN_hdr_ready`` low, and so does everything behind it on the link.
 TLPs of the TC therefore keep their order across the change. The new map is in
-use no later than the second slot boundary (64 core cycles) after the write
-response, once the drain has finished. Change a TC's VC only while the link
-sends no TLP of that TC, so that the link's and the block's maps agree for
-every TLP in flight.
+use at the first clk_portN edge after ``axi_bvalid`` rises, or once the drain
+has finished, by the second clk_portN edge after the last entry of the TC is
+granted. Write ``TCMAP_N`` while the link sends no TLP of the TC, and change
+the link's own map when the write response arrives. From then on the link may
+send TLPs of the TC, and each waits with ``rxN_hdr_ready`` low until the move
+is done.
 
 Link credits
 ------------
@@ -418,9 +421,9 @@ counts of (``rxN_fc_vc``, ``rxN_fc_type``) at every clk_portN edge with
 ``rxN_fc_valid`` high.
 
 The block sends at most one update per clk_portN cycle. It returns a TLP's
-header credit and data credits when the packet has fully left the egress, a
-TLP without data included. Several returns of one VC and type may be combined
-in one update, and the order of updates is free. The increments add up
+header and data credits within 64 core cycles after its last beat has left the
+egress, a TLP without data included. Several returns of one VC and type may be
+combined in one update, and the order of updates is free. The increments add up
 exactly to what the link took.
 
 After ``rxN_flush`` falls, the block's first updates advertise its initial
@@ -434,15 +437,17 @@ Link restart
 ``rxN_flush`` is high from the cycle in which a reset of port N's receive path
 takes effect (``rst_portN_n`` or ``rst_core_n``) until the block has flushed
 the port. By then grants to the port have stopped, its granted packets have
-left, and all its entries and payload space are free. While it is high:
+left, and all its entries and payload space are free. It falls at most 52 core
+cycles after ``rst_portN_n`` rises, or 29 after ``rst_core_n`` rises. While it
+is high:
 
 - ``rxN_hdr_ready``, ``rxN_data_ready`` and ``rxN_fc_valid`` are low.
 - The link drops any partly sent TLP, sets its credit counts to zero and
   sends nothing.
 
-After it falls, the link sends again once the initial credits have arrived.
-Reset the port whenever the link layer itself restarts, since the block keeps
-no other record of the link's state.
+After it falls, the link may send a TLP once the initial credits of its VC and
+type have arrived. Reset the port whenever the link layer itself restarts,
+since the block keeps no other record of the link's state.
 
 
 Fabric egress
@@ -486,7 +491,8 @@ Egress restart
 --------------
 
 ``eg_flush`` is high from the cycle in which the core reset takes effect until
-16 core cycles after it is released. While it is high:
+16 core cycles after the release has passed the core reset's synchronizer
+(at the 18th core edge after ``rst_core_n`` rises). While it is high:
 
 - No packet starts. A packet that was leaving when the reset took effect is
   cut, and you drop the part you received.
@@ -503,17 +509,21 @@ Registers
 Protocol
 --------
 
-The register port is AXI4-Lite on clk_ctl, 32 bits wide, with byte
-addresses. It serves one transaction at a time. A write's address and data may
-arrive in either order or together, and the write takes place when both have
-transferred. ``axi_bresp`` and ``axi_rresp`` are always OKAY. An unaligned
-address (bits [1:0] not 0) or an unmapped one also gives OKAY: a read returns
-0 and a write changes nothing. A byte lane whose ``axi_wstrb`` bit is 0 is not
-written. Bits not listed below read 0 and ignore writes.
+The register port is AXI4-Lite on clk_ctl, 32 bits wide, with byte addresses.
+It serves one transaction at a time. A write's address and data may arrive in
+either order or together, and the write takes place when both have transferred.
+``axi_bvalid`` rises at the clk_ctl edge at which the last of the write's
+address and data transfers, and ``axi_rvalid`` at the clk_ctl edge after the
+one at which the read address transfers. ``axi_bresp`` and ``axi_rresp`` are
+always OKAY. An unaligned address (bits [1:0] not 0) or an unmapped one also
+gives OKAY: a read returns 0 and a write changes nothing. A byte lane whose
+``axi_wstrb`` bit is 0 is not written. Bits not listed below read 0 and ignore
+writes.
 
 The registers are reset by ``rst_core_n``. ``rst_ctl_n`` resets only the
-AXI4-Lite port, and a transaction in flight then gets no response. While
-either reset is in effect the port accepts no transfer (``axi_awready``,
+AXI4-Lite port, and a transaction in flight then gets no response. A write
+whose address and data have both transferred still takes place. While either
+reset is in effect the port accepts no transfer (``axi_awready``,
 ``axi_wready`` and ``axi_arready`` low).
 
 Register map
@@ -578,7 +588,8 @@ N is 0 to 3 and s is 0 to 255.
 
 A write to LATE_COUNT_N or ISO_MAXLAT_N with at least one byte strobe set
 clears the whole register, whatever the data. A 1 written to LATE_FLAG[N]
-(with ``axi_wstrb[0]`` set) clears that bit.
+(with ``axi_wstrb[0]`` set) clears that bit. A clearing write acts at the
+core edge after the clk_ctl edge at which ``axi_bvalid`` rises.
 
 Hardware updates
 ----------------
@@ -598,8 +609,9 @@ edge at which its header was accepted on ``rxN_hdr``. The age saturates at
 partition returns the age on ``dh_age``.
 
 WEIGHT, BOUND_N and TTAB take effect at a slot boundary (a multiple of 32 core
-cycles of ``time_now``), no later than the second one after the write
-response. TCMAP_N follows the rule in section *TC to VC map*.
+cycles of ``time_now``), no later than the second one after the write response.
+A read returns the written value at once. TCMAP_N follows the rule in section
+*TC to VC map*.
 
 A VC3 credit reservation (implementation plan, section *VC3 credit
 reservation*) ends when its candidate is granted, when a slot of its port
@@ -915,5 +927,5 @@ so the header store is never written again before ``dh_`` has read it. The
 entry leaves the window at the core edge after its grant. The top masks a
 granted (port, VC, type) until a candidate refreshed after the grant arrives,
 which takes a fixed number of core cycles (see the implementation plan, section
-*Throughput*). ``dh_`` follows its grant after a fixed number of cycles that
-is the same for every grant.
+*Throughput*). ``dh_valid`` is high three core cycles after
+``gnt_valid``.

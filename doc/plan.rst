@@ -114,8 +114,9 @@ Data flow
    path, with no multicycle exception.
 #. The window entry is present from its header write, so from then on it
    counts as older than every later entry. It becomes ready only when its last
-   beat is in the rank, a fixed number of core cycles after the last ``pw_``
-   beat is launched. A TLP without data is ready at its header write.
+   beat is in the rank, three core edges after the clk_port edge that
+   launches the last ``pw_`` beat. A TLP without data is ready at its header
+   write.
 #. Each cycle the pass matrix turns the registered window into a registered
    eligible vector, and the partition presents, for each VC and type, its
    oldest eligible and ready entry as a candidate (``cand_``).
@@ -448,13 +449,14 @@ grant bubbles.
 
 A grant is needed only every 9 core cycles on average. The top masks a granted
 (port, VC, type) while its registered candidate still names the granted slot.
-The partition's pick already drops the slot of a grant that arrives in the
-same cycle, so one (port, VC, type) can be granted again two core cycles
-later. A mask that expired before the top's candidate stopped naming the
-granted entry would grant it twice. The eligible bit of a slot that is not
-present is always 0, so a newly written entry is never picked on a bit
-computed while its slot was empty. Both rules are checked by the pipeline
-model (*Protocol models*).
+The partition's pick drops the slot of a grant as the grant reaches its input
+flop, so the next entry of one (port, VC, type) can be granted four core cycles
+after the grant, or two when the top's registered candidate already names
+another entry. A mask that expired before the top's candidate stopped naming
+the granted entry would grant it twice. The eligible bit of a slot that is not
+present is always 0, so a newly written entry is never picked on a bit computed
+while its slot was empty. Both rules are checked by the pipeline model
+(*Protocol models*).
 
 The testbench run ``+test=workload`` drives four links with back-to-back
 256-byte memory writes (TC0 to VC0) and ample fabric credit, and prints:
@@ -488,7 +490,9 @@ and the egress queue has room. A grant takes those credits.
 Time table
    The table has 256 slots of 32 core cycles (``TTAB``). The current slot is
    ``time_now[12:5]`` and a slot begins when ``time_now[4:0]`` is 0, so the
-   table repeats every 8,192 core cycles (7.3 us). When the current slot is
+   table repeats every 8,192 core cycles (7.3 us). ``time_now`` is 0 in the
+   first core cycle after the core reset's release has passed its synchronizer
+   and counts every core cycle, so slot 0 begins then. When the current slot is
    valid and names port p, p's VC3 candidates win over everything, P before NP
    before CPL. VC3 is granted only in its slots.
 
@@ -521,14 +525,15 @@ Deadline checking
 
 Every present VC3 entry keeps its arrival time and a sticky late bit. Its age
 is ``time_now`` minus arrival, modulo 2^16. The late bit sets in the first
-cycle in which the age exceeds the port's bound (``BOUND_N``). The bound is at
-most 0xFFFE when enabled, so the bit sets before the age wraps, and 0xFFFF
+cycle in which the age exceeds the port's bound (``BOUND_N``). An entry held
+for 65,536 core cycles or more counts as older than every bound. The bound is
+at most 0xFFFE when enabled, so the bit sets before the age wraps, and 0xFFFF
 disables the check. Each entry is counted once. The partition pulses
 ``iso_late`` at most once per cycle, and further late entries follow in later
 cycles. The top counts the pulses in ``LATE_COUNT_N``, sets ``LATE_FLAG[N]``
-and drives ``irq`` high while any enabled flag or IRQ_FORCE is set. The 16-bit time wraps
-every 65,536 core cycles (58.5 us), and the sticky bit keeps an entry held past
-a wrap from being counted twice.
+and drives ``irq`` high while any enabled flag or IRQ_FORCE is set. The 16-bit
+time wraps every 65,536 core cycles (58.5 us), and the sticky bit keeps an
+entry held past a wrap from being counted twice.
 
 The partition returns each header with the entry's age at that moment
 (``dh_age``), and the top keeps the largest age of each port's VC3 packets in
@@ -961,26 +966,41 @@ Freezing the base. Once the base is signed off at both grades, ``make
 base-digest`` writes a digest of each level's routed layout: its rows, vias,
 cells with their masters, places and orientations, pins, and every wire and
 via of the signal and supply nets, without dates, paths or comments. The
-base was frozen at commit a5e9e98 with the digests of run r11's layouts in
-``runs/base_digests.txt``, and from then on ``make signoff`` and CI run
-``make check-base-digest``, which fails when a rebuilt base differs.
-Synthesis and the layout run on seven threads, pinned in the Makefile, so
-that every build runs alike. From the freeze on, the RTL, testbench,
-constraints and the base's flow scripts and settings do not change.
+base of release 1.4 is frozen with the digests of run r13's layouts in
+``runs/base_digests.txt``, and ``make signoff`` and CI run ``make
+check-base-digest``, which fails when a rebuilt base differs. Synthesis and
+the layout run on seven threads, pinned in the Makefile, so that every build
+runs alike. From the freeze on, the RTL, the testbench with its added tests,
+the constraints and the base's flow scripts and settings do not change.
 
-The first metal-only ECO
-========================
+Added tests. The committed testbench is locked, so the tests added after it
+are patches in ``tests/bench``, applied in the order of its ``series`` file
+to a copy in each grade's build folder (``make bench-sources``). The bench
+keeps its twelve runs, the most that the sign-off command's design check
+allows, and each added test runs inside one of them. The bench, the
+workload check and the sign-off configurations of both levels run the copy,
+through design descriptions whose bench files point into it.
 
-ECO 1 adds CTRL[4] IRQ_FORCE (see the patched *Liskeard-VCARB interface*,
-section *Interrupt*). It is kept in ``eco/irq_force`` as patches of the specification,
-RTL and testbench (``spec.patch``, ``rtl.patch``, ``tb.patch``), the
-connection points that it needs in the base's netlist (``points.txt``) and its
-layout edit (``layout.tcl``). The bench keeps its twelve runs, the most that
-the sign-off command's design check allows: the patched ``regs`` run tests
-IRQ_FORCE after the register map. The committed sources stay as they are:
-``make eco-sources`` applies the patches to a copy in the grade's build
-folder (``build/eco1_src``, ``build/1250/eco1_src``), with a design
-description whose files and bench point into the copy.
+Metal-only ECO
+==============
+
+A late change that the spares can carry is made as a metal-only ECO on the
+frozen base. ECO 1, which added CTRL[4] IRQ_FORCE to release 1.3, is the one
+made so far. Release 1.4 carries IRQ_FORCE in its RTL on a new base, because
+its other mends need more logic than the spares hold (the scheduler's alone
+72 flops of data credit). ECO 1's files stay in the repository outside the
+build (``eco/irq_force``, ``scripts/eco.mk``, ``flow/eco_metal.tcl``,
+``flow/eco_scratch.tcl``, ``flow/eco_finish.tcl``, the ``scripts/eco_*.py``
+scripts and ``scripts/def_wiring.py``) and run at commit 34cf187, on release
+1.3's base, as follows.
+
+ECO 1 is kept in ``eco/irq_force`` as patches of the specification, RTL and
+testbench (``spec.patch``, ``rtl.patch``, ``tb.patch``), the connection
+points that it needs in the base's netlist (``points.txt``) and its layout
+edit (``layout.tcl``). The patched ``regs`` run tests IRQ_FORCE after the
+register map. ``make eco-sources`` applies the patches to a copy in the
+grade's build folder (``build/eco1_src``, ``build/1250/eco1_src``), with a
+design description whose files and bench point into the copy.
 
 ``make eco-layout`` reads the frozen base top (``eco/eco.odb``) and writes
 the ECO's top to ``vcarb_eco1/layout``. Its steps:
@@ -1020,7 +1040,8 @@ while the gate's enable is high, as the gate would open. Its output meets
 register's bit 4 takes it through a NOR2 with CTRL's decoded address, an AOI22
 with the load enable and an inverter.
 
-``signoff/vcarb_eco1.toml`` and ``signoff/vcarb_eco1_1250.toml`` include their
+``eco/irq_force/vcarb_eco1.toml`` and ``vcarb_eco1_1250.toml`` (in ``signoff/``
+at that commit) include their
 grade's locked limits and the top's sign-off parts, read the patched RTL and
 testbench, and hold a ``[frozen]`` table: the base's ports, pins, pin order,
 outline and base layers are kept, and the wires, vias and fill of V4 and above
