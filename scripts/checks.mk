@@ -115,6 +115,27 @@ check-workload-depth10: bench-sources
 	fi
 	@python3 scripts/check_workload.py $(CHECKS_DIR)/depth10/workload.log --label check-workload-depth10
 
+# The tests added for release 1.4 at the smallest window
+# The committed runs that hold them fill the windows for a depth of 16, so the three tests run alone here, by the
+# run names that the last patch of tests/bench adds.
+MENDS_SWAP ?=
+MENDS_TESTS = tcmap_move weight_credit axil_core_reset
+
+check-mends-depth10: bench-sources
+	@mkdir -p $(CHECKS_DIR)/mends10
+	@python3 scripts/patch_copy.py --file rtl/vcarb_pkg.sv --regex 'WINDOW_DEPTH = \d+;' --replace 'WINDOW_DEPTH = 10;' \
+	  --out $(CHECKS_DIR)/mends10/rtl
+	@python3 scripts/sim_files.py rtl --bench --design $(BENCH_DESIGN) --output $(CHECKS_DIR)/mends10/files.f \
+	  --swap rtl/vcarb_pkg.sv=$(CHECKS_DIR)/mends10/rtl/vcarb_pkg.sv $(foreach swap,$(MENDS_SWAP),--swap $(swap))
+	@top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN)); \
+	failed=""; \
+	for test in $(MENDS_TESTS); do \
+	  ( $(call check_sim,$(CHECKS_DIR)/mends10/files.f,$$top,+test=$$test,$(CHECKS_DIR)/mends10/$$test.log,BENCH,check-mends-depth10 $$test) ) \
+	    || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL check-mends-depth10:$$failed at WINDOW_DEPTH 10"; exit 1; fi; \
+	echo "PASS check-mends-depth10: $(MENDS_TESTS) at WINDOW_DEPTH 10"
+
 # Scan shift through every chain of the layout netlists
 check-scan-shift: $(if $(filter yes,$(CHECK_LAYOUT)),check-layout-netlists)
 	@mkdir -p $(CHECKS_DIR)/scan
@@ -304,7 +325,8 @@ check-flat-timing:
 
 # All checks
 # Each check runs even when one before it fails, and the summary names every failed check.
-CHECKS = check-grade-designs check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift check-utilization \
+CHECKS = check-grade-designs check-divider-phase check-reset-x check-slvt check-workload-depth10 check-mends-depth10 \
+  check-scan-shift check-utilization \
   check-pins check-spares-port check-spares-top check-rails-port check-rails-top check-clock-tree check-flat-timing
 
 # make -n runs this recipe, because it calls make, and the checks then only list their commands.
@@ -350,6 +372,10 @@ selftest-reset_x_bvalid:
 selftest-workload_posted_credit:
 	@$(call rtl_case,workload_posted_credit)
 	@$(call expect_failure,workload_posted_credit,check-workload-depth10,WORKLOAD_SWAP=$$(cat $(SELFTEST_DIR)/workload_posted_credit/swap.txt),FAIL check-workload-depth10: link_holdoff_cycles)
+
+selftest-mends_credit_spare:
+	@$(call rtl_case,mends_credit_spare)
+	@$(call expect_failure,mends_credit_spare,check-mends-depth10,MENDS_SWAP=$$(cat $(SELFTEST_DIR)/mends_credit_spare/swap.txt),FAIL check-mends-depth10: weight_credit)
 
 selftest-workload_logs:
 	@for log in slow holdoff crashed; do \
@@ -472,7 +498,7 @@ selftest-route_unlisted_slack selftest-route_unlisted_violations selftest-route_
 	fi
 
 SELFTESTS = selftest-grade_design_stale selftest-divider_ports_early selftest-divider_ctl_late selftest-reset_x_bvalid \
-  selftest-workload_posted_credit selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
+  selftest-workload_posted_credit selftest-mends_credit_spare selftest-workload_logs selftest-slvt_over selftest-slvt_missing \
   selftest-scan_si_tied selftest-utilization_port_srams selftest-utilization_notch_cell selftest-pins_moved selftest-rails_unfed \
   selftest-clock_late_branch selftest-flat_late_branch selftest-flat_module_pin selftest-clock_pair_skew selftest-clock_ctl_pair_skew \
   selftest-flat_pair_optimistic \
@@ -491,6 +517,6 @@ checks-selftest:
 	if [ -n "$$failed" ]; then echo "FAIL checks-selftest:$$failed"; exit 1; fi; \
 	echo "PASS checks-selftest: every check failed on its bad input"
 
-.PHONY: port-clock-latency check-grade-designs check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-scan-shift \
+.PHONY: port-clock-latency check-grade-designs check-layout-netlists check-divider-phase check-reset-x check-slvt check-workload-depth10 check-mends-depth10 check-scan-shift \
   check-utilization check-pins check-spares-port check-spares-top check-rails-port check-rails-top base-digest check-base-digest \
   check-clock-tree check-flat-timing checks checks-selftest $(SELFTESTS)
