@@ -18,7 +18,8 @@ are the findings on the plan's section on spare cells and the first
 metal-only ECO, rows V1 to V5 those of a reading of release 1.2, rows V6
 to V8 cases found while building release 1.3's base (run r10), and rows W1 to
 W5 cases found while freezing it and building ECO 1 on it (runs r11 and r12).
-Each row
+Rows X1 to X3 are defects of release 1.3 seen at the block's ports, and rows
+X4 and X5 cases found while mending them (run r13). Each row
 names the testbench run, model, script or sign-off run that covers it, and
 says whether it has passed and at which commit. Severity is serious unless
 marked minor.
@@ -639,3 +640,63 @@ marked minor.
      - Cut again from the committed documents (96b3abc).
      - ``make eco-sources`` applies the three patches in turn at both grades
        in run r12 at ce1e3cc.
+   * - X1
+     - TCMAP_3 moves TC1 from VC1 to VC2 while a write of TC1 waits in VC1
+       for fabric credit, and the link sends the next write of TC1 on the
+       first clk_port3 edge after the response: it transfers before
+       ``rx3_hdr_ready`` falls, is placed in VC1 and leaves with the first
+       write's payload and the wrong VC, and its credit returns on VC1.
+     - serious
+     - A TCMAP write takes place at the clk_ctl edge at which ``axi_bvalid``
+       rises, and the partitions read the map from that register, so the
+       receive path holds the new map one core edge later (2fa4cf0).
+     - The regs run's TC moves on port 3 (``tests/bench/tcmap_move.patch``):
+       with and without an entry of TC1 waiting, the header sent on the
+       response's own clk_port3 edge and two core edges after it. Passes at
+       e54dd83 at both grades (run r13), and alone at WINDOW_DEPTH 10; fails
+       on e3a2eb7 and with the mend taken out.
+   * - X2
+     - With fewer than 32 non-posted data credits, memory reads of VC0 to VC2
+       leave in rounds of one grant a VC whatever WEIGHT says.
+     - serious
+     - After a grant, a candidate of the same lane needs a second header
+       credit and its own data credits out of what the grant leaves
+       (``data_after_q``), instead of 2 headers and 32 data credits
+       (ccc40e6).
+     - The sched run's weighted rounds under scarce non-posted credit
+       (``tests/bench/weight_credit.patch``), with data credits below and
+       at 32. Passes at e54dd83 at both grades (run r13), and alone at
+       WINDOW_DEPTH 10; fails on e3a2eb7 and with the mend taken out.
+   * - X3
+     - A write whose address transferred before ``rst_core_n`` fell takes its
+       data during the core reset, answers OKAY, and the register reads its
+       reset value afterwards; ``axi_awready`` and ``axi_arready`` are high in
+       a core reset in the same way.
+     - serious
+     - The readies and the handshakes are masked while the core reset holds
+       the registers, and the held-back half transfers after it (8f4f443).
+     - The resets runs' AXI4-Lite beats around a core reset
+       (``tests/bench/axil_core_reset.patch``), address-first, data-first and
+       read. Passes at e54dd83 at both grades (run r13), and alone at
+       WINDOW_DEPTH 10; fails on e3a2eb7 and with the mend taken out.
+   * - X4
+     - The first mend of X1 brought the map to the partition two core edges
+       after ``axi_bvalid`` rose; where the response's handshake edge is also
+       a clk_port edge, a header sent there still transferred under the old
+       map.
+     - serious
+     - Replaced by X1's fix (2fa4cf0).
+     - The regs run's phase in which the clk_port3 edge falls on the
+       response; it fails on the first mend (8a2db9a) and passes at e54dd83
+       (run r13).
+   * - X5
+     - The first mend of X2 subtracted every candidate's data credits and
+       muxed the results by the grant; the top grew by about 1,700
+       synthesized cells and global routing overflowed at the scheduler
+       (setup -192 ps at 1.12 GHz after repair).
+     - serious
+     - The subtraction is made once a lane, muxed by the lane's pick, which
+       always names the port that a grant of the lane goes to (ccc40e6).
+     - Run r13's layouts and sign-off at both grades (e54dd83): top setup
+       +87.2 and +45.3 ps at SS.
+

@@ -37,3 +37,7 @@ r12,ce1e3cc,vcarb_eco1,eco,clk_core,95.2,0.0,7.5,0,0,24257,3872.9,,r12_release_1
 r12,ce1e3cc,vcarb_port_1250,route,clk_core,24.6,0.0,7.8,0,0,24880,4017.0,,r12_release_1_3.rst
 r12,ce1e3cc,vcarb_1250,route,clk_core,24.9,0.0,7.0,0,0,25014,3884.2,,r12_release_1_3.rst
 r12,ce1e3cc,vcarb_eco1_1250,eco,clk_core,24.9,0.0,7.0,0,0,25014,3884.2,,r12_release_1_3.rst
+r13,ccc40e6,vcarb_port,route,clk_core,19.2,0.0,7.9,0,0,24111,3984.6,,r13_release_1_4.rst
+r13,ccc40e6,vcarb,route,clk_core,87.2,0.0,9.1,0,0,25271,3963.4,,r13_release_1_4.rst
+r13,ccc40e6,vcarb_port_1250,route,clk_core,24.6,0.0,7.8,0,0,24880,4017.0,,r13_release_1_4.rst
+r13,ccc40e6,vcarb_1250,route,clk_core,45.3,0.0,9.5,0,0,25572,3945.0,,r13_release_1_4.rst

@@ -8,19 +8,19 @@ vcarb,bench_ordering_overtakes,297
 vcarb,bench_stuck_completion_holdoff_cycles,0
 vcarb,bench_workload_start_ns,314
 vcarb,bench_workload_stop_ns,1405
-vcarb,cell_area_um2,3872.9
+vcarb,cell_area_um2,3963.4
 vcarb,core_area_um2,73276
 vcarb,die_area_um2,74474.4
 vcarb,excepted_endpoints,48
 vcarb,exceptions,14
-vcarb,hold_slack_ns,0.00751
+vcarb,hold_slack_ns,0.009145
 vcarb,max_delays_ns,6.2496
 vcarb,period_ns,0.8928
-vcarb,power_mw,232.407
-vcarb,setup_slack_ns,0.095236
-vcarb,synth_cells,16001
-vcarb,timed_endpoints,30116
-vcarb,wire_length_um,558540
+vcarb,power_mw,232.352
+vcarb,setup_slack_ns,0.087234
+vcarb,synth_cells,16854
+vcarb,timed_endpoints,30160
+vcarb,wire_length_um,564504
 vcarb_1250,bench_cycles,1673
 vcarb_1250,bench_egress_beats_min32,28
 vcarb_1250,bench_iso_reserved_write_wait,351
@@ -30,19 +30,19 @@ vcarb_1250,bench_ordering_overtakes,297
 vcarb_1250,bench_stuck_completion_holdoff_cycles,0
 vcarb_1250,bench_workload_start_ns,282
 vcarb_1250,bench_workload_stop_ns,1258
-vcarb_1250,cell_area_um2,3884.16
+vcarb_1250,cell_area_um2,3945
 vcarb_1250,core_area_um2,73276
 vcarb_1250,die_area_um2,74474.4
 vcarb_1250,excepted_endpoints,48
 vcarb_1250,exceptions,14
-vcarb_1250,hold_slack_ns,0.007039
+vcarb_1250,hold_slack_ns,0.009452
 vcarb_1250,max_delays_ns,5.6
 vcarb_1250,period_ns,0.8
-vcarb_1250,power_mw,252.668
-vcarb_1250,setup_slack_ns,0.024871
-vcarb_1250,synth_cells,16849
-vcarb_1250,timed_endpoints,30106
-vcarb_1250,wire_length_um,551587
+vcarb_1250,power_mw,252.701
+vcarb_1250,setup_slack_ns,0.045347
+vcarb_1250,synth_cells,16818
+vcarb_1250,timed_endpoints,30150
+vcarb_1250,wire_length_um,561131
 vcarb_eco1,bench_cycles,1673
 vcarb_eco1,bench_egress_beats_min32,28
 vcarb_eco1,bench_iso_reserved_write_wait,351

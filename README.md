@@ -13,29 +13,43 @@ and at 1.25 GHz (800 ps, `GRADE=1250`).
 
 ![Routed top level: four partitions in the west leg, spine, payload ranks in the south leg, the notch in the north-east; the squares are spare cell groups](doc/layout.png)
 
-The picture is the routed top level of the 1.12 GHz grade's frozen base in
-run r12, built at commit ce1e3cc by `make signoff` from a clean checkout;
-each cyan square marks one of the top's 47 spare cell groups. The RTL was
-frozen at b49606f and changed since only for the review rows S6 and S7
-(*Liskeard-VCARB design review*); releases 1.2 and 1.3 change no committed
-RTL, and ECO 1 changes it only as a patch in `eco/`.
+The picture is the routed top level of the 1.12 GHz grade's base in run
+r13, built at commit ccc40e6 from a clean checkout with an empty build
+folder; each cyan square marks one of the top's 50 spare cell groups. The RTL
+was frozen at b49606f and changed since for the review rows S6 and S7, and
+in release 1.4 for IRQ_FORCE (ECO 1's change, now in the RTL) and the
+mends of rows X1 to X3 (*Liskeard-VCARB design review*).
 
-**Release 1.3 is commit 7bbb097.** It is a base with spare cells, frozen
-at a5e9e98 with the digests of run r11, and on it ECO 1, which adds CTRL[4]
-IRQ_FORCE in spare cells and metal below M5 only. Both grades are **signed
-off** at all six configurations: the sign-off command's whole runs with the
-release bars (`signoff run signoff/NAME.toml --release`) gave SIGNOFF PASS
-for `vcarb_port`, `vcarb`, `vcarb_eco1`, `vcarb_port_1250`, `vcarb_1250` and
-`vcarb_eco1_1250` at that commit, on the layouts of the record build at
-ce1e3cc (run r12, `runs/r12_release_1_3.rst`: `make signoff
-SIGNOFF_FLAGS=--record` at both grades from a clean checkout with an empty
-build folder). The rebuilt base equals the frozen digests at both levels and
-grades, and every project check passed on the base and on the ECO at both
-grades. The commits between ce1e3cc and 7bbb097 change the CI recipe, the
-hand-off's comparison of abstracts, the run record and documents only, and
-later commits change documents and the lists of open items only. What stays open is listed below; the
-largest item is that the top's clk_core skew (55.5 ps at 1.12 GHz) is still
-the tree builder's draw and not bounded by the flow.
+**Release 1.4 is the commit that records run r13.** It mends three defects of release 1.3
+that show at the block's ports: a header of a moved TC sent right after the
+TCMAP write response was taken under the old map (review row X1), WEIGHT had
+no effect when a VC's candidates were of one type with fewer than 32 data
+credits (row X2), and the AXI4-Lite port took a write's second half while the
+core reset alone was in effect (row X3). The mends add about 850 cells and a
+scheduler register of 72 flops at the top, more than the 549 spare cells of
+release 1.3's top hold, so release 1.4 is a new base and not a metal-only
+ECO. Its RTL carries
+the three mends and ECO 1's IRQ_FORCE. The partition's layouts are release
+1.3's (equal digests at both grades), and the top was laid out again with the
+same flow, pins and outline. Both grades are **signed off** at all four
+configurations: the sign-off command's whole runs with the release bars
+(`signoff run signoff/NAME.toml --release`, each into its own folder) gave
+SIGNOFF PASS for `vcarb_port`, `vcarb`, `vcarb_port_1250` and `vcarb_1250`
+on the layouts of run r13 (`runs/r13_release_1_4.rst`), built at ccc40e6 and
+recorded with `make signoff SIGNOFF_FLAGS=--record` at e54dd83, whose stage
+inputs are the same. Every project check passed at both grades, and the base
+is frozen with run r13's digests. The commits after e54dd83 change documents
+and run records only. What stays open is listed below; the largest item is
+still that the top's clk_core skew (40.8 ps at 1.12 GHz) is the tree
+builder's draw and not bounded by the flow.
+
+**Release 1.3** is commit 7bbb097: a base with spare cells, frozen at a5e9e98
+with the digests of run r11, and on it ECO 1, which added CTRL[4] IRQ_FORCE in
+spare cells and metal below M5 only. Both grades were signed off at all six
+configurations (`vcarb_port`, `vcarb`, `vcarb_eco1` and their 1.25 GHz
+twins) on the layouts of run r12 (`runs/r12_release_1_3.rst`). ECO 1's
+scripts, patches and sign-off configurations stay in the repository outside
+the build and run at commit 34cf187.
 
 **Release 1.2** is commit f48f5e4. Both grades are **signed off** at both
 levels: the sign-off command's whole runs with the release bars (`make signoff
@@ -159,6 +173,56 @@ of a rise on the tighter tree's leaf buffers and the SRAM write clocks'
 branches; run r09 adds 22 BUFx16f ahead of the earliest
 leaves).
 
+## Release 1.4
+
+Release 1.4 mends the three port defects of release 1.3 on a new base (run
+r13, `runs/r13_release_1_4.rst`). The mends and their tests are review rows
+X1 to X3 of *Liskeard-VCARB design review*, and rows X4 and X5 are first
+attempts that missed. The tests are patches of the locked testbench in
+`tests/bench`, applied to a copy in the build folder (`make bench-sources`);
+the bench keeps its twelve runs, and each test also runs alone at
+`WINDOW_DEPTH` 10 (`make check-mends-depth10`).
+
+| Target | 1.12 GHz grade (r13) | 1.25 GHz grade (r13) | Met |
+|---|---|---|---|
+| A moved TC's header waits, or takes the new map, from the write response on (`tcmap_move`, regs run) | pass | pass | yes |
+| Weighted rounds of WEIGHT 1, 2, 3 with 0 to 31 NP data credits to spare, and 32 (`weight_credit`, sched run) | pass | pass | yes |
+| No AXI4-Lite beat taken while the core reset alone is in effect, and the held-back half after it (`axil_core_reset`, both resets runs) | pass | pass | yes |
+| Each added test fails on release 1.3's RTL and with its own mend taken out | fails | fails | yes |
+| The three tests at `WINDOW_DEPTH` 10 | pass | pass | yes |
+| SIGNOFF PASS at both levels (record runs; release runs below) | PASS, PASS | PASS, PASS | yes |
+| Every project check passes | all fifteen | all fifteen | yes |
+| Workload at least 25 beats in 32 with no hold-off, `WINDOW_DEPTH` 16 and 10 | 28, 0 at both | 28, 0 at both | yes |
+| Rebuilt base equal to the frozen digests (check-base-digest) | equal at both levels | equal at both levels | yes |
+| Locked testbench unchanged | yes | yes | yes |
+
+Figures of the top for release 1.3's base (runs r11 and r12) and release 1.4
+(run r13), from sign-off unless a check is named. The partition's layouts and
+figures are the same in both: setup +19.2 and +24.6 ps, hold +7.9 and
++7.8 ps, IR drop 0.47% and 0.51% at 1.12 and 1.25 GHz.
+
+| Figure | 1.12 GHz: 1.3 / 1.4 | 1.25 GHz: 1.3 / 1.4 |
+|---|---|---|
+| Setup at SS, both modes | +95.2 / +87.2 ps | +24.9 / +45.3 ps |
+| Hold at SS and FF, both modes | +7.5 / +9.1 ps | +7.0 / +9.5 ps |
+| Flat timing across the hierarchy, setup at SS / hold at FF (check-flat-timing) | - / +27.2, +9.2 ps | - / +16.0, +8.8 ps |
+| The top's clk_core skew at SS (check-clock-tree) | 55.5 / 40.8 ps | 47.3 / 48.9 ps |
+| The top's clk_ctl-to-clk_core and clk_core-to-clk_ctl pairs at SS (check-clock-tree) | +19.6, -21.6 / +14.8, -24.3 ps | -40.6, +27.3 / +25.2, +20.8 ps |
+| Static IR drop, and the sum with the partition's | 1.62% (2.09%) / 1.62% (2.09%) | 1.76% (2.27%) / 1.76% (2.27%) |
+| Cells placed, spares included | 24,257 / 25,271 | 25,014 / 25,572 |
+| Spare groups and cells (check-spares) | 47, 549 / 50, 587 | 43, 502 / 46, 536 |
+| Cell area | 3,872.9 / 3,963.4 um2 | 3,884.2 / 3,945.0 um2 |
+| The top's own power: clock, sequential, combinational | 3.06, 3.86, 2.10 / 2.98, 3.87, 2.11 mW | 3.55, 4.26, 2.34 / 3.55, 4.34, 2.31 mW |
+| Power at the workload, partitions and SRAMs included | 232.41 / 232.35 mW | 252.67 / 252.70 mW |
+| Mutants caught all / control, coverage lines / branches, 1.4 only | 86.7% / 95.0%, 99.2% / 99.5% | 86.7% / 95.0%, 99.2% / 99.5% |
+
+The top's synthesized netlist grew from 16,001 to 16,854 standard cells at
+1.12 GHz, and went from 16,849 to 16,818 at 1.25 GHz, where synthesis maps
+for the faster clock. Its flops went from 5,543 to 5,552 at 1.12 GHz: the
+scheduler's 72 flops of data credit came in and the 64 flops of the core copy
+of the TC maps went out. The new top's layout is a new draw of the same flow, so its
+skew and slack moved by tens of ps both ways.
+
 ## Release 1.3
 
 Release 1.3 is a base with spare cells, frozen at both grades, and on it the
@@ -166,7 +230,7 @@ first metal-only ECO, CTRL[4] IRQ_FORCE. Run r10 built the first base with
 spares, run r11 (88a2b61) the frozen one, and run r12 (ce1e3cc) rebuilt it
 from an empty build folder with ECO 1 and signed all six configurations off.
 The spare plan is in *Liskeard-VCARB implementation plan*, section *Spare
-cells*, and the ECO's method in its section *The first metal-only ECO*.
+cells*, and the ECO's method in its section *Metal-only ECO*.
 
 | Target | 1.12 GHz grade (r12) | 1.25 GHz grade (r12) | Met |
 |---|---|---|---|
@@ -226,48 +290,55 @@ record.
 `signoff/pending` and `signoff/pending_1250`, the lists of the project's own
 open items, hold one row each, the skew bound below (`flow_bound/clock_tree/top/clk_core`).
 
-Closed in runs r11 and r12 (`runs/r11_frozen_base.rst`,
-`runs/r12_release_1_3.rst`): the 1.25 GHz clk_ctl-to-clk_core pair of the
-top (65.2 ps in run r10, 40.6 ps now, review row V1), the freeze of the base
-and its digest comparison in `make signoff` and CI (row R16), the ECO's hold
-with spare delay cells (row R17), the testbench part by another author (row
-R18), the stage gap and power split on the release's base (row V4), and the
-cases found while building ECO 1 (rows W1 to W5).
+Closed in run r13 (`runs/r13_release_1_4.rst`): the three port defects of
+release 1.3 (review rows X1 to X3) and the two first mends that missed (rows
+X4 and X5). ECO 1's open items (its own equivalence job without an answer,
+no mutant of the sign-off command in its logic, CI running it at one grade
+only) end with it: release 1.4 carries IRQ_FORCE in the RTL, where the
+bench, mutants, coverage and equivalence cover it as the rest.
 
-Open in release 1.3:
+Open in release 1.4:
 
 - **Skew bound (finding 1, review row V1).** The top's clk_core skew is
-  within 60 ps at both grades (55.5 and 47.3 ps), but by the tree builder's
-  draw: the router's tree repair counts sinks that are early on purpose (the
-  divider flops on the clock root, the partitions' clk_core pins) as skew and
-  barely acts. Three attempts have missed a bound of the flow's own: the leaf
-  trim of run r09 (at 1.12 GHz only, since the 1.25 GHz grade's early sink
-  was an SRAM read clock), a balance of the flow's own that bounded run r09's
-  trees to 39.7 and 38.8 ps but took over 20 minutes of the timer with the
-  spare flops, and the router's repair.
-- **The project's own equivalence job on the ECO** (`make
-  equiv-layout-eco`) ends without an answer (exit 2): the checker finds no
-  partner for IRQ_FORCE's register, which the ECO keeps in a renamed spare
-  flop in the low polarity, and then relates no register at all. The
-  sign-off command's equiv and rtl checks prove the ECO's netlist against the
-  patched synthesis and RTL at both grades, and CI runs those instead.
-- **The ECO's own mutants.** The sign-off command's mutants of the patched RTL
-  are caught to the same bars as the base's (26 of 30, 19 of 20 in control
-  logic), but none of the 50 that it draws falls in the IRQ_FORCE logic; ten
-  hand-made faults of that logic each fail the patched regs run (run r12's
-  record).
-- **Bench time.** The twelve runs take 32 to 36 s together in Verilator on a
-  loaded machine, against the sign-off command's 40 s; the regs run grew by
-  5,233 cycles with the IRQ_FORCE test.
-- **CI and the ECO.** CI runs the ECO at the 1.12 GHz grade only, and leaves
-  out its whole sign-off, its project checks and its hand-off, which `make
-  signoff` and `make handoff-eco` run.
-- **Memory.** While run r12's record build was still running its checks, three
-  release runs were started beside it, and the machine ran out of its 47 GB:
-  the kernel stopped the top's first release run and the flat-timing
-  sessions of two checks. Those were run again with at most four sign-off
-  runs and one check at a time, and passed. `make signoff` itself runs one
-  sign-off run at a time a grade, and both grades side by side fit.
+  within 60 ps at both grades (40.8 and 48.9 ps in run r13), but by the tree
+  builder's draw: the router's tree repair counts sinks that are early on
+  purpose (the divider flops on the clock root, the partitions' clk_core pins)
+  as skew and barely acts. Three attempts have missed a bound of the flow's
+  own: the leaf trim of run r09 (at 1.12 GHz only, since the 1.25 GHz grade's
+  early sink was an SRAM read clock), a balance of the flow's own that bounded
+  run r09's trees to 39.7 and 38.8 ps but took over 20 minutes of the timer
+  with the spare flops, and the router's repair.
+- **Bench time.** The twelve runs take 42 s together in the sign-off
+  command's bench check of run r13, over its guide of 40 s (a note, not a
+  miss); they took 43 s on the same loaded machine before the added tests,
+  which add 955, 920 and 1,530 core cycles to the regs, resets and sched runs.
+- **Depth 10.** The committed runs that fill windows (credits, stamp, window,
+  sched and both resets runs) count on a depth of 16 and fail or stop at
+  `WINDOW_DEPTH` 10, so the added tests run alone there
+  (`check-mends-depth10`). Only the workload and the added tests are checked
+  at depth 10.
+- **Reach of the added tests.** `tcmap_move` moves TC1 of port 3 only, at
+  two clk_port phases; its trials without an entry cannot fail on release
+  1.3's RTL, since a header is decoded a cycle after it transfers. The
+  scheduler's mend also covers the named port's VC3 candidates after a VC3
+  grant, which `weight_credit` does not reach (the same port's lane is
+  masked in the cycle after its grant, so the case needs a slot change
+  between two cycles). `axil_core_reset` takes a transfer up to the fifth core
+  edge after `rst_core_n` falls as one before the reset, a latency taken from
+  the RTL that the documents do not state.
+- **The link's side of a TC move.** The receive path holds the new map from
+  the core edge after `axi_bvalid` rises, so a header of the moved TC that the
+  link presents on the response's handshake edge or later waits or takes the
+  new map. A link that sends such a header on a clk_port edge between the rise
+  of `axi_bvalid` and the handshake is outside the documented rule and is not
+  covered.
+- **ECO 1's machinery** (`scripts/eco.mk`, `flow/eco_*.tcl`, the
+  `scripts/eco_*.py` scripts, `eco/irq_force`) is kept outside the build and
+  runs at commit 34cf187 only; nothing tests it at later commits.
+- **Memory.** Sign-off runs beside each other and beside the project's
+  flat-timing checks can run the machine's 47 GB out (run r12); run r13 ran
+  at most four sign-off runs at once, with the release runs at four cores
+  each.
 
 Closed in run r09 (`runs/r09_frozen_pins_and_flat_outputs.rst`):
 
@@ -333,14 +404,12 @@ Known and not yet handled:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: both grades side by side, each with both levels at full size through detailed routing, equivalence of the synthesized and routed netlists, the floorplan and scan check, early sign-off of each level, the project's checks, the comparison of the rebuilt base with its frozen digests, the checks' self-test (at the 1.12 GHz grade), and the sign-off command's lock, design and bench checks (mutants and coverage at the 1.12 GHz grade, whose RTL and testbench the other grade shares); then, at the 1.12 GHz grade, ECO 1 (the patches, the layout edit on the rebuilt base, and the sign-off command's lock, design, bench, frozen, equiv and rtl checks on it). CI leaves out the GDS, the whole sign-off runs, the ECO at 1.25 GHz and the ECO's project checks, the hand-off, the project's own equivalence job on the ECO (which ends without an answer there) and the power split's self-test, which needs a whole sign-off run's reports |
+| `make ci` | The test command: both grades side by side, each with both levels at full size through detailed routing, equivalence of the synthesized and routed netlists, the floorplan and scan check, early sign-off of each level, the project's checks, the comparison of the rebuilt base with its frozen digests, the checks' self-test (at the 1.12 GHz grade), and the sign-off command's lock, design and bench checks on the testbench copy with the added tests (mutants and coverage at the 1.12 GHz grade, whose RTL and testbench the other grade shares). CI leaves out the GDS, the whole sign-off runs, the hand-off and the power split's self-test, which needs a whole sign-off run's reports |
 | `make all` | Both levels to GDS, with the partition's LEF and Liberty views (one corner a session) |
-| `make signoff` | Both levels to GDS through the routed repair stage, ECO 1's top to GDS, the whole sign-off run on each level and on the ECO, the project's checks on the base and on the ECO, and the comparison of the rebuilt base with its frozen digests; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare with that record (the two cannot be combined) |
+| `make signoff` | Both levels to GDS through the routed repair stage, the whole sign-off run on each level, the project's checks, and the comparison of the rebuilt base with its frozen digests; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars, which compare with that record (the two cannot be combined) |
 | `make checks` / `make checks-selftest` | The project's own checks (among them `check-spares-port`/`-top` and `check-rails-port`/`-top`), and each of them seen failing on a bad input |
 | `make base-digest` / `make check-base-digest` | The digests of both levels' routed layouts, for the frozen base's record `runs/base_digests.txt`, and the comparison with that record |
-| `make bench` | Every testbench run in the simulator |
-| `make eco-sources` / `synth-eco` / `eco-layout` / `gds-eco` | ECO 1 (`eco/irq_force`): the patched copy of the sources, its top's synthesis, the metal-only layout edit on the frozen top, and its GDS |
-| `make signoff-eco` / `checks-eco` / `handoff-eco RUN=NAME` | The sign-off run on the ECO (`signoff/vcarb_eco1.toml`), the project's checks on its top with the base's partition, and its hand-off views with the base's LEF and Liberty read back |
+| `make bench-sources` / `make bench` | The testbench copy with the added tests of `tests/bench` applied in order, with design descriptions that point into it; every testbench run in the simulator on that copy |
 | `make handoff RUN=NAME` / `make handoff-readback` | The hand-off views of both levels with a manifest, and the top's view read back against flat timing |
 | `make cell-kinds` / `make repair-classes` | Routed cells of each level by kind, and repair cells by net class and by the stage that added them |
 | `make stage-gap` | Setup and hold of every endpoint as the flow saw it at each stage against sign-off's extraction, by path class |
@@ -353,7 +422,7 @@ Known and not yet handled:
 
 Every target takes `GRADE=1250` for the 1.25 GHz grade, which builds into
 `build/1250` and signs off with `signoff/vcarb_port_1250.toml` and
-`signoff/vcarb_1250.toml` (the ECO with `signoff/vcarb_eco1_1250.toml`);
+`signoff/vcarb_1250.toml`;
 without it the 1.12 GHz grade is built into
 `build/`. The project needs the machine's `signoff` command (the sign-off),
 the four tools named in [tools/README.rst](tools/README.rst), OpenROAD,
@@ -367,10 +436,11 @@ Build outputs go to `build/`, which may be a link to a larger disk.
 |---|---|
 | `rtl/` | SystemVerilog: package, partition units (`rtl/port`), top units (`rtl/top`), wrappers (`rtl/lib`) |
 | `models/` | Behavioural models of the SRAMs and kit cells for simulation, Murphi models |
-| `tb/` | Top-level testbench and reference model |
-| `eco/` | ECO 1: patches of the specification, RTL and testbench, its connection points and its layout edit |
+| `tb/` | Top-level testbench and reference model, locked |
+| `tests/bench/` | The tests added to the locked testbench, as patches applied in the order of `series` |
+| `eco/` | ECO 1 of release 1.3: patches of the specification, RTL and testbench, its connection points, layout edit and sign-off configurations, with `scripts/eco.mk`; outside the build, run at commit 34cf187 |
 | `constraints/` | SDC of both levels, modes `func` and `shift`, and the partition's view constraints; the speed grade picks the periods |
-| `flow/` | Layout scripts, one per stage, each level's settings, and the ECO's layout steps (`eco_metal.tcl`, `eco_scratch.tcl`, `eco_finish.tcl`) |
+| `flow/` | Layout scripts, one per stage, each level's settings, and ECO 1's layout steps (`eco_metal.tcl`, `eco_scratch.tcl`, `eco_finish.tcl`, outside the build) |
 | `tools/` | The tool layer: synthesis script, make include, layout hooks, equivalence jobs |
 | `scripts/`, `tests/` | The project's own checks and their test inputs |
 | `signoff/`, `designs/` | Sign-off configurations of both grades with their shared parts (`signoff/parts/`), open items and the locked limits; design descriptions, the 1.25 GHz grade's written by `scripts/grade_design.py` |
