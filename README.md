@@ -38,8 +38,8 @@ SIGNOFF PASS for `vcarb_port`, `vcarb`, `vcarb_port_1250` and `vcarb_1250`
 on the layouts of run r13 (`runs/r13_release_1_4.rst`), built at ccc40e6 and
 recorded with `make signoff SIGNOFF_FLAGS=--record` at e54dd83, whose stage
 inputs are the same. Every project check passed at both grades, and the base
-is frozen with run r13's digests. The commits after e54dd83 change documents
-and run records only. What stays open is listed below; the largest item is
+is frozen with run r13's digests. The commits after e54dd83 change documents,
+run records and the pending rows' text only. What stays open is listed below; the largest item is
 still that the top's clk_core skew (40.8 ps at 1.12 GHz) is the tree
 builder's draw and not bounded by the flow.
 
