@@ -240,8 +240,24 @@ by check-clock-tree at 120 ps like the other pairs across the hierarchy.
 Release runs
 ------------
 
-The release runs (``signoff run signoff/NAME.toml --release -j 4 --out FOLDER``) ran beside the
-record's checks; their verdicts are added when they end.
+The release runs (``signoff run signoff/NAME.toml --release -j 4 --out FOLDER``, each into a folder of
+its own) ran at e54dd83 on the record build, beside the record's checks and a CI test:
+
+.. code-block:: text
+
+   SIGNOFF PASS vcarb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vcarb_port_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vcarb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vcarb_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The machine fell to 5 GB of free memory while the CI test's checks ran beside
+four sign-off runs, so the first release run of ``vcarb_1250`` was stopped by
+hand and run again from its start; the verdict above is the second run's. A
+copy of it started later at six cores was stopped unfinished when it passed.
+
+CI test: ``bash .ci/run`` with an empty HOME in a clean clone of c62c2d1,
+whose build folder held a copy of the record build's layouts (so no layout
+stage ran again), passed both grades: ``PASS ci: grades 1120 1250``.
 
 Not run or not closed
 ---------------------

@@ -20,7 +20,7 @@ was frozen at b49606f and changed since for the review rows S6 and S7, and
 in release 1.4 for IRQ_FORCE (ECO 1's change, now in the RTL) and the
 mends of rows X1 to X3 (*Liskeard-VCARB design review*).
 
-**Release 1.4 is the commit that records run r13.** It mends three defects of release 1.3
+**Release 1.4 is commit c62c2d1**, the commit that records run r13. It mends three defects of release 1.3
 that show at the block's ports: a header of a moved TC sent right after the
 TCMAP write response was taken under the old map (review row X1), WEIGHT had
 no effect when a VC's candidates were of one type with fewer than 32 data
@@ -190,7 +190,7 @@ the bench keeps its twelve runs, and each test also runs alone at
 | No AXI4-Lite beat taken while the core reset alone is in effect, and the held-back half after it (`axil_core_reset`, both resets runs) | pass | pass | yes |
 | Each added test fails on release 1.3's RTL and with its own mend taken out | fails | fails | yes |
 | The three tests at `WINDOW_DEPTH` 10 | pass | pass | yes |
-| SIGNOFF PASS at both levels (record runs; release runs below) | PASS, PASS | PASS, PASS | yes |
+| SIGNOFF PASS with the release bars at both levels | PASS, PASS | PASS, PASS | yes |
 | Every project check passes | all fifteen | all fifteen | yes |
 | Workload at least 25 beats in 32 with no hold-off, `WINDOW_DEPTH` 16 and 10 | 28, 0 at both | 28, 0 at both | yes |
 | Rebuilt base equal to the frozen digests (check-base-digest) | equal at both levels | equal at both levels | yes |
